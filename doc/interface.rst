@@ -261,8 +261,8 @@ Bundle rules
   entry passes to its reissue.
 - Sequence numbers count per remote from 1 after reset, 16 bits, wrapping, one
   for each bundle sent (reissues included), in transmit order.
-- A frame is sent at most 3 cycles after its bundle closes when ``tready`` is
-  high and no other frame is ahead of it.
+- A frame's first beat is on ``mac_tx`` at most 12 cycles after its bundle
+  closes when ``tready`` is high and no other frame is ahead of it.
 
 Remote behaviour
 ~~~~~~~~~~~~~~~~
