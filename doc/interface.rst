@@ -317,6 +317,11 @@ Nothing is reclaimed on a timeout.
 Latency: an audit that reaches the receive register at edge 0 has its first
 bundle's ledger word written by edge 6 and its fourth by edge 9, in every
 slice, when its slice's audit queue is empty (``FIGURE audit_latency_cycles``).
+The slice's ``mismatch`` and ``stale`` events for an audit pulse in the cycle
+after the edge that writes its last ledger word (for a stale audit, the edge
+that would have written its first). IRQ_STATUS takes the event at the next
+edge and ``irq`` follows at the edge after that, so for a four-bundle audit
+with a credit mismatch ``irq`` rises at edge 11 when bit 3 is enabled.
 
 Grants
 ------
