@@ -179,9 +179,11 @@ at any time for at least 4 cycles of its own clock.
 
 After ``rst_n`` rises, the scheduler and the slices clear their memories:
 ``mac_rx_tready`` stays low and no frame is sent for at most 300 cycles
-(``INIT_CYCLES``). Register accesses are accepted from the first
-``clk_axil`` edge after ``rst_n`` has been high at a ``clk`` edge and complete
-once initialisation is done. An AXI4-Lite access that the slave had accepted
+(``INIT_CYCLES``). The AXI4-Lite ready outputs rise at the first
+``clk_axil`` edge at which ``rst_n`` is high, so the first handshake can be
+at the next ``clk_axil`` edge. An access that reaches a partition before its
+initialisation is done is held there and completes once it is. Ready outputs
+fall at the first ``clk_axil`` edge at which ``rst_n`` is low. An AXI4-Lite access that the slave had accepted
 when ``rst_n`` fell completes with ``SLVERR`` and read data zero. An access in
 progress when ``s_axil_aresetn`` falls is completed inside the core (a write
 takes effect or not, the order is free) and its response is never given.
