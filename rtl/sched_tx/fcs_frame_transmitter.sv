@@ -1,0 +1,186 @@
+// Sends queued frames on the MAC transmit stream, one beat a cycle, with the CRC-32 in the last beat.
+module fcs_frame_transmitter
+  import fcs_pkg::*;
+#(
+  localparam int FRAME_IMAGE_BITS = 48 + MAX_RECORDS * (2 + FLOW_BITS)
+) (
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          test_mode,
+
+  // FRAME QUEUE
+  input  logic                          read_valid,
+  input  logic                          read_bundle,
+  input  logic [1:0]                    read_last_beat,
+  input  logic [FRAME_IMAGE_BITS-1:0]   read_image,
+  output logic                          read_want,
+  output logic                          take,
+
+  // MAC TRANSMIT
+  output logic [127:0]                  tx_tdata,
+  output logic [15:0]                   tx_tkeep,
+  output logic                          tx_tlast,
+  output logic                          tx_tvalid,
+  input  logic                          tx_tready,
+
+  // SENT FRAMES
+  output logic                          sent_valid,
+  output logic [REMOTE_BITS-1:0]        sent_remote,
+  output logic                          event_frame,
+  output logic                          event_audit_request
+);
+
+  localparam int BEAT_BITS = 128;
+  localparam int CRC_BITS = 32;
+  localparam int REST_BITS = FRAME_IMAGE_BITS - BEAT_BITS;
+
+  // CURRENT FRAME
+  // The beat to send sits in its own register and the rest of the image shifts into it,
+  // so the CRC reads a register and not a beat select.
+  logic                   frame_valid;
+  logic                   frame_clk;
+  logic [BEAT_BITS-1:0]   frame_beat;
+  logic [REST_BITS-1:0]   frame_rest;
+  logic [1:0]             frame_left;     // beats after this one
+  logic [CRC_BITS-1:0]    frame_crc;
+  logic                   frame_bundle;
+  logic [REMOTE_BITS-1:0] frame_remote;
+  logic                   skid_valid;
+  logic                   produce;
+  logic                   last;
+  logic [CRC_BITS-1:0]    crc_through;
+  logic [CRC_BITS-1:0]    crc_last;
+  logic [BEAT_BITS-1:0]   beat_out;
+
+  assign produce = frame_valid && !skid_valid;
+  assign last = frame_left == '0;
+  assign take = read_valid && (!frame_valid || produce && last);
+  assign read_want = take || !frame_valid || (produce ? frame_left <= 2'd1 : last);
+
+  fcs_crc32_update128 u_crc_through (
+    .crc_in  (frame_crc),
+    .data    (frame_beat),
+    .crc_out (crc_through)
+  );
+
+  fcs_crc32_update96 u_crc_last (
+    .crc_in  (frame_crc),
+    .data    (frame_beat[BEAT_BITS-1:CRC_BITS]),
+    .crc_out (crc_last)
+  );
+
+  assign beat_out = last ? {frame_beat[BEAT_BITS-1:CRC_BITS], ~crc_last} : frame_beat;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_valid <= 1'b0;
+    end else if (take) begin
+      frame_valid <= 1'b1;
+    end else if (produce && last) begin
+      frame_valid <= 1'b0;
+    end
+  end
+
+  fcs_clock_gate u_frame_gate (
+    .clk         (clk),
+    .enable      (take || produce && !last),
+    .test_enable (test_mode),
+    .gated_clk   (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk) begin
+    if (take) begin
+      frame_beat <= read_image[FRAME_IMAGE_BITS-1 -: BEAT_BITS];
+      frame_rest <= read_image[REST_BITS-1:0];
+      frame_left <= read_last_beat;
+      frame_crc <= '1;
+      frame_bundle <= read_bundle;
+      frame_remote <= read_image[FRAME_IMAGE_BITS-9 -: REMOTE_BITS];
+    end else begin
+      frame_beat <= {frame_rest, (BEAT_BITS - REST_BITS)'(0)};
+      frame_rest <= '0;
+      frame_left <= frame_left - 2'd1;
+      frame_crc <= crc_through;
+    end
+  end
+
+  // OUTPUT AND SKID REGISTERS
+  // tready only steers these registers. The frame logic sees the registered skid state,
+  // so a beat made while the output waits lands in the skid register.
+  logic                   output_open;
+  logic                   accept;
+  logic [BEAT_BITS-1:0]   skid_data;
+  logic                   skid_last;
+  logic                   skid_bundle;
+  logic [REMOTE_BITS-1:0] skid_remote;
+  logic                   out_bundle;
+  logic [REMOTE_BITS-1:0] out_remote;
+
+  assign output_open = !tx_tvalid || tx_tready;
+  assign accept = tx_tvalid && tx_tready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tx_tvalid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (output_open) begin
+      tx_tvalid <= skid_valid || produce;
+      skid_valid <= 1'b0;
+    end else if (produce) begin
+      skid_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tx_tlast <= 1'b0;
+    end else if (output_open && skid_valid) begin
+      tx_tlast <= skid_last;
+    end else if (output_open && produce) begin
+      tx_tlast <= last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (output_open && skid_valid) begin
+      tx_tdata <= skid_data;
+      out_bundle <= skid_bundle;
+      out_remote <= skid_remote;
+    end else if (output_open && produce) begin
+      tx_tdata <= beat_out;
+      out_bundle <= frame_bundle;
+      out_remote <= frame_remote;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!output_open && produce) begin
+      skid_data <= beat_out;
+      skid_last <= last;
+      skid_bundle <= frame_bundle;
+      skid_remote <= frame_remote;
+    end
+  end
+
+  assign tx_tkeep = '1;
+
+  // SENT FRAMES
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sent_valid <= 1'b0;
+      event_audit_request <= 1'b0;
+    end else begin
+      sent_valid <= accept && tx_tlast && out_bundle;
+      event_audit_request <= accept && tx_tlast && !out_bundle;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept && tx_tlast) begin
+      sent_remote <= out_remote;
+    end
+  end
+
+  assign event_frame = sent_valid;
+
+endmodule
