@@ -217,7 +217,9 @@ not all ones or ``tlast`` is low (format_error), the type is not 1 or 2
 (format_error), or an audit names a remote of 4R or more (format_error).
 ``mac_rx_tready`` is low in reset and initialisation, and while the slice that
 owns the remote of the audit at the receive register has no audit queue
-space. A request never waits for an audit.
+space, or while the flow-table bank of the request at the receive register
+has a full request queue. A request never waits for an audit, and an audit
+never waits for a request.
 
 Transmit frames
 ---------------
@@ -270,7 +272,7 @@ Remote behaviour
 ~~~~~~~~~~~~~~~~
 
 The design relies on the remotes doing as follows, and the testbench models
-them so. A remote keeps its cumulative sequence S (0 after reset), the
+them so. A remote is reset with the device, since sequences restart at 1. A remote keeps its cumulative sequence S (0 after reset), the
 received flags of sequences S-3 to S, and its cumulative credit count C.
 
 - A bundle with a good CRC and a sequence s with ``0 < s - S < 2**15``
@@ -352,7 +354,8 @@ Flows are numbered ``{port[5:0], index[3:0]}``. Each egress port owns 16 flows.
 - A grant reflects ``tm_port_ready``, tokens and register writes with a delay
   of at most 4 cycles. With every port ready and enough backlog and window,
   the grant rate is one a cycle (``FIGURE grants_per_kcycle``).
-- Reissued bundles are sent ahead of bundles of new grants.
+- Reissued bundles are closed ahead of bundles of new grants. Frames leave
+  in the order their bundles close, so sequences stay in transmit order.
 
 Shapers
 ~~~~~~~
@@ -574,8 +577,8 @@ four slices):
    * - 0x01C
      - REMOTE_STATE
      - RO
-     - [15:0] last audited sequence, [18:16] bundles in flight,
-       [31:24] window entries held
+     - [15:0] last audited sequence, [18:16] bundles in flight (closed and
+       not yet audited, or lost and not yet reissued)
 
 A register access reaches a partition within 3 ``clk`` cycles of its
 ``clk_axil`` edge and the response returns in at most 12 cycles, except a

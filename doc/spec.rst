@@ -1,0 +1,810 @@
+Tsavorite-FCS specification
+===========================
+
+Tsavorite-FCS is the fabric credit scheduler of a disaggregated-chassis packet
+processor. It grants 2 KB credits to up to 256 remote ingress devices, at up to
+one grant per core cycle. At 976.5625 MHz that is 976.5625 M grants/s, which
+matches the device's 16 Tb/s of egress. Grants for one remote and one traffic
+class are packed into bundle frames of up to 16 records with a sequence number
+and a CRC-32. Each remote answers with audit frames that carry its cumulative
+sequence, a map of the last four sequences it received and its cumulative
+credit count. The design reconciles every audited bundle against a ledger of
+outstanding credits, and reclaims and reissues the credits of any bundle that
+an audit shows lost. A remote that stays silent is asked for an audit when its
+timer expires, and nothing is reclaimed on a timeout alone.
+
+What is seen at the ports and registers, the frame layouts and the rules for
+requests that meet are given in the note *Tsavorite-FCS interface*, which this
+specification does not repeat. Where the two seem to differ, the interface note
+holds. The partition port budgets are tabled in *Tsavorite-FCS partition port
+budgets*.
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - macros
+   * - top
+     - ``fcs_top``
+     - 1
+     - ``thermal_sensor`` (black box, ``u_sensor``)
+   * - scheduler partition
+     - ``fcs_sched``
+     - ``u_sched``
+     - 4 ``fakeram7_256x32`` (flow table), 2 ``fakeram7_64x256`` (frame buffer)
+   * - ledger slice partition
+     - ``fcs_ledger``
+     - ``u_ledger0`` to ``u_ledger3``
+     - 4 ``fakeregfile_128x64`` (ledger), 1 ``fakeram_256x64`` (log)
+
+The one sizing parameter is ``REMOTES_PER_SLICE`` in package ``fcs_pkg``. It is
+64 as planned and may be set from 48 to 64 after trial synthesis. It is set in
+the package only and never overridden on an instance. A remote number is
+``{local[5:0], slice[1:0]}``, so ``u_ledger``\ k serves the remotes whose two
+low bits are k, consecutive remotes fall in different slices, and the numbers
+stay contiguous at 48. The memories keep their sizes at 48 and the unused words
+stay unused. The grant rate does not depend on the parameter.
+
+Every SRAM is used through its wrapper in ``rtl/common`` and every clock gate
+through ``fcs_clock_gate``.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - made by
+     - period
+     - generated clock edges on ``clk``
+   * - ``clk``
+     - port ``clk``
+     - 1.024 ns
+     -
+   * - ``clk_axil``
+     - clock gate on ``clk``, enable ``axil_clken``
+     - 2.048 ns
+     - ``{1 2 5}``
+   * - ``clk_sensor``
+     - clock gate on ``clk``, enable from the phase counter
+     - 16.384 ns
+     - ``{1 2 33}``
+
+Both divided clocks are the output of an integrated clock gate, so they sit in
+the core clock tree and are balanced with it. Each is high for the first half
+of one core cycle in two (or in 16), and its generated clock is declared on the
+gate output.
+
+The enable of the ``clk_axil`` gate is the port ``axil_clken`` itself, with no
+register and no reset on the way. The master drives ``axil_clken`` high in the
+core cycle that ends on a rising edge of its own AXI4-Lite clock, so the gate
+passes exactly that edge and ``clk_axil`` rises with the master's clock. A
+register on ``axil_clken`` would make ``clk_axil`` rise one core cycle late.
+The slave would then sample one core cycle after the master launches, leaving
+1,024 - 820 - 30 = 174 ps on the AXI4-Lite inputs, while timing, which sees the
+same generated clock either way, would report 1,198 ps. ``clk_axil`` keeps
+running through both resets, and the testbench asserts that it rises on the
+master's edges. AXI4-Lite ports are constrained against ``clk_axil``.
+
+``clk_sensor`` takes its enable from a 4-bit phase counter on ``clk`` that the
+core reset clears. The sensor's 1.5 ns clock-to-output is longer than a core
+cycle, so its code and valid are captured by ``clk_sensor`` registers, and then
+moved to ``clk`` by a register that the phase counter enables in the cycle
+after the ``clk_sensor`` edge. Both are single-cycle paths of their capturing
+clock, so no multicycle exception is needed.
+
+The partitions see ``clk`` only. Every crossing between the three clocks is
+synchronous and timed, with no synchronizer.
+
+In scan shift mode (``shift``) ``test_mode`` is high and ``clk`` runs at
+200 MHz. The gates then pass every edge through their test enable, so there is
+one clock and no generated clock. Every flop is on a chain: four chains for the
+top's own flops and four in each partition, 24 in all. ``test_mode`` and
+``scan_en`` are held by case analysis in each mode.
+
+Resets
+------
+
+Both resets are active low and synchronous, because the ASAP7 scan flops have
+no asynchronous reset. What each reset clears and what the ports do meanwhile
+is tabled in *Tsavorite-FCS interface, Resets*. We add the following.
+
+- ``rst_n`` alone, in mid-traffic, drops every flow, window, bundle, sequence
+  and ledger word. The top registers it and sends it to each partition through
+  a short register pipeline, so a partition leaves reset a few cycles after
+  the top. ``mac_rx_tready`` and ``mac_tx_tvalid`` stay low until every
+  partition has finished clearing its memories (at most ``INIT_CYCLES``).
+- After ``rst_n`` the sequences of every remote start again at 1. A remote
+  whose own sequence was not reset would discard them as old, so the remotes
+  are reset with the device. The testbench resets its remote models whenever it
+  asserts ``rst_n``.
+- ``s_axil_aresetn`` alone resets the AXI4-Lite slave and nothing on ``clk``.
+  Traffic goes on unchanged.
+- No port accepts a transfer while the logic behind it is in reset. The
+  testbench checks each reset alone in mid-traffic, and an access in the first
+  cycle after each reset ends.
+
+Data flow
+---------
+
+Receive path
+~~~~~~~~~~~~
+
+The MAC stream enters ``fcs_sched`` on the west edge. The receive register
+takes one 128-bit message a cycle. The parser checks the CRC and format and
+splits the messages into credit requests, which go to the flow table, and
+audits, which leave on the ``audit_*`` bus in the next cycle. The top routes an
+audit to the slice that owns its remote by ``remote[1:0]``, with decode and
+repeaters only. Each slice has an audit queue of 8 entries, and the scheduler
+holds one credit for each free entry. ``mac_rx_tready`` is low while the slice
+of the audit in the receive register has no credit.
+
+Flow table
+~~~~~~~~~~
+
+The 1,024 flows are numbered ``{port[5:0], index[3:0]}``. A flow word holds
+enable, remote, class, quantum and backlog (32 bits, the layout of the FLOW
+register). The words sit in four ``fakeram7_256x32`` banks selected by
+``port[1:0]``, at address ``{port[5:2], index}``.
+
+Each port keeps two flow words in flops: its head flow, which it is serving,
+and the next active flow, which is prefetched while the head is served. A
+grant never waits for a RAM read. A request for a loaded flow (head or
+prefetched) is added to the flops only, because the banks have no write mask
+and the flop copy is written back over the RAM word when its turn ends. Only
+requests for other flows read and write the RAM.
+
+A bank is single-port, so it gives one access a cycle. With one-credit quanta
+every grant ends its flow's turn, and with one-credit requests every request
+for a flow that is not loaded costs a read and a write. The worst case with
+every port ready is then as follows.
+
+.. list-table:: Flow bank accesses a cycle, one-credit quanta and requests
+   :header-rows: 1
+
+   * - access
+     - a cycle
+     - bank
+   * - write-back of the flow whose turn ended
+     - 1
+     - the granted port's
+   * - prefetch of that port's next active flow
+     - 1
+     - the granted port's
+   * - request read and write
+     - 2
+     - the requested flow's port's
+   * - total, against four banks of one access each
+     - 4
+     -
+
+With every port ready the round robin grants consecutive ports, so the
+write-backs and prefetches rotate over the four banks and leave each bank half
+its cycles. Requests then use the other half, and the budget is full but met.
+The write-back and prefetch have priority. A port whose next flow is not yet
+loaded is not eligible, so a bank conflict delays one port and not the grant
+rate. Requests, grant returns for flows that are not loaded and register
+accesses wait for their bank in small queues.
+
+Two limits follow from the budget.
+
+- With only the 16 ports of one bank ready and one-credit quanta, each grant
+  costs that bank two accesses and the grant rate is one in two cycles.
+- One-credit requests for unloaded flows of one bank, one a cycle, need two
+  accesses a cycle in that bank, which no schedule gives. Such a stream fills
+  the bank's request queue within a few cycles (see Open points).
+
+Port shapers
+~~~~~~~~~~~~
+
+Each port has a token bucket (``fcs_port_shaper``) with the rate, bucket and
+clipping rules of *Tsavorite-FCS interface, Shapers*. A port with rate 0 always
+holds a token.
+
+Pick
+~~~~
+
+A port is eligible when the scheduler is enabled, its ``tm_port_ready`` bit is
+high, it holds a token, and one of its loaded flows is active and its remote
+has room. Room means an open bundle of the flow's remote and class that has
+fewer than 16 records and either holds the flow already or holds fewer than 4
+flows, or else a free window entry. A head flow without room is passed over
+with its backlog kept, and the port moves to its next active flow, so one
+remote that stops answering holds up no other remote.
+
+The eligibility terms are pipelined. The token, quantum and backlog terms are
+one cycle old when they are used. The ready and room terms and anything set by
+a register write may be up to four cycles old, as the interface note allows.
+The 64-way round-robin pick and its pointer update stay in one cycle, because
+splitting the pick would let stale state grant one port twice for one token.
+The port granted in the last cycle is masked when that grant used its last
+token, the last credit of its quantum or the last of its flow's backlog,
+because its one-cycle-old terms do not yet show it. A grant takes one credit
+from the flow's backlog and one token from the port.
+
+The room term can also be stale when another port takes the last place of the
+same remote in the same or the previous cycle. Such a grant reaches the
+builder, finds no room, and is given back to its flow's backlog (event
+``grant_return``). No credit is lost and the builder never stalls.
+
+Bundle builder and windows
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The builder has eight open slots, each matched by remote and class. A grant
+joins the open bundle of its remote and class. A bundle closes at 16 records,
+at the age limit (``BUNDLE_AGE``), when a grant for a fifth flow arrives, or
+when its slot is needed for another remote and class, in which case the oldest
+slot is closed. The grant for a fifth flow then opens a new bundle.
+
+The builder owns the window of each remote: a 3-bit count of the entries that
+the remote holds, for each of the 256 remotes. A bundle takes an entry when it
+opens. The slice gives an entry back on ``slice_release_*`` when an audit shows
+the bundle received. A lost bundle keeps its entry and passes it to its
+reissue. A remote therefore has at most four bundles open, closed or waiting
+for reissue, and at most four sequences between its last audited sequence and
+its last sequence given out. Those four sequences have distinct two low bits,
+so the slice never overwrites the log word of an unaudited bundle.
+
+When a bundle closes the builder sends a notice (kind 0) to the owning slice
+with the class, count and up to four ``{flow, count}`` pairs. The slice answers
+with the sequence two cycles later. A closed bundle is one 256-bit word in the
+frame buffer (records of 12 bits, header beside them). Reissue requests from
+the slices carry the lost bundle's class and pairs. The builder closes each one
+as a new bundle of kind 2 records, flow by flow, with a kind 1 notice, and it
+closes waiting reissues ahead of bundles of new grants.
+
+Frame buffer and transmitter
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two ``fakeram7_64x256`` macros form a 128-word queue, even words in one
+and odd words in the other, so the writer and the reader use different macros
+in most cycles. A write that meets a read waits one cycle, after which the two
+pointers keep to different macros. No grant is picked while the buffer could
+not take every open bundle and every reissue request that may still close, so
+the buffer never overflows and the builder never stalls with a bundle to
+close.
+
+Bundle frames leave in the order their bundles closed, which is also the order
+of their sequences. Audit request frames (one beat) are sent between frames,
+ahead of waiting bundle frames. That is safe because a request carries a
+sequence that has already been sent. When the last beat of a bundle frame is
+accepted on ``mac_tx`` the scheduler sends ``sent_*`` to the slice. A one-record
+bundle fills one beat, so at one grant a cycle in one-record bundles the
+transmitter has no spare beat, and each audit request frame costs one grant.
+
+Ledger slice
+~~~~~~~~~~~~
+
+A slice keeps, in flops for each of its remotes: the last sequence given out,
+the last audited sequence (A), the audited credit total (T), the bundles
+transmitted and not audited (n), the audit timer, and for each of the four
+sequences in flight the class, the count and an increment-pending flag. The
+in-flight flops are indexed by ``sequence[1:0]``, so reconciling a bundle reads
+no log word.
+
+The sent-bundle log (``fakeram_256x64``) is indexed by ``{local[5:0],
+sequence[1:0]}``. Its word holds the class and the four ``{flow, count}``
+pairs, 63 bits. It is written once for each notice and read only when a bundle
+is found lost, to build the reissue request. A lost bundle's read takes the
+log port. A notice that meets it waits in a two-entry buffer, and
+``slice_hold`` is high while that buffer is in use.
+
+Audits are handled as *Tsavorite-FCS interface, Audit handling* states, one
+bundle a cycle. Two rules are added here.
+
+- A lost bundle holds the audit walk while no reissue credit is free, and the
+  walk goes on once one is. Passing a lost bundle by and sending its reissue
+  later is wrong: the bundles after it in the same audit release their window
+  entries, new bundles of the same remote then take sequences whose two low
+  bits are the lost bundle's, and the lost bundle's log word is overwritten
+  before it is read (found by the bundle protocol model, case M1 of the review
+  record). The two reissue credits are shared by all the remotes of a slice,
+  so the walk meets this whenever two reissue requests of the slice are not
+  yet answered.
+- The audit timer raises its request when a request credit is free. An expired
+  timer with no free credit waits, and the request then carries A + n as they
+  stand when it is sent.
+
+Ledger pipeline
+~~~~~~~~~~~~~~~
+
+The ledger holds one word for each ``{local, class}``, 512 words in four
+``fakeregfile_128x64`` banks chosen by two bits of the word address. A word has
+57 data bits (``outstanding`` 16, ``saturated`` 1, ``granted`` 24,
+``reclaimed`` 16) and 7 check bits, a Hamming code with an overall parity that
+corrects one error and detects two.
+
+Two lanes update the words. The audit lane does one read-modify-write a cycle
+and always has its bank. The drain lane writes the flagged increments of
+bundles that have closed, into a bank that the audit lane leaves free in that
+cycle. A notice sets its entry's increment-pending flag and does not touch the
+ledger. The drain lane clears the flag in the cycle it picks the entry, so an
+audit of that bundle in any later cycle sees the flag clear and decrements a
+word that already has, or will get through the bypass, the increment. When the
+audit lane reconciles a bundle whose flag is still set, it cancels the flag and
+its own decrement, and still writes the word: ``granted`` takes the count, and
+for a lost bundle so does ``reclaimed``, while ``outstanding`` is unchanged. A
+cancel with no write would leave ``granted`` short by the count (case M3). Each
+remote has at most four flags, so the drain lane can fall behind for as long as
+the audit lane holds its bank without any buffer overflowing.
+
+An update has four stages, each ending on the edge shown for an operation whose
+read is at edge e.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+   * - e
+     - read address registered into the bank; read data out of the macro
+   * - e+1
+     - data decoded and corrected
+   * - e+2
+     - word updated (16-bit add or subtract with saturation)
+   * - e+3
+     - word encoded and written
+
+The bank reads first, so the read at edge e misses the write of edge e. An
+operation must see every older operation on its word, of either lane, and
+there are three of them that its read can miss: the ones written at edges e,
+e+1 and e+2. Each pipeline register that is loaded at an edge (read data,
+decoded word, updated word) therefore takes the word being written at that
+edge, by either lane, when the word addresses match. A bypass at the update
+stage alone misses the operation two ahead of it (case M2). The saturation at
+0 never acts in correct operation, because a bundle's decrement always follows
+its own increment.
+
+A register read of the ledger (``LEDGER_SELECT``) takes a read cycle from the
+drain lane, and from the audit lane after it has held that bank for four cycles
+in a row. The reply adds the flagged counts of the selected remote and class to
+``outstanding`` and ``granted``, so it shows every bundle that has closed.
+
+Audit latency
+-------------
+
+An audit word must reach the ledger of the farthest slice within 10 cycles of
+entering at the west port, with no contention. The case that sets the budget
+is an audit that covers four bundles, because the walk takes one bundle a
+cycle. Edge 0 is the edge at which ``mac_rx`` accepts the audit into the
+scheduler's receive register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - register
+   * - 0
+     - scheduler receive register
+   * - 1
+     - scheduler ``audit_*`` output register (parsed, slice selected)
+   * - 2
+     - slice input register (the top adds repeaters only, about 280 um at most)
+   * - 3
+     - first bundle's ledger address registered (class and count from the in-flight flops)
+   * - 4
+     - ledger data, decoded and corrected
+   * - 5
+     - updated word
+   * - 6
+     - first word written
+   * - 9
+     - fourth word written, one cycle behind the third
+   * - 10
+     - ``mismatch`` event registered into IRQ_STATUS
+   * - 11
+     - ``irq`` high
+
+This leaves one cycle in hand against the limit. The testbench cannot see a
+ledger write, so it measures through ``irq``. It enables IRQ_STATUS bit 3,
+sends a four-bundle audit with a wrong credit count to a remote of slice 2 or 3
+with its audit queue empty, and prints ``FIGURE audit_latency_cycles N`` with N
+the number of the edge at which ``irq`` rises, counted from edge 0, less 2.
+The locked goal is N <= 10, and the design gives 9.
+
+Sizes and margins
+-----------------
+
+The cell counts below are the plan's estimates at 0.13 um2 a cell. The first
+trial synthesis replaces them, and the cores are resized from its figures at
+the same utilisation. The macro areas come from the LEF sizes in the ASAP7
+platform of OpenROAD-flow-scripts.
+
+.. list-table:: Macros
+   :header-rows: 1
+
+   * - macro
+     - size (um)
+     - area (um2)
+     - count
+   * - ``fakeram7_256x32``
+     - 8.36 x 42.0
+     - 351
+     - 4 (scheduler)
+   * - ``fakeram7_64x256``
+     - 33.25 x 46.8
+     - 1,556
+     - 2 (scheduler)
+   * - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - 281
+     - 4 a slice
+   * - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 702
+     - 1 a slice
+
+.. list-table:: Levels (plan estimates until trial synthesis)
+   :header-rows: 1
+
+   * - level
+     - cells
+     - cell area (um2)
+     - macro area (um2)
+     - utilisation
+     - core (um2)
+     - core (um)
+   * - ``fcs_ledger``
+     - 22,000
+     - 2,860
+     - 1,826
+     - 54%
+     - 8,680
+     - 116 x 75
+   * - ``fcs_sched``
+     - 20,000
+     - 2,600
+     - 4,517
+     - 52%
+     - 13,690
+     - 69 x 199
+   * - ``fcs_top`` (own)
+     - 10,000
+     - 1,300
+     - sensor 400
+     -
+     -
+     -
+
+That is about 118,000 cells and 26 SRAM macros. The largest flop groups, which
+the trial synthesis will check first, are the slice's per-remote state (about
+100 bits a remote, 6,400 flops at 64 remotes) and the scheduler's two loaded
+flow words a port (4,096 flops), its shapers (3,072), its open slots (about
+2,200) and its window counts (768). Together they are half the scheduler's
+planned cells, so the scheduler estimate is the one most likely to grow.
+
+The die is about 325 x 203 um (1.6:1, 66,000 um2), with a 2 um margin inside
+the die edge.
+
+- ``u_sched`` stands along the west edge at full height (x 2 to 71), so its
+  receive and transmit pins face the MAC pins and its north edge meets the
+  port-ready pins.
+- A 10 um channel, then the slices in two columns (x 81 to 197 and 207 to 323)
+  with a 10 um channel between them: ``u_ledger0`` south-west, ``u_ledger1``
+  north-west, ``u_ledger2`` south-east, ``u_ledger3`` north-east. The north
+  pair is mirrored about the x axis, so that every slice's pins face the band.
+- The central band runs from y 77 to 126 across both columns. It holds the
+  top's own logic (router, registers, counters, sensor interface) and the
+  sensor. At about 1,300 um2 of cells in 11,000 um2 it is lightly used,
+  because it must be tall enough for the sensor and its halo.
+- ``thermal_sensor`` is centred at 40% of the width and 55% of the height
+  (130, 111.65 um). With its 4 um halo it covers x 116 to 144 and y 97.65 to
+  125.65, so the halo reaches the band's north edge with 0.35 um to spare. It
+  has routing blockages on M1 to M5. The scheduler-to-slice buses pass it on
+  M1 to M5 around the halo, or over it on M6 and M7.
+- Every other top channel is at most 10 um wide. The AXI4-Lite, ``axil_clken``,
+  clock and reset pins sit on the south edge at the channel between the two
+  columns, next to the clock unit. The test pins are on the east edge.
+
+Static IR drop is shared between the levels, because their drops add: 1.0% in
+each partition and 2.0% at the top, so that no cell sees more than 3%. The
+sensor's pins must see at most 1%, which is half the top's share. The VDD and
+VSS feed lattices on M9 (50 um pitch, each feed a pad's width of source points)
+are offset so that one feed of each lands on the straps over the sensor.
+
+Partition timing budgets
+------------------------
+
+Every partition port is registered inside its partition, and the top adds only
+the router's decode and repeaters. Of the 1,024 ps period, 30 ps is setup
+uncertainty and each partition keeps 300 ps inside for its port register's
+clock-to-output, the port buffer and the wire to its edge. A path from one
+partition to the other then leaves 1,024 - 30 - 2 x 300 = 394 ps to the top.
+
+The longest such path runs from the scheduler's east edge around the sensor to
+the far end of an east slice, about 280 um of top wiring. We assume about
+0.6 ps/um for repeated M6 and M7 wiring in ASAP7 at the slow corner (0.63 V,
+100 C), which is an estimate from the layers' resistance and a BUFx4 stage
+delay, to be confirmed by the first placed top. That gives about 170 ps for the
+wire and 40 ps for the decode gate and two buffers, so the top keeps about
+180 ps in hand (394 - 170 - 40). The audit latency needs no more than this,
+since the top adds no register on the way (edge 1 to edge 2 above).
+
+Pins that face the die edge take the top budget at the pin plus the top's own
+part (30 ps for the MAC and port-ready pins, which face the scheduler across
+the margin, and 250 ps for the test pins that cross the die). The budgets for
+every port group, in both modes, are tabled in *Tsavorite-FCS partition port
+budgets*. Each slice meets them in all four of its placements.
+
+Model checking
+--------------
+
+The bundle and audit protocol and the ledger pipeline were model-checked in
+Murphi (rumur) before their RTL was written. ``make model`` runs both models,
+the protocol model twice, and fails when one reports an error or runs past
+five minutes.
+
+.. list-table:: Results
+   :header-rows: 1
+
+   * - run
+     - states
+     - rules fired
+     - time (4 threads)
+     - result
+   * - bundle protocol, remote answers requests only
+     - 4,363,009
+     - 24,738,552
+     - 132 s
+     - no error
+   * - bundle protocol, remote also sends audits unasked
+     - 4,770,595
+     - 28,433,938
+     - 154 s
+     - no error
+   * - ledger pipeline
+     - 2,886,247
+     - 65,513,509
+     - 167 s
+     - no error
+
+The bundle protocol model has one remote, its slice and the scheduler's window
+for it. It covers bundle close with sequence, transmit, loss of frames to the
+remote, loss, delay and reordering of audits, audit timer expiry at any time,
+audit requests with the last transmitted sequence, the remote's rules,
+reconcile by the received map, reclaim, reissue with the window entry kept,
+credit counts, grant return, and reissue and request credits. A message that a
+state does not expect is an error. It checks that no credit reaches the remote
+twice, that every credit is held in exactly one place, that the window count
+matches the bundles holding entries, that at most a window of bundles is in
+flight, that no log word of an unaudited bundle is overwritten, that the ledger
+holds the counts of the unaudited bundles and that the credit totals always
+agree. It checks for deadlock, and that from every state a state is reachable
+in which every credit has reached the remote once and been audited. The run in
+which the remote only answers requests shows that the audit timer alone brings
+every lost bundle to light.
+
+To finish within five minutes it is cut down as follows.
+
+- The window is 2 instead of 4, and the map has 2 bits.
+- Sequences are modulo 8 and credit counts modulo 4. An audit or audit request
+  that falls half the sequence space behind is dropped, which stands for the
+  bound on the fabric's round trip.
+- Three credits are granted in a run, in bundles of up to two records, and
+  runs follow one another for ever.
+- One reissue credit and one request credit stand for the slice's two of each,
+  which its other remotes may hold.
+- The link to the remote holds one frame, in order, and the frame buffer holds
+  three.
+- The timer may expire at any time, and the closes by age, fifth flow and slot
+  need are one close that may happen at any time.
+- Other remotes, classes, ports and the pass-over are left out. So are the
+  ledger pipeline (an update is atomic here), CRC errors (a bad frame is a
+  lost one) and the latencies of the notices, except that the transmitted
+  notice may arrive after the remote's audit.
+
+The ledger pipeline model runs one rule an edge, with two lanes, three stages of
+pipeline registers in each, the in-flight entries with their flags, and the
+banks. Words are reduced to three (two in one bank, one in the other),
+in-flight bundles to three with counts of 1 or 2, ``outstanding`` saturates at
+7 and ``granted`` wraps at 4. At each edge the audit lane may reconcile any
+bundle, the drain lane may take any flagged bundle in another bank, and a
+notice may arrive. It checks that two writes never go to one bank, that a
+decrement never finds less than its own count, and that once the pipeline
+drains every word's ``outstanding`` equals the counts sent less those audited
+and ``granted`` counts every closed bundle. It leaves out SEC-DED (a word is
+read as written), register reads and the order of audits within a remote.
+
+The models found three faults in the first reading of the plan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - counterexample
+     - rule now
+     - test
+   * - M1
+     - Bundles 1 and 2 of a remote are lost, an audit request brings an audit
+       with an empty map, bundle 1 takes the only reissue credit and bundle 2
+       is passed by. Bundle 1's reissue (sequence 3) is received and released,
+       a new bundle opens and closes as sequence 4, and takes the log word of
+       bundle 2 before its reissue is built.
+     - a lost bundle holds the walk until a reissue credit is free
+     - ``loss``
+   * - M2
+     - With the bypass only at the update stage, two cancels on one word read
+       two cycles apart: the second reads the bank at the edge the first
+       enters the update stage, and finds neither the bank nor the update
+       register holding the first's result when it updates. ``granted`` ends
+       1 instead of 3.
+     - every pipeline register loaded at an edge takes the word written at
+       that edge
+     - ``stress``
+   * - M3
+     - A bundle reconciled while its increment is still flagged, with the
+       cancel making no ledger write, leaves ``granted`` short by its count.
+     - the cancelling step writes ``granted`` (and ``reclaimed``)
+     - ``stress``
+
+Verification
+------------
+
+Reference model
+~~~~~~~~~~~~~~~
+
+``model/fcs_model.py`` is the executable form of this specification at
+transaction level: flows and DRR with quanta and the pass-over, shapers, the
+builder with eight open slots, windows, the fifth-flow close and grant returns,
+the slices with sequences, in-flight entries, audit handling by map, reclaim,
+reissue, timers and audit requests, ledger words with saturation, and the
+remotes' rules. It packs every transmit frame into beats and reads it back at
+the remote, and packs every receive message and parses it, with the CRC of the
+interface note. ``pack_bundle_frame`` gives the testbench engineer a cross-check
+of the frame layout. The model steps one core cycle at a time but ignores bank
+conflicts, pipeline latency and the latencies inside the slice, so it states
+what is delivered and counted, not when.
+
+``python3 model/fcs_model.py`` runs its scenarios and ``python3 -m pytest
+model`` runs them with the layout and audit-handling tests. Every scenario
+checks credit conservation for each flow, the window limit, the ledger words
+and that no credit reaches a remote twice, and most end by draining and
+checking that every granted credit reached its remote once.
+
+.. list-table:: Reference model scenarios
+   :header-rows: 1
+
+   * - scenario
+     - case
+     - result
+   * - ``workload``
+     - flows over all 256 remotes, every port ready
+     - 1,000 grants per kcycle
+   * - ``R1``
+     - two remotes of slice 0 in all eight classes
+     - 1,000 grants per kcycle, 6 records a bundle
+   * - ``R1-one-record``
+     - 16 remotes of slice 0 in one class, one-record bundles
+     - 1,000 grants, bundles and reconciles per kcycle
+   * - ``R3``
+     - a silent remote at the head of 8 ports
+     - 1,000 grants per kcycle, its window held at 4
+   * - ``R4``
+     - transmit stall of three timer periods, every second audit and every
+       seventh frame lost
+     - 248 reissues, every credit delivered once
+   * - ``R5``
+     - requests for the served flow every third cycle
+     - backlog kept
+   * - ``R6``
+     - one-credit quanta and requests
+     - 790 bank accesses per kcycle per bank
+   * - ``R7``
+     - one port, bucket 1, rate 1,000
+     - 77 grants in 5,000 cycles, bound 78
+   * - ``S1``
+     - a dead remote at the head of every port
+     - 1,000 grants per kcycle
+   * - ``S2``
+     - the last two bundles to a remote lost
+     - both reissued after one audit request
+   * - ``S3``
+     - the middle bundle of three lost
+     - only it is reclaimed and reissued
+   * - ``S4``
+     - a lost bundle of 16 records over four flows
+     - reissue repeats the four flows and counts
+   * - ``S5``
+     - every bundle on one ledger word
+     - word ends at zero with every grant counted
+   * - ``S6``
+     - two ports race for a remote's last entry, eligibility four cycles old
+     - grants given back, none lost
+   * - ``M1``
+     - three remotes of one slice each lose three bundles in a row
+     - walks wait for reissue credits, every credit delivered once
+
+Testbench
+~~~~~~~~~
+
+One self-checking top-level testbench, written from this specification and the
+interface note by an engineer who did not write the RTL, tests every level in
+place. It models the remotes as *Tsavorite-FCS interface, Remote behaviour*
+states and the MAC on both sides. In every run it checks that no credit
+reaches a remote twice and that the sequences a remote receives never run more
+than four ahead of the last sequence that its delivered audits reported. At the
+end of every run, once the traffic has drained, it checks that each flow's
+requested credits equal its backlog (read from its FLOW register) plus the new
+records sent, and the event counters against its own counts. Each run prints
+``BENCH PASS`` at its end.
+
+.. list-table:: Runs
+   :header-rows: 1
+
+   * - run
+     - what it does
+     - covers
+   * - ``workload``
+     - Every port ready, flows over all remotes, remotes that audit promptly.
+       It prints ``FIGURE grants_per_kcycle`` (1000), then sends a four-bundle
+       audit with a wrong count at slice 3 and prints ``FIGURE
+       audit_latency_cycles``. Its activity gives power.
+     - R8, rate
+   * - ``one_slice``
+     - All traffic in slice 0, first two remotes in all eight classes and then
+       16 remotes in one class, at 1,000 grants per kcycle in both.
+     - R1
+   * - ``resets``
+     - ``rst_n`` alone and ``s_axil_aresetn`` alone in mid-traffic, and an
+       access in the first cycle after each ends.
+     - resets
+   * - ``axil``
+     - The register map, and a master on its own phase that drops ready after
+       each transfer, with the assertion that ``clk_axil`` rises on the
+       master's edges.
+     - R2
+   * - ``window``
+     - One remote's audits withheld beyond its window while the others keep
+       the full rate, with no unaudited log word overwritten.
+     - R3
+   * - ``loss``
+     - Lost bundles and audits, a long transmit stall, the last bundles of a
+       burst lost, one bundle lost in the middle of three, three remotes of one
+       slice losing three bundles each at once, and reissues of reissues.
+     - R4, S2, S3, M1
+   * - ``errors``
+     - CRC, ``tuser``, format and stale audits, and a credit mismatch with
+       ``irq``.
+     - events
+   * - ``flows``
+     - Requests for the served flow, one-credit quanta and requests with the
+       rate reported, flow-table writes while running, backlog saturation.
+     - R5, R6
+   * - ``shaper``
+     - One eligible port holding one token, and the shaper bounds.
+     - R7
+   * - ``ecc``
+     - Single and double errors planted with ``ECC_INVERT``, and ledger reads
+       while the word is updated.
+     - SEC-DED
+   * - ``stress``
+     - A dead remote at the head of every port, a lost four-flow bundle, all
+       bundles on one ledger word (both lanes on one bank, reconciles while
+       flagged), and two ports taking one remote's last place.
+     - S1, S4, S5, S6, M2, M3
+
+The eleven runs must take under 40 seconds together, because the sign-off
+flow repeats them for gate-level simulation and mutants.
+
+Open points
+-----------
+
+- Requests. The interface note lets ``mac_rx_tready`` fall only for reset,
+  initialisation and a full audit queue. A stream of one-credit requests for
+  flows of one bank that are not loaded, one a cycle, needs two accesses a
+  cycle in a single-port bank, and fills that bank's request queue within a
+  few cycles. We propose that ``mac_rx_tready`` is also low while the request
+  queue of the bank of the request in the receive register is full. Until the
+  interface note says so, the testbench keeps such streams below one request
+  every two cycles for each bank.
+- Window entries in REMOTE_STATE. The window count lives in the scheduler,
+  and a bundle that is still open holds an entry that the slice does not know
+  of. We read bits [31:24] as the entries held by the remote's closed bundles
+  and by its reissue requests not yet answered, as the slice counts them. That
+  is the scheduler's count less the remote's open bundles.
