@@ -2,7 +2,7 @@
 package fcs_pkg;
 
   // SIZING
-  parameter int REMOTES_PER_SLICE = 64;   // 48 to 64
+  parameter int REMOTES_PER_SLICE = 48;   // 48 to 64, chosen by trial synthesis
   parameter int SLICES = 4;
   parameter int REMOTES = SLICES * REMOTES_PER_SLICE;
   parameter int PORTS = 64;
