@@ -323,9 +323,11 @@ bundle's ledger word written by edge 6 and its fourth by edge 9, in every
 slice, when its slice's audit queue is empty (``FIGURE audit_latency_cycles``).
 The slice's ``mismatch`` and ``stale`` events for an audit pulse in the cycle
 after the edge that writes its last ledger word (for a stale audit, the edge
-that would have written its first). IRQ_STATUS takes the event at the next
-edge and ``irq`` follows at the edge after that, so for a four-bundle audit
-with a credit mismatch ``irq`` rises at edge 11 when bit 3 is enabled.
+that would have written its first). The top registers slice events once
+before they reach IRQ_STATUS, so IRQ_STATUS takes the event two edges later
+and ``irq`` follows at the edge after that. For a four-bundle audit with a
+credit mismatch ``irq`` therefore rises at edge 12 when bit 3 is enabled, and
+the audit latency is that edge minus 3.
 
 Grants
 ------

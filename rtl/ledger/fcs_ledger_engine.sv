@@ -247,6 +247,8 @@ module fcs_ledger_engine
   logic [COUNT_BITS-1:0]   stage_count;
   logic                    stage_pending;
   logic                    stage_received_now;
+  logic                    stage_last;
+  logic                    op_last;
 
   assign issue_valid = take || issue_go;
   assign issue_address = take ? {head_local, lookup_class[0]} : {engine_local, engine_class[candidate_slot]};
@@ -261,6 +263,7 @@ module fcs_ledger_engine
 
   always_ff @(posedge clk) begin
     stage_speculative <= take;
+    stage_last <= candidate == engine_distance;
     stage_received <= candidate_received;
     stage_local <= take ? head_local : engine_local;
     stage_count <= take ? lookup_count[0] : engine_count[candidate_slot];
@@ -273,6 +276,7 @@ module fcs_ledger_engine
   assign op_count = stage_count;
   assign op_increment = stage_pending;
   assign op_reclaim = !stage_received_now;
+  assign op_last = stage_speculative ? engine_distance == 3'd1 : stage_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -358,15 +362,29 @@ module fcs_ledger_engine
     end
   end
 
+  // The check's events wait for the audit's last ledger write (three edges after
+  // its lane cycle), so that irq shows when the audit is done. A duplicate or a
+  // stale audit has no write and reports at the edge of its would-be first one.
+  logic             mismatch_hold;
+  logic             audit_done;
+  logic [1:0]       done_delay;
+  logic [1:0]       stale_delay;
+
+  assign audit_done = (op_write && op_last) || (engine_valid && engine_first && case_duplicate);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       check_valid <= 1'b0;
+      done_delay <= '0;
+      stale_delay <= '0;
       event_mismatch <= 1'b0;
       event_stale <= 1'b0;
     end else begin
       check_valid <= commit_write;
-      event_mismatch <= check_valid && check_total + CREDIT_BITS'(check_sum) != check_credits;
-      event_stale <= engine_valid && engine_first && !case_audit && !case_duplicate;
+      done_delay <= {done_delay[0], audit_done};
+      stale_delay <= {stale_delay[0], engine_valid && engine_first && !case_audit && !case_duplicate};
+      event_mismatch <= done_delay[1] && mismatch_hold;
+      event_stale <= stale_delay[1];
     end
   end
 
@@ -374,6 +392,12 @@ module fcs_ledger_engine
     check_total <= engine_total;
     check_sum <= received_sum;
     check_credits <= engine_credits;
+  end
+
+  always_ff @(posedge clk) begin
+    if (check_valid) begin
+      mismatch_hold <= check_total + CREDIT_BITS'(check_sum) != check_credits;
+    end
   end
 
 endmodule
