@@ -1,0 +1,174 @@
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := place
+.SECONDARY:
+
+-include model/model.mk
+
+LEVELS := fcs_ledger fcs_sched fcs_top
+PARTITIONS := fcs_ledger fcs_sched
+VARIANT ?= base
+WORK := $(CURDIR)/build/flow
+STAMPS := $(WORK)/stamps/$(VARIANT)
+FLOORPLANS := $(WORK)/floorplan
+results = $(WORK)/results/asap7/$(1)/$(VARIANT)
+
+# The platform sets DONT_USE_CELLS itself, so the list goes on the command
+# line. DFFHQx4 has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT) \
+	FCS_ROOT=$(CURDIR) FLOORPLAN_DIR=$(FLOORPLANS)/$(1) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config/$(1).mk DONT_USE_CELLS='$(DONT_USE)'
+
+# SOURCES BY LEVEL
+rtl_fcs_ledger := rtl/fcs_pkg.sv rtl/common/fcs_clock_gate.sv rtl/common/fcs_ram_256x64.sv \
+	rtl/common/fcs_regfile_128x64.sv $(wildcard rtl/ledger/*.sv) rtl/fcs_ledger.sv
+rtl_fcs_sched := rtl/fcs_pkg.sv rtl/common/fcs_clock_gate.sv rtl/common/fcs_ram_256x32.sv \
+	rtl/common/fcs_ram_64x256.sv $(wildcard rtl/sched/*.sv rtl/sched_tx/*.sv) rtl/fcs_sched.sv
+rtl_fcs_top := rtl/fcs_pkg.sv $(wildcard rtl/common/*.sv rtl/*/*.sv) rtl/fcs_sched.sv rtl/fcs_ledger.sv rtl/fcs_top.sv
+synth_config = flow/config/synth.mk flow/config/$(1).mk
+layout_config = flow/config/layout.mk flow/config/$(1).mk flow/constraints/$(1)_func.sdc
+floorplan_hooks := flow/hooks/macro_place.tcl flow/hooks/scan_swap.tcl flow/hooks/check_floorplan.tcl
+place_hooks := flow/hooks/check_constraints.tcl flow/hooks/post_place.tcl
+sensor_views := $(wildcard views/thermal_sensor/thermal_sensor*.lef views/thermal_sensor/thermal_sensor*.lib)
+
+# CONTENT STAMPS
+# A stamp is rewritten only when the content of its inputs changes, so a stage
+# is redone after a real edit and left alone after a touch or a fresh checkout.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(DONT_USE) $(VARIANT)'; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $@"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+$(STAMPS)/%.yosys: FORCE
+	$(call stamp,$(rtl_$*) $(call synth_config,$*))
+
+$(STAMPS)/%.constraints: FORCE
+	$(call stamp,flow/constraints/$*_func.sdc)
+
+$(STAMPS)/%.floorplan: FORCE
+	$(call stamp,$(call layout_config,$*) $(floorplan_hooks) $(if $(filter fcs_top,$*),$(sensor_views)))
+
+$(STAMPS)/%.place: FORCE
+	$(call stamp,$(call layout_config,$*) $(place_hooks))
+
+# FLOORPLAN SCRIPTS
+# The generator runs every time; a script it writes is replaced only when its
+# content changes.
+floorplan_scripts = $(addprefix $(FLOORPLANS)/$(1)/,area.mk pins.tcl macros.tcl pdn.tcl)
+
+$(FLOORPLANS)/%/area.mk: FORCE
+	@$(PYTHON) flow/floorplan/generate.py $* $(FLOORPLANS)/$*.new
+	@mkdir -p $(FLOORPLANS)/$*
+	@for file in $(FLOORPLANS)/$*.new/*; do \
+	  cmp -s $$file $(FLOORPLANS)/$*/$${file##*/} || cp $$file $(FLOORPLANS)/$*/; \
+	done
+	@rm -rf $(FLOORPLANS)/$*.new
+
+$(FLOORPLANS)/%/pins.tcl $(FLOORPLANS)/%/macros.tcl $(FLOORPLANS)/%/pdn.tcl: $(FLOORPLANS)/%/area.mk ;
+
+# SYNTHESIS
+# A change of constraints alone reloads the netlist without synthesising it again.
+$(call results,%)/1_2_yosys.v: $(STAMPS)/%.yosys | $(FLOORPLANS)/%/area.mk
+	$(call ORFS,$*) do-yosys-canonicalize do-yosys
+
+$(call results,%)/1_synth.odb: $(call results,%)/1_2_yosys.v $(STAMPS)/%.constraints
+	cp flow/constraints/$*_func.sdc $(call results,$*)/1_2_yosys.sdc
+	$(call ORFS,$*) do-1_synth
+
+# The top reads the partitions as blocks.
+$(call results,fcs_top)/1_2_yosys.v: $(foreach p,$(PARTITIONS),$(call results,$(p))/$(p).lef)
+
+# FLOORPLAN, PLACEMENT
+$(call results,%)/2_floorplan.odb: $(call results,%)/1_synth.odb $(call floorplan_scripts,%) $(STAMPS)/%.floorplan
+	$(call ORFS,$*) do-floorplan
+
+$(call results,%)/3_3_place_gp.odb: $(call results,%)/2_floorplan.odb $(STAMPS)/%.place
+	$(call ORFS,$*) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(call results,%)/3_place.odb: $(call results,%)/3_3_place_gp.odb
+	$(call ORFS,$*) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# PARTITION VIEWS
+# One session a corner, so that each view keeps its own clock-to-output, and
+# no driver on the clock port, which write_timing_model would add to every arc.
+define views
+$(call results,$(1))/$(1).lef: $(call results,$(1))/3_place.odb flow/hooks/abstract_load.tcl
+	for corner in slow fast typ; do \
+	  $(call ORFS,$(1)) ABSTRACT_SOURCE=3_place CORNERS=$$$$corner \
+	    PLATFORM_TCL=$(CURDIR)/flow/hooks/abstract_load.tcl do-generate_abstract || exit 1; \
+	done
+endef
+$(foreach p,$(PARTITIONS),$(eval $(call views,$(p))))
+
+# TARGETS
+.PHONY: $(addprefix synth-,$(LEVELS)) $(addprefix place-,$(LEVELS)) $(addprefix views-,$(PARTITIONS)) place ci-flow
+$(foreach level,$(LEVELS),$(eval synth-$(level): $(call results,$(level))/1_synth.odb))
+$(foreach level,$(LEVELS),$(eval place-$(level): $(call results,$(level))/3_place.odb))
+$(foreach level,$(PARTITIONS),$(eval views-$(level): $(call results,$(level))/$(level).lef))
+place: $(addprefix place-,$(LEVELS))
+
+# CI runs the main partition through global placement; the hooks stop the
+# flow on an unconstrained endpoint, a name that matches nothing, an illegal
+# macro or an unconnected supply.
+ci-flow: $(call results,fcs_ledger)/3_3_place_gp.odb
+
+# SIGN-OFF CHECKS BEFORE LAYOUT
+.PHONY: signoff-design
+signoff-design:
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only lock,design --out build/signoff-$$level-design || exit 1; \
+	done
+
+# PICTURES
+# Small placement pictures for the run records, from the placed databases.
+runs/%_placed.png: $(call results,%)/3_place.odb flow/report/picture.tcl
+	PICTURE_DB=$< PICTURE_PNG=$@ PICTURE_WIDTH=480 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/report/picture.tcl
+
+.PHONY: pictures
+pictures: $(foreach level,$(LEVELS),runs/$(level)_placed.png)
+
+# CONTINUOUS INTEGRATION
+# The partitions' early checks read what CI built: the ledger's database after
+# global placement and the scheduler's netlist. The top's netlist is
+# synthesised with the partitions as black boxes, since their views come from
+# layouts that CI does not build. Yosys gives each black-box instance a stray
+# "port" parameter that OpenSTA cannot parse, so it is removed.
+early_top := $(WORK)/results/asap7/fcs_top/early/1_2_yosys.v
+
+$(early_top): $(STAMPS)/fcs_top.yosys | $(FLOORPLANS)/fcs_top/area.mk
+	$(call ORFS,fcs_top) FLOW_VARIANT=early SYNTH_BLACKBOXES="fcs_sched fcs_ledger" \
+	  MACRO_SLOW_LIBS=$(CURDIR)/views/thermal_sensor/thermal_sensor_slow.lib \
+	  do-yosys-canonicalize do-yosys
+	$(PYTHON) -c "import re,sys; p=sys.argv[1]; t=open(p).read(); open(p,'w').write(re.sub(r'(fcs_sched|fcs_ledger) #\(\s*\.port\([^)]*\)\s*\)', r'\1', t))" $@
+
+.PHONY: ci ci-signoff ci-early ci-targets
+ci: ci-signoff ci-flow ci-early ci-targets
+
+ci-signoff:
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only lock,design,bench --out build/signoff-$$level-ci || exit 1; \
+	done
+
+ci-early: ci-flow $(call results,fcs_sched)/1_2_yosys.v $(early_top)
+	signoff run signoff/fcs_ledger.toml --early $(call results,fcs_ledger)/3_3_place_gp.odb \
+	  --out build/signoff-fcs_ledger-early
+	signoff run signoff/fcs_sched.toml --early $(call results,fcs_sched)/1_2_yosys.v \
+	  --out build/signoff-fcs_sched-early
+	signoff run signoff/fcs_top.toml --early $(early_top) --out build/signoff-fcs_top-early
+
+ci-targets: ci-flow
+	$(PYTHON) checks/floorplan_targets.py fcs_ledger $(call results,fcs_ledger)/2_floorplan.odb --stage floorplan
+	$(PYTHON) checks/floorplan_targets.py fcs_ledger $(call results,fcs_ledger)/3_3_place_gp.odb
+	GOOD_ODB=$(call results,fcs_ledger)/2_floorplan.odb BAD_ODB=$(WORK)/bad_floorplan.odb \
+	  openroad -no_init -no_splash -exit tests/cases/targets_bad_floorplan.tcl
+	! $(PYTHON) checks/floorplan_targets.py fcs_ledger $(WORK)/bad_floorplan.odb --stage floorplan

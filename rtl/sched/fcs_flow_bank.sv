@@ -1,0 +1,600 @@
+// One flow-table bank: a 256x32 RAM for the 16 ports of one bank, their write-backs, prefetches, requests and register accesses.
+module fcs_flow_bank
+  import fcs_pkg::*;
+(
+  input  logic                         clk,
+  input  logic                         rst_n,
+
+  // INITIALISATION
+  input  logic                         init_active,
+  input  logic [7:0]                   init_address,
+
+  // REQUEST QUEUE
+  input  logic                         push_valid,
+  input  logic [3:0]                   push_member,
+  input  logic [3:0]                   push_index,
+  input  logic [BACKLOG_BITS-1:0]      push_credits,
+  output logic                         push_space,
+
+  // REGISTER ACCESS
+  input  logic                         access_valid,
+  input  logic                         access_write,
+  input  logic [3:0]                   access_member,
+  input  logic [3:0]                   access_index,
+  input  logic [19:0]                  access_config,
+  output logic                         access_done,
+  output logic [31:0]                  access_data,
+
+  // PORTS OF THE BANK, MEMBER m IS PORT 4m + BANK
+  input  logic [15:0]                  head_valid,
+  input  logic [16*4-1:0]              head_index,
+  input  logic [16*32-1:0]             head_word,
+  input  logic [15:0]                  next_valid,
+  input  logic [16*4-1:0]              next_index,
+  input  logic [16*BACKLOG_BITS-1:0]   next_backlog,
+  input  logic [16*FLOWS_PER_PORT-1:0] active,
+  input  logic [15:0]                  event_request,
+  input  logic [15:0]                  switch_ready,
+  input  logic [15:0]                  fill_ready,
+  input  logic [15:0]                  grant,
+  output logic [15:0]                  lane_head,
+  output logic [15:0]                  lane_next,
+  output logic [BACKLOG_BITS-1:0]      lane_sum,
+  output logic [BACKLOG_BITS-1:0]      lane_sum_granted,
+  output logic [15:0]                  drop_head,
+  output logic [15:0]                  drop_next,
+  output logic [15:0]                  event_go,
+  output logic [15:0]                  prefetch_issue,
+  output logic [15:0]                  prefetch_cancel,
+  output logic [3:0]                   prefetch_index,
+  output logic [15:0]                  prefetch_data_valid,
+  output logic [31:0]                  ram_data,
+  output logic [15:0]                  update_valid,
+  output logic [FLOWS_PER_PORT-1:0]    update_bits,
+  output logic                         update_active,
+  output logic [1:0]                   overflow
+);
+
+  // Access budget, worst case of one-credit quanta and one-credit requests. Every grant ends its
+  // head, so it costs its bank one write-back and one prefetch, and every request for a flow held
+  // in RAM costs a read and a write. Round robin over 64 ports gives each bank one grant in four
+  // cycles, so a bank sees 1 write-back + 1 prefetch + 1 request read + 1 request write = 4
+  // accesses in 4 cycles, all of its cycles. When both wait, the event queue and the request lane
+  // therefore split the RAM evenly: the lane takes it after losing twice in a row. Write-backs and
+  // prefetches then keep their share of one grant in four cycles, and requests beyond the other
+  // half wait in the queue, which holds mac_rx_tready low. Requests for loaded flows use no cycle.
+
+  localparam int QUEUE_DEPTH = 4;
+  localparam int EVENT_DEPTH = 2;
+  localparam logic [1:0] KIND_ADD = 2'd0;
+  localparam logic [1:0] KIND_READ = 2'd1;
+  localparam logic [1:0] KIND_WRITE = 2'd2;
+
+  // REQUEST QUEUE
+  logic [2:0]                queue_count;
+  logic [3:0]                queue_member [QUEUE_DEPTH];
+  logic [3:0]                queue_index [QUEUE_DEPTH];
+  logic [BACKLOG_BITS-1:0]   queue_credits [QUEUE_DEPTH];
+  logic                      queue_pop;
+  logic [QUEUE_DEPTH:0]      queue_at;         // queue_count == i, from the register
+
+  // LANE
+  logic                      access_busy;
+  logic                      lane_is_access;
+  logic                      lane_valid;
+  logic [3:0]                lane_member;
+  logic [3:0]                lane_index;
+  logic [15:0]               lane_select;
+  logic                      view_head_valid;
+  logic [3:0]                view_head_index;
+  logic [BACKLOG_BITS-1:0]   view_head_backlog;
+  logic                      view_next_valid;
+  logic [3:0]                view_next_index;
+  logic [BACKLOG_BITS-1:0]   view_next_backlog;
+  logic                      view_granted;
+  logic                      in_head;
+  logic                      in_next;
+  logic                      hold_inflight;
+  logic                      hold_writeback;
+  logic                      lane_flops;
+  logic                      lane_wants_ram;
+  logic                      lane_takes_ram;
+  logic [1:0]                lane_wait;
+  logic [BACKLOG_BITS-1:0]   lane_credits;
+  logic                      lane_granted;
+  logic                      hold_apply;
+
+  // APPLY STAGE
+  logic                      apply_valid;
+  logic [3:0]                apply_member;
+  logic                      apply_head;
+  logic [BACKLOG_BITS-1:0]   apply_backlog;
+  logic [BACKLOG_BITS-1:0]   apply_credits;
+  logic                      apply_granted;
+  logic [BACKLOG_BITS+1:0]   apply_total;
+  logic [BACKLOG_BITS+1:0]   apply_total_granted;
+  logic [15:0]               apply_select;
+  logic                      apply_granted_now;
+
+  // READ-MODIFY-WRITE
+  logic                      rmw_valid;
+  logic [1:0]                rmw_kind;
+  logic [3:0]                rmw_member;
+  logic [3:0]                rmw_index;
+  logic [BACKLOG_BITS-1:0]   rmw_operand;      // credits to add, or the loaded backlog for an access
+  logic                      rmw_granted;      // the loaded head was granted when its backlog was taken
+  logic                      rmw_is_access;
+  logic                      rmw_loaded;
+  logic                      write_phase;
+  logic [BACKLOG_BITS:0]     rmw_sum;
+  logic [BACKLOG_BITS-1:0]   rmw_kept;
+  logic [31:0]               rmw_word;
+
+  // EVENT QUEUE
+  logic [1:0]                event_count;
+  logic                      event_wb_valid [EVENT_DEPTH];
+  logic [3:0]                event_member [EVENT_DEPTH];
+  logic [3:0]                event_wb_index [EVENT_DEPTH];
+  logic [31:0]               event_wb_data [EVENT_DEPTH];
+  logic                      event_space;
+  logic                      event_wants_ram;
+  logic                      event_takes_ram;
+  logic                      event_pop;
+  logic [EVENT_DEPTH:0]      event_at;         // event_count == i, from the register
+  logic [15:0]               event_candidates;
+  logic [15:0]               event_above;
+  logic [15:0]               event_upper;
+  logic [15:0]               event_upper_first;
+  logic [15:0]               event_upper_prefix;
+  logic                      event_upper_found;
+  logic [15:0]               event_all_first;
+  logic [15:0]               event_all_prefix;
+  logic                      event_all_found;
+  logic [15:0]               event_select;
+  logic                      event_push;
+  logic                      event_push_wb;
+  logic [3:0]                event_push_member;
+  logic [31:0]               event_push_word;
+  logic [3:0]                event_push_index;
+
+  // PREFETCH
+  logic [15:0]               prefetch_select;
+  logic [FLOWS_PER_PORT-1:0] prefetch_active;
+  logic [3:0]                prefetch_head;
+  logic                      prefetch_head_valid;
+  logic [FLOWS_PER_PORT-1:0] prefetch_masked;
+  logic [FLOWS_PER_PORT-1:0] prefetch_upper;
+  logic [FLOWS_PER_PORT-1:0] prefetch_upper_prefix;
+  logic [FLOWS_PER_PORT-1:0] prefetch_masked_prefix;
+  logic [FLOWS_PER_PORT-1:0] prefetch_upper_first;
+  logic                      prefetch_upper_found;
+  logic [FLOWS_PER_PORT-1:0] prefetch_masked_first;
+  logic                      prefetch_found;
+  logic [FLOWS_PER_PORT-1:0] prefetch_onehot;
+  logic [3:0]                prefetch_candidate;
+  logic                      prefetch_inflight;
+  logic [3:0]                prefetch_member;
+  logic [3:0]                prefetch_read_index;
+
+  // ACTIVE MAP UPDATE
+  logic                      written;
+  logic [3:0]                written_member;
+  logic [3:0]                written_index;
+  logic                      written_enable;
+  logic [REMOTE_BITS-1:0]    written_remote;
+  logic [BACKLOG_BITS-1:0]   written_backlog;
+
+  // RAM
+  logic                      chip_enable;
+  logic                      write_enable;
+  logic [7:0]                address;
+  logic [31:0]               write_data;
+  logic [31:0]               read_data;
+
+  // LANE SELECTION
+  // A register access goes ahead of queued requests.
+  assign lane_is_access = access_valid & ~access_busy;
+  assign lane_valid = lane_is_access | (queue_count != '0);
+  assign lane_member = lane_is_access ? access_member : queue_member[0];
+  assign lane_index = lane_is_access ? access_index : queue_index[0];
+  assign lane_select = 16'(1) << lane_member;
+
+  always_comb begin
+    view_head_valid = 1'b0;
+    view_head_index = '0;
+    view_head_backlog = '0;
+    view_next_valid = 1'b0;
+    view_next_index = '0;
+    view_next_backlog = '0;
+    view_granted = 1'b0;
+    for (int m = 0; m < 16; m++) begin
+      if (lane_select[m]) begin
+        view_head_valid = view_head_valid | head_valid[m];
+        view_head_index = view_head_index | head_index[m*4 +: 4];
+        view_head_backlog = view_head_backlog | head_word[m*32 +: BACKLOG_BITS];
+        view_next_valid = view_next_valid | next_valid[m];
+        view_next_index = view_next_index | next_index[m*4 +: 4];
+        view_next_backlog = view_next_backlog | next_backlog[m*BACKLOG_BITS +: BACKLOG_BITS];
+        view_granted = view_granted | grant[m];
+      end
+    end
+  end
+
+  // LANE RESOLUTION
+  // A request for a loaded flow is added in flops, one cycle later in the apply stage. A flow
+  // whose prefetch data is on the RAM output, or whose write-back still waits in the event queue,
+  // is held until it settles, and so is any operation on the port that the apply stage is
+  // changing. A register access always goes to the RAM, which holds the configuration of loaded
+  // flows too, and takes the backlog from the loaded copy.
+  assign in_head = view_head_valid & (view_head_index == lane_index);
+  assign in_next = view_next_valid & (view_next_index == lane_index);
+  assign hold_inflight = prefetch_inflight & (prefetch_member == lane_member) & (prefetch_read_index == lane_index);
+
+  always_comb begin
+    hold_writeback = 1'b0;
+    for (int i = 0; i < EVENT_DEPTH; i++) begin
+      if ((event_count > 2'(i)) & event_wb_valid[i] & (event_member[i] == lane_member) & (event_wb_index[i] == lane_index)) begin
+        hold_writeback = 1'b1;
+      end
+    end
+  end
+
+  assign hold_apply = apply_valid & (apply_member == lane_member);
+  assign lane_flops = lane_valid & ~lane_is_access & (in_head | in_next) & ~hold_apply;
+  assign lane_wants_ram = lane_valid & (lane_is_access | ~(in_head | in_next)) & ~hold_inflight & ~hold_writeback & ~hold_apply;
+
+  // RAM SCHEDULE
+  assign write_phase = rmw_valid & (rmw_kind != KIND_READ);
+  assign event_wants_ram = event_count != '0;
+  assign lane_takes_ram = lane_wants_ram & ~init_active & ~write_phase & (~event_wants_ram | (lane_wait == 2'd2));
+  assign event_takes_ram = event_wants_ram & ~init_active & ~write_phase & ~lane_takes_ram;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_wait <= '0;
+    end else if (lane_takes_ram) begin
+      lane_wait <= '0;
+    end else if (lane_wants_ram & event_takes_ram & (lane_wait != 2'd2)) begin
+      lane_wait <= lane_wait + 2'd1;
+    end
+  end
+
+  // LANE CAPTURE
+  // The loaded backlog is taken at resolution, with a grant in that cycle noted, and the apply
+  // stage adds the credits in the next cycle. A grant in the apply cycle takes the second sum, so
+  // request and grant both apply.
+  assign lane_credits = lane_is_access ? '0 : queue_credits[0];
+  assign lane_granted = in_head & view_granted;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      apply_valid <= 1'b0;
+    end else begin
+      apply_valid <= lane_flops;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lane_flops) begin
+      apply_member <= lane_member;
+      apply_head <= in_head;
+      apply_backlog <= in_head ? view_head_backlog : view_next_backlog;
+      apply_credits <= lane_credits;
+      apply_granted <= lane_granted;
+    end
+  end
+
+  // APPLY STAGE
+  assign apply_select = 16'(1) << apply_member;
+  assign apply_total = {2'b00, apply_backlog} + {2'b00, apply_credits} - {{(BACKLOG_BITS+1){1'b0}}, apply_granted};
+  assign apply_total_granted = apply_total - 1'b1;
+  assign lane_sum = apply_total[BACKLOG_BITS] ? '1 : apply_total[BACKLOG_BITS-1:0];
+  assign lane_sum_granted = apply_total_granted[BACKLOG_BITS] ? '1 : apply_total_granted[BACKLOG_BITS-1:0];
+  assign apply_granted_now = apply_head & ((apply_select & grant) != '0);
+  assign lane_head = apply_select & {16{apply_valid & apply_head}};
+  assign lane_next = apply_select & {16{apply_valid & ~apply_head}};
+
+  // REGISTER ACCESS TO A LOADED FLOW
+  // A write drops the flow from its slot, and the RAM word takes the loaded backlog.
+  assign drop_head = lane_select & {16{lane_takes_ram & lane_is_access & access_write & in_head}};
+  assign drop_next = lane_select & {16{lane_takes_ram & lane_is_access & access_write & in_next}};
+
+  // REQUEST QUEUE
+  // The write position is decoded from the registered count, so the pop decision, which comes
+  // late from the lane, only selects between two neighbouring positions.
+  assign queue_pop = ~lane_is_access & (lane_flops | lane_takes_ram);
+  assign push_space = queue_count != 3'(QUEUE_DEPTH);
+
+  always_comb begin
+    for (int i = 0; i <= QUEUE_DEPTH; i++) begin
+      queue_at[i] = queue_count == 3'(i);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_count <= '0;
+    end else begin
+      queue_count <= queue_count + 3'(push_valid) - 3'(queue_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (push_valid & (queue_pop ? queue_at[i+1] : queue_at[i])) begin
+        queue_member[i] <= push_member;
+        queue_index[i] <= push_index;
+        queue_credits[i] <= push_credits;
+      end else if (queue_pop & (i < QUEUE_DEPTH - 1)) begin
+        queue_member[i] <= queue_member[(i + 1) % QUEUE_DEPTH];
+        queue_index[i] <= queue_index[(i + 1) % QUEUE_DEPTH];
+        queue_credits[i] <= queue_credits[(i + 1) % QUEUE_DEPTH];
+      end
+    end
+  end
+
+  // READ-MODIFY-WRITE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rmw_valid <= 1'b0;
+      access_busy <= 1'b0;
+    end else begin
+      rmw_valid <= lane_takes_ram;
+      access_busy <= lane_takes_ram & lane_is_access;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lane_takes_ram) begin
+      rmw_kind <= !lane_is_access ? KIND_ADD : (access_write ? KIND_WRITE : KIND_READ);
+      rmw_member <= lane_member;
+      rmw_index <= lane_index;
+      if (!lane_is_access) begin
+        rmw_operand <= lane_credits;
+      end else if (in_head) begin
+        rmw_operand <= view_head_backlog;
+      end else begin
+        rmw_operand <= view_next_backlog;
+      end
+      rmw_granted <= lane_is_access & lane_granted;
+      rmw_is_access <= lane_is_access;
+      rmw_loaded <= lane_is_access & (in_head | in_next);
+    end
+  end
+
+  // The access configuration stays on the bank's inputs until the access is done.
+  assign rmw_kept = rmw_loaded ? (rmw_operand - BACKLOG_BITS'(rmw_granted)) : read_data[BACKLOG_BITS-1:0];
+  assign rmw_sum = {1'b0, read_data[BACKLOG_BITS-1:0]} + {1'b0, rmw_operand};
+
+  always_comb begin
+    if (rmw_kind == KIND_ADD) begin
+      rmw_word = {read_data[31:BACKLOG_BITS], rmw_sum[BACKLOG_BITS] ? {BACKLOG_BITS{1'b1}} : rmw_sum[BACKLOG_BITS-1:0]};
+    end else begin
+      rmw_word = {access_config, rmw_kept};
+    end
+  end
+
+  // Requests dropped at 4095, from the lane and from a RAM update.
+  assign overflow[0] = apply_valid & (apply_granted_now ? apply_total_granted[BACKLOG_BITS] : apply_total[BACKLOG_BITS]);
+  assign overflow[1] = write_phase & (rmw_kind == KIND_ADD) & rmw_sum[BACKLOG_BITS];
+
+  // REGISTER ACCESS COMPLETION
+  assign access_done = rmw_valid & rmw_is_access;
+  assign access_data = {read_data[31:BACKLOG_BITS], rmw_kept};
+
+  // ACTIVE MAP UPDATE
+  // Every RAM write of a flow word, a read-modify-write or a write-back, tells the port whether
+  // that flow is active.
+  assign written = write_phase | (event_takes_ram & event_wb_valid[0]);
+  assign written_member = write_phase ? rmw_member : event_member[0];
+  assign written_index = write_phase ? rmw_index : event_wb_index[0];
+  assign written_enable = write_phase ? rmw_word[31] : event_wb_data[0][31];
+  assign written_remote = write_phase ? rmw_word[30:23] : event_wb_data[0][30:23];
+  assign written_backlog = write_phase ? rmw_word[BACKLOG_BITS-1:0] : event_wb_data[0][BACKLOG_BITS-1:0];
+
+  assign update_valid = (16'(1) << written_member) & {16{written & ~init_active}};
+  assign update_bits = FLOWS_PER_PORT'(1) << written_index;
+  assign update_active = written_enable
+                       & ({1'b0, written_remote} < 9'(REMOTES))
+                       & (written_backlog != '0);
+
+  // EVENT ARBITER
+  // Events wait while either lane stage works on the same port, so a port never retires a head
+  // that a request is changing. Both possible lane members are masked straight from registers.
+  always_comb begin
+    event_candidates = event_request;
+    event_candidates = event_candidates & ~((16'(1) << access_member) & {16{access_valid}});
+    event_candidates = event_candidates & ~((16'(1) << queue_member[0]) & {16{queue_count != '0}});
+    event_candidates = event_candidates & ~(apply_select & {16{apply_valid}});
+    if (~event_space | init_active) begin
+      event_candidates = '0;
+    end
+  end
+
+  assign event_upper = event_candidates & event_above;
+
+  fcs_prefix_or16 u_event_upper (
+    .value  (event_upper),
+    .prefix (event_upper_prefix)
+  );
+
+  fcs_prefix_or16 u_event_all (
+    .value  (event_candidates),
+    .prefix (event_all_prefix)
+  );
+
+  assign event_upper_first = event_upper & ~{event_upper_prefix[14:0], 1'b0};
+  assign event_upper_found = event_upper_prefix[15];
+  assign event_all_first = event_candidates & ~{event_all_prefix[14:0], 1'b0};
+  assign event_all_found = event_all_prefix[15];
+
+  assign event_select = event_upper_found ? event_upper_first : event_all_first;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      event_above <= '0;
+    end else if (event_all_found) begin
+      event_above <= {event_upper_found ? event_upper_prefix[14:0] : event_all_prefix[14:0], 1'b0};
+    end
+  end
+
+  assign event_go = event_select;
+  assign event_push = (event_select & (switch_ready | fill_ready)) != '0;
+  assign event_push_wb = (event_select & switch_ready & head_valid) != '0;
+
+  always_comb begin
+    event_push_member = '0;
+    event_push_word = '0;
+    event_push_index = '0;
+    for (int i = 0; i < 16; i++) begin
+      if (event_select[i]) begin
+        event_push_member = event_push_member | 4'(i);
+        event_push_word = event_push_word | head_word[i*32 +: 32];
+        event_push_index = event_push_index | head_index[i*4 +: 4];
+      end
+    end
+  end
+
+  // EVENT QUEUE
+  // Each entry is an optional write-back of the retired head followed by a prefetch for the port.
+  assign event_space = event_count != 2'(EVENT_DEPTH);
+  assign event_pop = event_takes_ram & ~event_wb_valid[0];
+
+  always_comb begin
+    for (int i = 0; i <= EVENT_DEPTH; i++) begin
+      event_at[i] = event_count == 2'(i);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      event_count <= '0;
+    end else begin
+      event_count <= event_count + 2'(event_push) - 2'(event_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < EVENT_DEPTH; i++) begin
+      if (event_push & (event_pop ? event_at[i+1] : event_at[i])) begin
+        event_wb_valid[i] <= event_push_wb;
+        event_member[i] <= event_push_member;
+        event_wb_index[i] <= event_push_index;
+        event_wb_data[i] <= event_push_word;
+      end else if (event_pop & (i < EVENT_DEPTH - 1)) begin
+        event_wb_valid[i] <= event_wb_valid[(i + 1) % EVENT_DEPTH];
+        event_member[i] <= event_member[(i + 1) % EVENT_DEPTH];
+        event_wb_index[i] <= event_wb_index[(i + 1) % EVENT_DEPTH];
+        event_wb_data[i] <= event_wb_data[(i + 1) % EVENT_DEPTH];
+      end else if ((i == 0) & event_takes_ram) begin
+        event_wb_valid[i] <= 1'b0;
+      end
+    end
+  end
+
+  // PREFETCH CANDIDATE
+  // The next active flow after the head, by index and round robin, chosen when the read issues.
+  assign prefetch_select = 16'(1) << event_member[0];
+
+  always_comb begin
+    prefetch_active = '0;
+    prefetch_head = '0;
+    prefetch_head_valid = 1'b0;
+    for (int m = 0; m < 16; m++) begin
+      if (prefetch_select[m]) begin
+        prefetch_active = prefetch_active | active[m*FLOWS_PER_PORT +: FLOWS_PER_PORT];
+        prefetch_head = prefetch_head | head_index[m*4 +: 4];
+        prefetch_head_valid = prefetch_head_valid | head_valid[m];
+      end
+    end
+  end
+
+  assign prefetch_masked = prefetch_active & ~(prefetch_head_valid ? (FLOWS_PER_PORT'(1) << prefetch_head) : '0);
+  assign prefetch_upper = prefetch_masked & ((FLOWS_PER_PORT'('1) << prefetch_head) << 1);
+
+  fcs_prefix_or16 u_prefetch_upper (
+    .value  (prefetch_upper),
+    .prefix (prefetch_upper_prefix)
+  );
+
+  fcs_prefix_or16 u_prefetch_all (
+    .value  (prefetch_masked),
+    .prefix (prefetch_masked_prefix)
+  );
+
+  assign prefetch_upper_first = prefetch_upper & ~{prefetch_upper_prefix[14:0], 1'b0};
+  assign prefetch_upper_found = prefetch_upper_prefix[15];
+  assign prefetch_masked_first = prefetch_masked & ~{prefetch_masked_prefix[14:0], 1'b0};
+  assign prefetch_found = prefetch_masked_prefix[15];
+
+  assign prefetch_onehot = prefetch_upper_found ? prefetch_upper_first : prefetch_masked_first;
+
+  always_comb begin
+    prefetch_candidate = '0;
+    for (int i = 0; i < FLOWS_PER_PORT; i++) begin
+      if (prefetch_onehot[i]) begin
+        prefetch_candidate = prefetch_candidate | 4'(i);
+      end
+    end
+  end
+
+  assign prefetch_issue = prefetch_select & {16{event_pop & prefetch_found}};
+  assign prefetch_cancel = prefetch_select & {16{event_pop & ~prefetch_found}};
+  assign prefetch_index = prefetch_candidate;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prefetch_inflight <= 1'b0;
+    end else begin
+      prefetch_inflight <= event_pop & prefetch_found;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (event_pop) begin
+      prefetch_member <= event_member[0];
+      prefetch_read_index <= prefetch_candidate;
+    end
+  end
+
+  assign prefetch_data_valid = (16'(1) << prefetch_member) & {16{prefetch_inflight}};
+  assign ram_data = read_data;
+
+  // RAM
+  always_comb begin
+    chip_enable = 1'b1;
+    write_enable = 1'b0;
+    address = {event_member[0], prefetch_candidate};
+    write_data = event_wb_data[0];
+    if (init_active) begin
+      write_enable = 1'b1;
+      address = init_address;
+      write_data = '0;
+    end else if (write_phase) begin
+      write_enable = 1'b1;
+      address = {rmw_member, rmw_index};
+      write_data = rmw_word;
+    end else if (lane_takes_ram) begin
+      address = {lane_member, lane_index};
+    end else if (event_takes_ram & event_wb_valid[0]) begin
+      write_enable = 1'b1;
+      address = {event_member[0], event_wb_index[0]};
+    end else if (~(event_takes_ram & prefetch_found)) begin
+      chip_enable = 1'b0;
+    end
+  end
+
+  fcs_ram_256x32 u_ram (
+    .clk          (clk),
+    .chip_enable  (chip_enable),
+    .write_enable (write_enable),
+    .address      (address),
+    .write_data   (write_data),
+    .read_data    (read_data)
+  );
+
+  // INVARIANTS
+  assert property (@(posedge clk) disable iff (!rst_n)
+    ((event_go & (lane_head | lane_next | drop_head | drop_next)) == '0) && !(event_push && !event_space));
+
+endmodule

@@ -1,0 +1,70 @@
+include = "signoff/fcs_top.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/flow/results/asap7/fcs_top/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/fcs_top/base/6_final.odb"
+gds = "build/flow/results/asap7/fcs_top/base/6_final.gds"
+
+# PARTITIONS
+# Views come from each partition's own run, one corner a session.
+[[macro]]
+name = "fcs_sched"
+lef = "build/flow/results/asap7/fcs_sched/base/fcs_sched.lef"
+gds = "build/flow/results/asap7/fcs_sched/base/6_final.gds"
+lib = { slow = "build/flow/results/asap7/fcs_sched/base/fcs_sched_slow.lib", typical = "build/flow/results/asap7/fcs_sched/base/fcs_sched_typ.lib", fast = "build/flow/results/asap7/fcs_sched/base/fcs_sched_fast.lib" }
+
+[[macro]]
+name = "fcs_ledger"
+lef = "build/flow/results/asap7/fcs_ledger/base/fcs_ledger.lef"
+gds = "build/flow/results/asap7/fcs_ledger/base/6_final.gds"
+lib = { slow = "build/flow/results/asap7/fcs_ledger/base/fcs_ledger_slow.lib", typical = "build/flow/results/asap7/fcs_ledger/base/fcs_ledger_typ.lib", fast = "build/flow/results/asap7/fcs_ledger/base/fcs_ledger_fast.lib" }
+
+# SENSOR
+[[macro]]
+name = "thermal_sensor"
+lef = "views/thermal_sensor/thermal_sensor.lef"
+lib = { slow = "views/thermal_sensor/thermal_sensor_slow.lib", typical = "views/thermal_sensor/thermal_sensor_typical.lib", fast = "views/thermal_sensor/thermal_sensor_fast.lib" }
+model = ["views/thermal_sensor/thermal_sensor.sv"]
+
+# MEMORIES INSIDE THE PARTITIONS
+[[macro]]
+name = "fakeram7_256x32"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_256x32.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x32.lib" }
+model = ["views/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib" }
+model = ["views/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["views/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib" }
+model = ["views/fakeram_256x64.sv"]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/fcs_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/fcs_top_shift.sdc"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "every flop becomes a scan flop after the floorplan and the chains are stitched after placement; the RTL ties scan_out low"
