@@ -66,7 +66,7 @@ Top ports
      - out
      - 16
      - ``clk``
-     - always all ones
+     - all ones with ``tvalid``, every beat being whole
    * - ``mac_tx_tlast``
      - out
      - 1

@@ -39,7 +39,7 @@ module fcs_tb_mac_tx
 
     if (checks_on) begin
       // stream rules
-      if (tkeep !== 16'hFFFF) begin
+      if (tvalid && tkeep !== 16'hFFFF) begin
         fail($sformatf("mac_tx_tkeep is 0x%04h", tkeep));
       end
       if (held_valid && (!tvalid || {tdata, tkeep, tlast} !== held_beat)) begin

@@ -162,7 +162,8 @@ module fcs_frame_transmitter
     end
   end
 
-  assign tx_tkeep = '1;
+  // Every beat is whole, so the byte enables follow the valid register.
+  assign tx_tkeep = {16{tx_tvalid}};
 
   // SENT FRAMES
   always_ff @(posedge clk) begin
