@@ -109,6 +109,12 @@ $(call results,$(1))/$(1).lef: $(call results,$(1))/3_place.odb flow/hooks/abstr
 endef
 $(foreach p,$(PARTITIONS),$(eval $(call views,$(p))))
 
+# SENSOR VIEWS
+# The committed views are generated; sign-off compares them with a fresh build.
+.PHONY: views-sensor
+views-sensor: views/thermal_sensor/generate_views.py
+	$(PYTHON) views/thermal_sensor/generate_views.py build/views/thermal_sensor
+
 # TARGETS
 .PHONY: $(addprefix synth-,$(LEVELS)) $(addprefix place-,$(LEVELS)) $(addprefix views-,$(PARTITIONS)) place ci-flow
 $(foreach level,$(LEVELS),$(eval synth-$(level): $(call results,$(level))/1_synth.odb))
@@ -171,4 +177,8 @@ ci-targets: ci-flow
 	$(PYTHON) checks/floorplan_targets.py fcs_ledger $(call results,fcs_ledger)/3_3_place_gp.odb
 	GOOD_ODB=$(call results,fcs_ledger)/2_floorplan.odb BAD_ODB=$(WORK)/bad_floorplan.odb \
 	  openroad -no_init -no_splash -exit tests/cases/targets_bad_floorplan.tcl
-	! $(PYTHON) checks/floorplan_targets.py fcs_ledger $(WORK)/bad_floorplan.odb --stage floorplan
+	! $(PYTHON) checks/floorplan_targets.py fcs_ledger $(WORK)/bad_floorplan.odb --stage floorplan \
+	  > $(WORK)/bad_floorplan.txt
+	for item in pin_sides macro_orientation slvt_share; do \
+	  grep "^FAIL targets/fcs_ledger/$$item:" $(WORK)/bad_floorplan.txt || exit 1; \
+	done

@@ -30,6 +30,8 @@ PIN_SIDES = {
     "fcs_ledger": [("", "north")],
 }
 SCAN_CHAINS = 4
+SLVT_SHARE = 0.25
+SLVT_CELL = re.compile(r"_ASAP7_75t_SL$")
 PIN_ROOM = 5.0                      # um of logic in front of a memory's pins
 NON_SCAN_FLOPS = re.compile(r"^(DFF|ASYNC)")
 STITCH_SOURCES = re.compile(r"^(SDF|DLL|DHL)")     # another scan flop or a lockup latch
@@ -207,6 +209,12 @@ def check(level, odb, stage):
         widest = max(gaps) if gaps else None
         record("channels", bool(gaps) and widest <= CHANNEL_MAX + 1e-3,
                f"widest plain channel {widest} um over {len(gaps)} channels")
+
+    # THRESHOLD VOLTAGE
+    slvt = [c for c in cells if SLVT_CELL.search(c[1])]
+    share = len(slvt) / len(cells) if cells else 1.0
+    record("slvt_share", bool(cells) and share <= SLVT_SHARE,
+           f"{len(slvt)} of {len(cells)} cells SLVT ({share:.3f}), limit {SLVT_SHARE}")
 
     # ROUTING LAYERS
     layer = flow_setting(level, "MAX_ROUTING_LAYER")

@@ -28,6 +28,11 @@ lef = "views/thermal_sensor/thermal_sensor.lef"
 lib = { slow = "views/thermal_sensor/thermal_sensor_slow.lib", typical = "views/thermal_sensor/thermal_sensor_typical.lib", fast = "views/thermal_sensor/thermal_sensor_fast.lib" }
 model = ["views/thermal_sensor/thermal_sensor.sv"]
 
+# The sensor's LEF and Liberty are generated (make views-sensor).
+[[rebuilt]]
+committed = "views/thermal_sensor/thermal_sensor*.l*"
+built = "build/views/thermal_sensor/thermal_sensor*.l*"
+
 # MEMORIES INSIDE THE PARTITIONS
 [[macro]]
 name = "fakeram7_256x32"

@@ -1,5 +1,6 @@
-# Deliberate test input: a ledger floorplan with one pin moved to the south edge
-# and one register file turned so that its pins face the core boundary.
+# Deliberate test input: a ledger floorplan with one pin moved to the south edge,
+# one register file turned so that its pins face the core boundary, and every
+# other standard cell swapped to its SLVT twin.
 read_db $::env(GOOD_ODB)
 set block [ord::get_db_block]
 set die [$block getDieArea]
@@ -25,4 +26,16 @@ foreach inst [$block getInsts] {
     break
   }
 }
+set count 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {![regsub {_ASAP7_75t_[LR]$} $name _ASAP7_75t_SL twin]} {
+    continue
+  }
+  set master [[ord::get_db] findMaster $twin]
+  if {$master ne "NULL" && [incr count] % 2 == 0} {
+    $inst swapMaster $master
+  }
+}
+
 write_db $::env(BAD_ODB)
