@@ -84,8 +84,15 @@ $(call results,%)/1_synth.odb: $(call results,%)/1_2_yosys.v $(STAMPS)/%.constra
 	cp flow/constraints/$*_func.sdc $(call results,$*)/1_2_yosys.sdc
 	$(call ORFS,$*) do-1_synth
 
-# The top reads the partitions as blocks.
-$(call results,fcs_top)/1_2_yosys.v: $(foreach p,$(PARTITIONS),$(call results,$(p))/$(p).lef)
+# The top reads the partitions as blocks. Yosys gives each black-box instance
+# a stray "port" parameter that OpenSTA cannot parse, so it is removed.
+strip_box_parameters = $(PYTHON) -c "import re,sys; p=sys.argv[1]; t=open(p).read(); \
+	open(p,'w').write(re.sub(r'(fcs_sched|fcs_ledger) \#\(\s*\.port\([^)]*\)\s*\)', r'\1', t))" $(1)
+
+$(call results,fcs_top)/1_2_yosys.v: $(STAMPS)/fcs_top.yosys $(foreach p,$(PARTITIONS),$(call results,$(p))/$(p).lef) \
+	| $(FLOORPLANS)/fcs_top/area.mk
+	$(call ORFS,fcs_top) do-yosys-canonicalize do-yosys
+	$(call strip_box_parameters,$@)
 
 # FLOORPLAN, PLACEMENT
 $(call results,%)/2_floorplan.odb: $(call results,%)/1_synth.odb $(call floorplan_scripts,%) $(STAMPS)/%.floorplan
@@ -147,15 +154,14 @@ pictures: $(foreach level,$(LEVELS),runs/$(level)_placed.png)
 # The partitions' early checks read what CI built: the ledger's database after
 # global placement and the scheduler's netlist. The top's netlist is
 # synthesised with the partitions as black boxes, since their views come from
-# layouts that CI does not build. Yosys gives each black-box instance a stray
-# "port" parameter that OpenSTA cannot parse, so it is removed.
+# layouts that CI does not build.
 early_top := $(WORK)/results/asap7/fcs_top/early/1_2_yosys.v
 
 $(early_top): $(STAMPS)/fcs_top.yosys | $(FLOORPLANS)/fcs_top/area.mk
 	$(call ORFS,fcs_top) FLOW_VARIANT=early SYNTH_BLACKBOXES="fcs_sched fcs_ledger" \
 	  MACRO_SLOW_LIBS=$(CURDIR)/views/thermal_sensor/thermal_sensor_slow.lib \
 	  do-yosys-canonicalize do-yosys
-	$(PYTHON) -c "import re,sys; p=sys.argv[1]; t=open(p).read(); open(p,'w').write(re.sub(r'(fcs_sched|fcs_ledger) #\(\s*\.port\([^)]*\)\s*\)', r'\1', t))" $@
+	$(call strip_box_parameters,$@)
 
 .PHONY: ci ci-signoff ci-early ci-targets
 ci: ci-signoff ci-flow ci-early ci-targets

@@ -42,7 +42,7 @@ proc fcs_place_sensor {x y halo} {
   }
   place_macro -macro_name [$sensor getName] -location [list $x $y] -orientation R0
 
-  set box [[$sensor getBBox] getBox]
+  set box [$sensor getBBox]
   set grow [ord::microns_to_dbu $halo]
   odb::dbBlockage_create $block \
     [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
