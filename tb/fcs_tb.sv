@@ -149,8 +149,20 @@ module fcs_tb;
   longint irq_rise;                        // sampling edge of the latest rise of irq
   logic   irq_seen;
 
+  // CORE RESET
+  // The procedures set rst_n_level at a rising edge and this process applies it at
+  // the falling edge. Verilator misses a write of rst_n from a class task in some
+  // combinational logic on clk_axil, which then sees the old level until its next
+  // edge.
+  logic   rst_n_level;
+
+  always @(negedge clk) begin
+    rst_n <= rst_n_level;
+  end
+
   initial begin
     rst_n = 1'b0;
+    rst_n_level = 1'b0;
     tm_port_ready = '1;
     scan_en = 1'b0;
     test_mode = 1'b0;
@@ -350,9 +362,9 @@ module fcs_tb;
 
     // RESETS
     task automatic start_core();
+      rst_n_level = 1'b1;
       @(negedge clk);
       sb.link_up = 1'b1;
-      rst_n = 1'b1;
     endtask
 
     task automatic wait_initialised();
@@ -379,8 +391,8 @@ module fcs_tb;
 
     // The scoreboard starts again on the edge at which the design first samples rst_n low.
     task automatic hold_core_reset(input int length);
+      rst_n_level = 1'b0;
       @(negedge clk);
-      rst_n = 1'b0;
       sb.link_up = 1'b0;
       @(posedge clk);
       sb.reset_core();
