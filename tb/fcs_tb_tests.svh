@@ -1009,6 +1009,7 @@
       int lane[16];
       int racer = remote_of(3, 20);
       int racing[3];
+      int first_local = REMOTES_PER_SLICE - 12;
       longint reissues;
       watchdog_cycles = 40000;
 
@@ -1077,29 +1078,38 @@
       end
 
       // twelve four-bundle audits back to back for each slice, more than its audit queue holds
+      // Grants of one flow that fall within BUNDLE_AGE share a bundle, so each credit is requested in its own round.
       for (int k = 0; k < SLICES; k++) begin
         for (int l = 0; l < 12; l++) begin
           int f = (k * 12 + l) * FLOWS_PER_PORT + 13;
-          sb.remotes[remote_of(k, 40 + l)].withhold = 1'b1;
-          set_flow(f, 1'b1, remote_of(k, 40 + l), l % CLASSES, 1);
-          sb.push_request(f, WINDOW);
+          sb.remotes[remote_of(k, first_local + l)].withhold = 1'b1;
+          set_flow(f, 1'b1, remote_of(k, first_local + l), l % CLASSES, 1);
         end
+      end
+      for (int round = 0; round < WINDOW; round++) begin
+        for (int k = 0; k < SLICES; k++) begin
+          for (int l = 0; l < 12; l++) begin
+            sb.push_request((k * 12 + l) * FLOWS_PER_PORT + 13, 1);
+          end
+        end
+        wait_requests_taken();
+        cycles(40);
       end
       for (int k = 0; k < SLICES; k++) begin
         for (int l = 0; l < 12; l++) begin
-          wait_in_flight(remote_of(k, 40 + l), WINDOW, 1000);
+          wait_in_flight(remote_of(k, first_local + l), WINDOW, 1000);
         end
       end
       cycles(20);
       for (int k = 0; k < SLICES; k++) begin
         for (int l = 0; l < 12; l++) begin
-          void'(sb.send_device_audit(sb.remotes[remote_of(k, 40 + l)]));
+          void'(sb.send_device_audit(sb.remotes[remote_of(k, first_local + l)]));
         end
         cycles(80);
       end
       for (int k = 0; k < SLICES; k++) begin
         for (int l = 0; l < 12; l++) begin
-          sb.release_remote(remote_of(k, 40 + l));
+          sb.release_remote(remote_of(k, first_local + l));
         end
       end
       wait_quiet("full audit queues", 3000);
