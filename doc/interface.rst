@@ -177,16 +177,33 @@ at any time for at least 4 cycles of its own clock.
      - everything on ``clk``
      - ``s_axil_*ready`` low, ``s_axil_bvalid`` and ``s_axil_rvalid`` low
 
+Let edge R be the first ``clk`` edge that samples ``rst_n`` low. The top
+passes ``rst_n`` through two registers to the partitions and to its own
+logic, so all of them are reset at edge R + 2 and after. The ports follow
+this timing.
+
+- ``mac_rx_tready`` and ``mac_tx_tvalid`` are low at edge R + 1 and after. A
+  beat can pass only at edge R, when nothing is in reset yet, and it is lost
+  with the reset.
+- ``irq`` is low at edge R + 3 and after.
+- The AXI4-Lite ready outputs fall at the first ``clk_axil`` edge at which
+  ``rst_n`` is low, so they are low at edge R + 2 and after. An AXI4-Lite
+  access that the slave had accepted by then completes with ``SLVERR`` and
+  read data zero.
+
 After ``rst_n`` rises, the scheduler and the slices clear their memories:
 ``mac_rx_tready`` stays low and no frame is sent for at most 300 cycles
 (``INIT_CYCLES``). The AXI4-Lite ready outputs rise at the first
 ``clk_axil`` edge at which ``rst_n`` is high, so the first handshake can be
 at the next ``clk_axil`` edge. An access that reaches a partition before its
-initialisation is done is held there and completes once it is. Ready outputs
-fall at the first ``clk_axil`` edge at which ``rst_n`` is low. An AXI4-Lite access that the slave had accepted
-when ``rst_n`` fell completes with ``SLVERR`` and read data zero. An access in
-progress when ``s_axil_aresetn`` falls is completed inside the core (a write
-takes effect or not, the order is free) and its response is never given.
+initialisation is done is held there and completes once it is.
+
+``s_axil_aresetn`` acts on ``clk_axil`` edges only. The ready outputs fall at
+the first ``clk_axil`` edge that samples it low and rise at the first that
+samples it high, so the first handshake can again be at the next
+``clk_axil`` edge. An access in progress when ``s_axil_aresetn`` falls is
+completed inside the core (a write takes effect or not, the order is free)
+and its response is never given.
 
 Receive messages
 ----------------

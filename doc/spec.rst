@@ -116,10 +116,13 @@ no asynchronous reset. What each reset clears and what the ports do meanwhile
 is tabled in *Tsavorite-FCS interface, Resets*. We add the following.
 
 - ``rst_n`` alone, in mid-traffic, drops every flow, window, bundle, sequence
-  and ledger word. The top registers it and sends it to each partition through
-  a short register pipeline, so a partition leaves reset a few cycles after
-  the top. ``mac_rx_tready`` and ``mac_tx_tvalid`` stay low until every
-  partition has finished clearing its memories (at most ``INIT_CYCLES``).
+  and ledger word. The top registers it twice and sends the second register's
+  output to both partitions and to its own logic, so all of them enter and
+  leave reset on the same edge. The top closes ``mac_rx_tready`` and
+  ``mac_tx_tvalid`` from the first register, one edge earlier, because the
+  scheduler's own ready and valid registers are still high at the edge that
+  resets it. Both stay low until every partition has finished clearing its
+  memories (at most ``INIT_CYCLES``).
 - After ``rst_n`` the sequences of every remote start again at 1. A remote
   whose own sequence was not reset would discard them as old, so the remotes
   are reset with the device. The testbench resets its remote models whenever it

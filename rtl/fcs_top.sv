@@ -54,6 +54,7 @@ module fcs_top
 
   // CLOCKS AND RESET
   logic reset_n;
+  logic port_enable;
   logic clk_axil;
   logic clk_sensor;
   logic sensor_transfer;
@@ -64,6 +65,7 @@ module fcs_top
     .axil_clken      (axil_clken),
     .test_mode       (test_mode),
     .reset_n         (reset_n),
+    .port_enable     (port_enable),
     .clk_axil        (clk_axil),
     .clk_sensor      (clk_sensor),
     .sensor_transfer (sensor_transfer)
@@ -300,6 +302,18 @@ module fcs_top
   logic [SLICES-1:0]               slice_audit_credit;
   logic [SLICES-1:0]               slice_hold;
 
+  // MAC HANDSHAKES IN RESET
+  // The scheduler is reset at the second edge after the first that samples rst_n
+  // low. Its ready and valid registers would still be high at that edge, so both
+  // are closed here one edge earlier and no beat passes at an edge that resets
+  // the scheduler. The scheduler may count a handshake at that one edge, which
+  // its reset then discards.
+  logic sched_rx_tready;
+  logic sched_tx_tvalid;
+
+  assign mac_rx_tready = sched_rx_tready & port_enable;
+  assign mac_tx_tvalid = sched_tx_tvalid & port_enable;
+
   // SCHEDULER
   fcs_sched u_sched (
     .clk                    (clk),
@@ -309,11 +323,11 @@ module fcs_top
     .rx_tlast               (mac_rx_tlast),
     .rx_tuser               (mac_rx_tuser),
     .rx_tvalid              (mac_rx_tvalid),
-    .rx_tready              (mac_rx_tready),
+    .rx_tready              (sched_rx_tready),
     .tx_tdata               (mac_tx_tdata),
     .tx_tkeep               (mac_tx_tkeep),
     .tx_tlast               (mac_tx_tlast),
-    .tx_tvalid              (mac_tx_tvalid),
+    .tx_tvalid              (sched_tx_tvalid),
     .tx_tready              (mac_tx_tready),
     .port_ready             (tm_port_ready),
     .bundle_valid           (bundle_valid),

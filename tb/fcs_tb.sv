@@ -203,7 +203,7 @@ module fcs_tb;
       irq_rise <= longint'(cycle);
     end
     if (checks_on) begin
-      if (!rst_n && irq_reset_edges >= RESET_GRACE && irq) begin
+      if (!rst_n && irq_reset_edges >= IRQ_RESET_EDGES && irq) begin
         fail("irq high while rst_n is low");
       end
       if (rst_n && irq && (sb.irq_possible & sb.irq_enable_possible) == 0) begin

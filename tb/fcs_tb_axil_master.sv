@@ -33,6 +33,7 @@ module fcs_tb_axil_master
   initial begin
     axil_clken = 1'b0;
     aresetn = 1'b0;
+    reset_level = 1'b0;
     awaddr = '0;
     awvalid = 1'b0;
     wdata = '0;
@@ -64,10 +65,18 @@ module fcs_tb_axil_master
     @(negedge clk);
   endtask
 
+  // A write from a class task can miss combinational logic in the Verilator
+  // model, so set_reset only sets reset_level and this process drives aresetn.
+  logic reset_level;
+
+  always @(negedge clk) begin
+    aresetn <= reset_level;
+  end
+
   task automatic set_reset(input logic level);
     master_edge();
+    reset_level = level;
     drive_edge();
-    aresetn = level;
   endtask
 
   function automatic int ready_delay();
@@ -337,7 +346,7 @@ module fcs_tb_axil_master
     if (checks_on && slave_reset && (awready || wready || arready || bvalid || rvalid)) begin
       fail("AXI4-Lite slave active while s_axil_aresetn is low");
     end
-    if (checks_on && !rst_n && core_reset_edges >= RESET_GRACE && (awready || wready || arready)) begin
+    if (checks_on && !rst_n && core_reset_edges >= AXIL_RESET_EDGES && (awready || wready || arready)) begin
       fail("AXI4-Lite ready while rst_n is low");
     end
     response_seen <= response_now;

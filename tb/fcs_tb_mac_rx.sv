@@ -55,7 +55,7 @@ module fcs_tb_mac_rx
       released <= longint'(cycle);
     end
     if (checks_on) begin
-      if (!rst_n && reset_edges >= RESET_GRACE && tready) begin
+      if (!rst_n && reset_edges >= STREAM_RESET_EDGES && tready) begin
         fail("mac_rx_tready high while rst_n is low");
       end
       if (rst_n && released >= 0 && tready) begin

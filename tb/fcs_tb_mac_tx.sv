@@ -45,7 +45,7 @@ module fcs_tb_mac_tx
       if (held_valid && (!tvalid || {tdata, tkeep, tlast} !== held_beat)) begin
         fail("mac_tx beat withdrawn or changed before it was accepted");
       end
-      if (!rst_n && reset_edges >= RESET_GRACE && tvalid) begin
+      if (!rst_n && reset_edges >= STREAM_RESET_EDGES && tvalid) begin
         fail("mac_tx_tvalid high while rst_n is low");
       end
 

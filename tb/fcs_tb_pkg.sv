@@ -76,7 +76,10 @@ package fcs_tb_pkg;
   localparam int IRQ_SENSOR = 6;
 
   localparam int BACKLOG_MAX = 4095;
-  localparam int RESET_GRACE = 4;          // clk edges from rst_n low until the ports must be quiet
+  // Edges after the first that samples rst_n low until each port is quiet
+  localparam int STREAM_RESET_EDGES = 1;   // mac_rx_tready and mac_tx_tvalid
+  localparam int AXIL_RESET_EDGES = 2;     // AXI4-Lite ready outputs, at the first clk_axil edge
+  localparam int IRQ_RESET_EDGES = 3;      // irq, behind the reset registers and its own
   localparam int TIMER_SLACK = 80;         // timer unit, request path and transmit queue ahead of an audit request
 
   // RUN STATE

@@ -83,6 +83,7 @@
       logic [1:0] response;
       bit ok;
       longint release_edge;
+      bit release_phase;                   // the edge that first samples rst_n high is a clk_axil edge
       longint accepted_edge;
       int early_flow = 3 * FLOWS_PER_PORT + 9;
       logic [31:0] at_reset[SLICES * 4];
@@ -125,12 +126,14 @@
         begin
           cycles(3);
           start_core();
+          release_phase = axil_clken;
           @(posedge clk);
           release_edge = longint'(cycle);
           wait_initialised();
         end
       join
-      if (accepted_edge > release_edge + 2) begin
+      // Ready rises at the first clk_axil edge that samples rst_n high, which is this edge or the next.
+      if (accepted_edge > release_edge + (release_phase ? 2 : 3)) begin
         fail($sformatf("first read after rst_n accepted %0d cycles after the reset ended", accepted_edge - release_edge));
       end
       reg_expect(REG_SCHED_CONTROL, 32'd1, 32'hFFFF_FFFF, "SCHED_CONTROL after rst_n");
@@ -163,9 +166,14 @@
       join
       repeat (6) axil.master_edge();
       axil.set_reset(1'b1);
+      release_edge = longint'(cycle);
       axil_read(REG_SCRATCH, 20, data, response, ok, accepted_edge);
       if (!ok || response !== RESP_OKAY || (data !== 32'hA0A0_0001 && data !== 32'hCAFE_0001)) begin
         fail($sformatf("first read after s_axil_aresetn: response %0d data 0x%08h", response, data));
+      end
+      // s_axil_aresetn rose after a clk_axil edge, so ready rises at the next one and the read is taken at the one after.
+      if (accepted_edge > release_edge + 3) begin
+        fail($sformatf("first read after s_axil_aresetn accepted %0d cycles after the reset ended", accepted_edge - release_edge));
       end
       reg_write(REG_SCRATCH, 32'h0BAD_F00D);
       reg_expect(REG_SCRATCH, 32'h0BAD_F00D, 32'hFFFF_FFFF, "SCRATCH after s_axil_aresetn");

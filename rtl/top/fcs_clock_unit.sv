@@ -5,6 +5,7 @@ module fcs_clock_unit (
   input  logic axil_clken,
   input  logic test_mode,
   output logic reset_n,               // to both partitions and the top's own logic
+  output logic port_enable,           // rst_n one edge later, closes the MAC handshakes
   output logic clk_axil,
   output logic clk_sensor,
   output logic sensor_transfer        // first core cycle after a clk_sensor edge
@@ -19,6 +20,8 @@ module fcs_clock_unit (
     rst_n_registered <= rst_n;
     reset_n <= rst_n_registered;
   end
+
+  assign port_enable = rst_n_registered;
 
   // AXI4-LITE CLOCK
   // axil_clken reaches the gate with no register and no reset, so clk_axil
