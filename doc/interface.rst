@@ -426,6 +426,10 @@ Requests that can meet
        the backlog is kept, including for the flow being served
    * - a write to a shaper while its port is granted
      - tokens are clipped to the new bucket; the grant in that cycle stands
+   * - a REMOTE_STATE read while an audit of that remote is reconciled
+     - [15:0] may already show the audit's sequence, and the bundles that
+       it covers are then counted in [31:24] only, until the walk reaches
+       each of them
    * - a ledger read while the word is updated
      - returns the word as held at some cycle between the read's start and its
        response; the order is free
@@ -596,8 +600,18 @@ four slices):
    * - 0x01C
      - REMOTE_STATE
      - RO
-     - [15:0] last audited sequence, [18:16] bundles in flight (closed and
-       not yet audited, or lost and not yet reissued)
+     - [15:0] last audited sequence, [18:16] bundles in flight, [31:24]
+       window entries held
+
+REMOTE_STATE shows the remote chosen by REMOTE_SELECT as its slice sees it.
+The bundles in flight are those whose sequence the slice has given out and
+that no audit has covered yet. The window entries held are those bundles, the
+bundles of an audit of the remote that are still being reconciled, and the
+lost bundles whose reissue request is not yet answered by a kind 1 notice.
+Once no notice, release or reissue request is on its way between the
+scheduler and the slice, the entries held are the scheduler's window count
+for the remote less its open bundles. A remote with nothing outstanding
+reads 0 in both fields.
 
 A register access reaches a partition within 3 ``clk`` cycles of its
 ``clk_axil`` edge and the response returns in at most 12 cycles, except a

@@ -806,8 +806,3 @@ Open points
   queue of the bank of the request in the receive register is full. Until the
   interface note says so, the testbench keeps such streams below one request
   every two cycles for each bank.
-- Window entries in REMOTE_STATE. The window count lives in the scheduler,
-  and a bundle that is still open holds an entry that the slice does not know
-  of. We read bits [31:24] as the entries held by the remote's closed bundles
-  and by its reissue requests not yet answered, as the slice counts them. That
-  is the scheduler's count less the remote's open bundles.

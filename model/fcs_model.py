@@ -246,6 +246,7 @@ class RemoteState:
         self.timer = 0
         self.inflight = collections.OrderedDict()
         self.log = {}
+        self.reissuing = 0
 
 
 class LedgerWord:
@@ -378,6 +379,7 @@ class Slice:
             word.reclaimed = (word.reclaimed + bundle.count) & CREDIT_MASK
             self.device.count("reclaimed")
             self.reissue_credits -= 1
+            state.reissuing += 1
             self.device.scheduler.take_reissue(self, remote, bundle)
         state.audited = sequence
         state.transmitted -= 1
@@ -390,6 +392,17 @@ class Slice:
             self.walk = None
         else:
             walk["step"] += 1
+
+    def reissue_answered(self, local):
+        self.remotes[local].reissuing -= 1
+        self.reissue_credits += 1
+
+    # REMOTE_STATE: last audited sequence, bundles in flight and window entries held
+    def remote_state(self, local):
+        state = self.remotes[local]
+        in_flight = len(state.inflight)
+        held = in_flight + state.reissuing
+        return state.audited | (in_flight << 16) | (held << 24)
 
     def check_ledger(self):
         for local, state in enumerate(self.remotes):
@@ -610,7 +623,7 @@ class Scheduler:
             bundle.records.extend([(RECORD_REISSUE, flow)] * count)
         bundle.credit_ids = list(lost.credit_ids)
         self.close(bundle)
-        slice_unit.reissue_credits += 1
+        slice_unit.reissue_answered(remote_local(remote))
 
     # SHAPERS
     def refill(self):
@@ -806,8 +819,15 @@ class Device:
                   "flow %d: requested %d, backlog + sent + unsent %d" % (flow, self.requested[flow], held))
         for remote in range(REMOTES):
             check(self.scheduler.held[remote] <= WINDOW, "remote %d holds more than a window" % remote)
+        opened = collections.Counter(bundle.remote for bundle in self.scheduler.open)
         for slice_unit in self.slices:
             slice_unit.check_ledger()
+            for local in range(REMOTES_PER_SLICE):
+                remote = slice_unit.remote_number(local)
+                held = slice_unit.remote_state(local) >> 24
+                check(held == self.scheduler.held[remote] - opened[remote],
+                      "remote %d: REMOTE_STATE holds %d entries, the window %d less %d open"
+                      % (remote, held, self.scheduler.held[remote], opened[remote]))
 
     def delivered_once(self):
         """Every credit granted and not given back has reached its remote exactly once."""

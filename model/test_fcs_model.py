@@ -174,6 +174,16 @@ def test_lost_bundle_waits_for_reissue_credit():
     assert unit.remotes[2].audited == 3
 
 
+def test_remote_state_holds_lost_bundle_until_reissued():
+    device, unit = slice_with_bundles([2, 3, 4], transmitted=3)
+    assert unit.remote_state(2) == (3 << 24) | (3 << 16) | 0
+    run_audit(device, unit, 3, 0b101, 6)
+    assert unit.remote_state(2) == (1 << 24) | (0 << 16) | 3
+    device.scheduler.close_reissue()
+    assert unit.remote_state(2) == (1 << 24) | (1 << 16) | 3
+    assert unit.reissue_credits == model.REISSUE_CREDITS
+
+
 def test_timer_requests_last_transmitted_sequence():
     device, unit = slice_with_bundles([1, 1, 1], transmitted=2)
     unit.audit_timeout = 1
