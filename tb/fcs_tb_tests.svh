@@ -1018,6 +1018,8 @@
       int racer = remote_of(3, 20);
       int racing[3];
       int first_local = REMOTES_PER_SLICE - 12;
+      int run_remote[11];
+      int word_remote = remote_of(1, 0);
       longint reissues;
       watchdog_cycles = 40000;
 
@@ -1121,6 +1123,43 @@
         end
       end
       wait_quiet("full audit queues", 3000);
+
+      // one ledger word under a run of audits on its bank
+      // Every local remote of slice 1 that is a multiple of four uses ledger bank 0. Eleven of them are audited back to
+      // back while the bundles of the twelfth close on one ledger word, so the drain lane cannot take their increments
+      // and the word's own audit, queued behind the run, reconciles them with their flags still set.
+      set_bundle_age(1);
+      for (int i = 0; i < 11; i++) begin
+        run_remote[i] = remote_of(1, 4 * (i + 1));
+        sb.remotes[run_remote[i]].withhold = 1'b1;
+        set_flow(i * FLOWS_PER_PORT + 11, 1'b1, run_remote[i], i % CLASSES, 1);
+      end
+      for (int round = 0; round < WINDOW; round++) begin
+        for (int i = 0; i < 11; i++) begin
+          sb.push_request(i * FLOWS_PER_PORT + 11, 1);
+        end
+        wait_requests_taken();
+        cycles(40);
+      end
+      for (int i = 0; i < 11; i++) begin
+        wait_in_flight(run_remote[i], WINDOW, 1000);
+      end
+      remote_policy(word_remote, 1, 2, 2);
+      for (int p = 16; p < 20; p++) begin
+        set_flow(p * FLOWS_PER_PORT + 11, 1'b1, word_remote, 5, 1);
+      end
+      cycles(20);
+      for (int i = 0; i < 11; i++) begin
+        void'(sb.send_device_audit(sb.remotes[run_remote[i]]));
+      end
+      for (int p = 16; p < 20; p++) begin
+        sb.push_request(p * FLOWS_PER_PORT + 11, 3);
+      end
+      for (int i = 0; i < 11; i++) begin
+        sb.release_remote(run_remote[i]);
+      end
+      wait_quiet("one ledger word", 3000);
+      check_ledger(word_remote, 5);
 
       // a dead remote with a flow on every port, and the timers of its slice off
       set_bundle_age(32);
