@@ -99,6 +99,14 @@
         reg_write(slice_register(k, SLICE_REMOTE_SELECT), 32'd0);
       end
 
+      // irq held high by a dropped beat, for the reset to take down
+      sb.push_bad(request_beat(early_flow, 1), 16'hFFFF, 1'b1, 1'b1, EV_CRC_ERROR);
+      set_irq_enable(1 << IRQ_CRC_ERROR);
+      cycles(60);
+      if (!irq) begin
+        fail("irq low with crc_error enabled before rst_n");
+      end
+
       // rst_n alone, while a flow-table read is in progress
       fork
         begin
@@ -1173,8 +1181,10 @@
       cycles(400);
       grant_rate(1000, rate, returned);
       $display("FIGURE dead_remote_grants_per_kcycle %0d", rate);
-      if (rate < 1000) begin
-        fail($sformatf("stress: %0d grants per 1000 cycles with a dead remote on every port", rate));
+      $display("stress: %0d grants returned in the window", returned);
+      // A grant given back is counted as a grant but sends no credit.
+      if (rate - int'(returned) < 1000) begin
+        fail($sformatf("stress: %0d grants per 1000 cycles, %0d of them given back, with a dead remote on every port", rate, returned));
       end
       sb.stop_generating();
       sb.release_remote(dead);
