@@ -1029,6 +1029,7 @@
       int run_remote[11];
       int word_remote = remote_of(1, 0);
       longint reissues;
+      longint returned_before;
       watchdog_cycles = 40000;
 
       // sixteen flows of one remote and class: bundles of four flows, one lost
@@ -1045,6 +1046,19 @@
       if (sb.reissues_seen != reissues + 1) begin
         fail("lost bundle of four flows not reissued once");
       end
+
+      // four of those flows fill one bundle of sixteen records, which is lost
+      // Nothing follows the lost bundle, so the audit timer finds it, set short here.
+      set_audit_timeout(1, 8);
+      sb.remotes[wide].drop_sequences.push_back(wrap16(sb.remotes[wide].last_sent + 1));
+      for (int p = 0; p < 4; p++) begin
+        sb.push_request(p * FLOWS_PER_PORT + 4, 4);
+      end
+      wait_quiet("sixteen records", 3000);
+      if (sb.reissues_seen != reissues + 2) begin
+        fail("lost bundle of sixteen records not reissued once");
+      end
+      set_audit_timeout(1, 16'h0100);
 
       // sixteen remotes of one slice, audited four cycles apart, one record a bundle
       for (int i = 0; i < 16; i++) begin
@@ -1081,6 +1095,7 @@
         racing[i] = (50 + i) * FLOWS_PER_PORT;
         set_flow(racing[i], 1'b1, racer, i + 1, 4);
       end
+      read_counter(EV_GRANT_RETURN, returned_before);
       for (int offset = 0; offset < 3; offset++) begin
         sb.remotes[racer].withhold = 1'b1;
         bundles_for(racing[2], 3, 2, 30);
@@ -1093,6 +1108,10 @@
         check_flow(racing[1]);
         sb.release_remote(racer);
         wait_quiet("race", 3000);
+      end
+      read_counter(EV_GRANT_RETURN, returned);
+      if (returned == returned_before) begin
+        fail("race: no grant was given back, so no port lost the race");
       end
 
       // twelve four-bundle audits back to back for each slice, more than its audit queue holds
