@@ -43,13 +43,13 @@ module fcs_frame_transmitter
   logic [REST_BITS-1:0]   frame_rest;
   logic [1:0]             frame_left;     // beats after this one
   logic [CRC_BITS-1:0]    frame_crc;
+  logic [CRC_BITS-1:0]    frame_carry;    // last 32 bits of the beat before
   logic                   frame_bundle;
   logic [REMOTE_BITS-1:0] frame_remote;
   logic                   skid_valid;
   logic                   produce;
   logic                   last;
-  logic [CRC_BITS-1:0]    crc_through;
-  logic [CRC_BITS-1:0]    crc_last;
+  logic [CRC_BITS-1:0]    crc_next;
   logic [BEAT_BITS-1:0]   beat_out;
 
   assign produce = frame_valid && !skid_valid;
@@ -57,19 +57,18 @@ module fcs_frame_transmitter
   assign take = read_valid && (!frame_valid || produce && last);
   assign read_want = take || !frame_valid || (produce ? frame_left <= 2'd1 : last);
 
-  fcs_crc32_update128 u_crc_through (
+  // The frame is hashed as if it began with four zero bytes, from a start value that those
+  // bytes take to all ones. Each beat then hashes the 32 bits held back from the beat before
+  // and its own first 96 bits, so one 128-bit update serves every beat, the last included.
+  localparam logic [CRC_BITS-1:0] CRC_START = 32'h9226F562;
+
+  fcs_crc32_update128 u_crc (
     .crc_in  (frame_crc),
-    .data    (frame_beat),
-    .crc_out (crc_through)
+    .data    ({frame_carry, frame_beat[BEAT_BITS-1:CRC_BITS]}),
+    .crc_out (crc_next)
   );
 
-  fcs_crc32_update96 u_crc_last (
-    .crc_in  (frame_crc),
-    .data    (frame_beat[BEAT_BITS-1:CRC_BITS]),
-    .crc_out (crc_last)
-  );
-
-  assign beat_out = last ? {frame_beat[BEAT_BITS-1:CRC_BITS], ~crc_last} : frame_beat;
+  assign beat_out = last ? {frame_beat[BEAT_BITS-1:CRC_BITS], ~crc_next} : frame_beat;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -93,14 +92,16 @@ module fcs_frame_transmitter
       frame_beat <= read_image[FRAME_IMAGE_BITS-1 -: BEAT_BITS];
       frame_rest <= read_image[REST_BITS-1:0];
       frame_left <= read_last_beat;
-      frame_crc <= '1;
+      frame_crc <= CRC_START;
+      frame_carry <= '0;
       frame_bundle <= read_bundle;
       frame_remote <= read_image[FRAME_IMAGE_BITS-9 -: REMOTE_BITS];
     end else begin
       frame_beat <= {frame_rest, (BEAT_BITS - REST_BITS)'(0)};
       frame_rest <= '0;
       frame_left <= frame_left - 2'd1;
-      frame_crc <= crc_through;
+      frame_crc <= crc_next;
+      frame_carry <= frame_beat[CRC_BITS-1:0];
     end
   end
 
