@@ -35,7 +35,7 @@ module fcs_bundle_builder
   output logic [REMOTE_BITS-1:0]            close_head_remote,
   output logic [CLASS_BITS-1:0]             close_head_class,
   output logic [COUNT_BITS-1:0]             close_head_count,
-  output logic [PAIRS_BITS-1:0]             close_head_pairs,
+  output logic [MAX_PAIRS*FLOW_BITS-1:0]    close_head_flows,
   output logic [2*MAX_RECORDS-1:0]          close_head_order,
   input  logic                              close_pop,
 
@@ -46,13 +46,13 @@ module fcs_bundle_builder
   localparam int INDEX_BITS = 2;        // pair index of a record
   localparam int ORDER_BITS = MAX_RECORDS * INDEX_BITS;
   localparam int AGE_BITS = 8;
+  localparam int FLOWS_BITS = MAX_PAIRS * FLOW_BITS;
 
   // SLOT STATE
   logic [OPEN_SLOTS-1:0]  valid;
   logic [REMOTE_BITS-1:0] key_remote [OPEN_SLOTS];
   logic [CLASS_BITS-1:0]  key_class [OPEN_SLOTS];
   logic [FLOW_BITS-1:0]   pair_flow [OPEN_SLOTS][MAX_PAIRS];
-  logic [COUNT_BITS-1:0]  pair_count [OPEN_SLOTS][MAX_PAIRS];
   logic [MAX_PAIRS-1:0]   pair_used [OPEN_SLOTS];
   logic [ORDER_BITS-1:0]  order [OPEN_SLOTS];
   logic [COUNT_BITS-1:0]  records [OPEN_SLOTS];
@@ -184,6 +184,7 @@ module fcs_bundle_builder
   logic                   slot_close;
   logic                   close_from_hit;
   logic                   close;
+  logic [OPEN_SLOTS-1:0]  close_slot;
   logic [OPEN_SLOTS-1:0]  opened;
   logic [OPEN_SLOTS-1:0]  added;
   logic [OPEN_SLOTS-1:0]  closed;
@@ -221,10 +222,11 @@ module fcs_bundle_builder
     slot_close = |due && !need_close && !(|(due_first & hit)) && queue_low;
     close_from_hit = need_new && hit_any;
     close = grant_close || slot_close;
+    close_slot = close_from_hit ? hit : yield_slot;
 
     opened = open ? open_slot : '0;
     added = add ? hit : '0;
-    closed = !close ? '0 : close_from_hit ? hit : yield_slot;
+    closed = close ? close_slot : '0;
   end
 
   always_ff @(posedge clk) begin
@@ -264,7 +266,6 @@ module fcs_bundle_builder
     logic [REMOTE_BITS-1:0] slot_key_remote;
     logic [CLASS_BITS-1:0]  slot_key_class;
     logic [FLOW_BITS-1:0]   slot_pair_flow [MAX_PAIRS];
-    logic [COUNT_BITS-1:0]  slot_pair_count [MAX_PAIRS];
     logic [MAX_PAIRS-1:0]   slot_pair_used;
     logic [ORDER_BITS-1:0]  slot_order;
     logic [COUNT_BITS-1:0]  slot_records;
@@ -305,24 +306,16 @@ module fcs_bundle_builder
     always_ff @(posedge content_clk) begin
       slot_records <= reopen[slot] ? COUNT_BITS'(1) : slot_records + COUNT_BITS'(1);
       slot_pair_used <= reopen[slot] ? MAX_PAIRS'(1) : slot_pair_used | write_pair[slot];
-      // The first record of a new bundle is always pair 0.
-      for (int record = 0; record < MAX_RECORDS; record++) begin
-        if (reopen[slot]) begin
-          if (record == 0) begin
-            slot_order[record*INDEX_BITS +: INDEX_BITS] <= '0;
-          end
-        end else if (slot_records == COUNT_BITS'(record)) begin
-          slot_order[record*INDEX_BITS +: INDEX_BITS] <= write_index;
-        end
-      end
-      // Unused pairs are kept zero, so a new pair counts up from zero like a found one.
+      // Record indexes shift in from the top, so the order needs no write decode. The notice
+      // side aligns it by the record count. The first record of a new bundle is always pair 0.
+      slot_order <= {reopen[slot] ? INDEX_BITS'(0) : write_index, slot_order[ORDER_BITS-1:INDEX_BITS]};
+      // Unused pairs are kept zero. The count of each pair is found from the order when the
+      // notice is sent.
       for (int pair = 0; pair < MAX_PAIRS; pair++) begin
         if (reopen[slot]) begin
           slot_pair_flow[pair] <= pair == 0 ? place_flow : '0;
-          slot_pair_count[pair] <= pair == 0 ? COUNT_BITS'(1) : '0;
         end else if (write_pair[slot][pair]) begin
           slot_pair_flow[pair] <= place_flow;
-          slot_pair_count[pair] <= slot_pair_count[pair] + COUNT_BITS'(1);
         end
       end
     end
@@ -364,7 +357,6 @@ module fcs_bundle_builder
     assign expired[slot] = slot_expired;
     for (genvar pair = 0; pair < MAX_PAIRS; pair++) begin : g_pair_out
       assign pair_flow[slot][pair] = slot_pair_flow[pair];
-      assign pair_count[slot][pair] = slot_pair_count[pair];
     end
 
     assign slot_remote[slot*REMOTE_BITS +: REMOTE_BITS] = slot_key_remote;
@@ -375,46 +367,29 @@ module fcs_bundle_builder
   assign slot_room = room;
 
   // CLOSE SELECT
-  // A grant-driven close takes the slot that it reopens, so its contents are copied on the same
-  // edge. The hit slot and the slot given up are selected apart, and only the late choice
-  // between the two waits for the placement decision.
-  logic [REMOTE_BITS-1:0] hit_remote;
-  logic [CLASS_BITS-1:0]  hit_class;
-  logic [COUNT_BITS-1:0]  hit_count;
-  logic [PAIRS_BITS-1:0]  hit_pairs;
-  logic [ORDER_BITS-1:0]  hit_order;
-  logic [REMOTE_BITS-1:0] yield_remote;
-  logic [CLASS_BITS-1:0]  yield_class;
-  logic [COUNT_BITS-1:0]  yield_count;
-  logic [PAIRS_BITS-1:0]  yield_pairs;
-  logic [ORDER_BITS-1:0]  yield_order;
+  // A grant-driven close takes the slot that it reopens, so its contents are copied on the same edge.
+  logic [REMOTE_BITS-1:0] close_remote;
+  logic [CLASS_BITS-1:0]  close_class;
+  logic [COUNT_BITS-1:0]  close_count;
+  logic [FLOWS_BITS-1:0]  close_flows;
+  logic [ORDER_BITS-1:0]  close_order;
 
   always_comb begin
-    hit_remote = '0;
-    hit_class = '0;
-    hit_count = '0;
-    hit_pairs = '0;
-    hit_order = '0;
-    yield_remote = '0;
-    yield_class = '0;
-    yield_count = '0;
-    yield_pairs = '0;
-    yield_order = '0;
+    close_remote = '0;
+    close_class = '0;
+    close_count = '0;
+    close_flows = '0;
+    close_order = '0;
     for (int slot = 0; slot < OPEN_SLOTS; slot++) begin
-      logic [PAIRS_BITS-1:0] pairs;
+      logic [FLOWS_BITS-1:0] flows;
       for (int pair = 0; pair < MAX_PAIRS; pair++) begin
-        pairs[PAIRS_BITS-1-pair*PAIR_BITS -: PAIR_BITS] = {pair_flow[slot][pair], pair_count[slot][pair]};
+        flows[FLOWS_BITS-1-pair*FLOW_BITS -: FLOW_BITS] = pair_flow[slot][pair];
       end
-      hit_remote = hit_remote | key_remote[slot] & {REMOTE_BITS{hit[slot]}};
-      hit_class = hit_class | key_class[slot] & {CLASS_BITS{hit[slot]}};
-      hit_count = hit_count | records[slot] & {COUNT_BITS{hit[slot]}};
-      hit_pairs = hit_pairs | pairs & {PAIRS_BITS{hit[slot]}};
-      hit_order = hit_order | order[slot] & {ORDER_BITS{hit[slot]}};
-      yield_remote = yield_remote | key_remote[slot] & {REMOTE_BITS{yield_slot[slot]}};
-      yield_class = yield_class | key_class[slot] & {CLASS_BITS{yield_slot[slot]}};
-      yield_count = yield_count | records[slot] & {COUNT_BITS{yield_slot[slot]}};
-      yield_pairs = yield_pairs | pairs & {PAIRS_BITS{yield_slot[slot]}};
-      yield_order = yield_order | order[slot] & {ORDER_BITS{yield_slot[slot]}};
+      close_remote = close_remote | key_remote[slot] & {REMOTE_BITS{close_slot[slot]}};
+      close_class = close_class | key_class[slot] & {CLASS_BITS{close_slot[slot]}};
+      close_count = close_count | records[slot] & {COUNT_BITS{close_slot[slot]}};
+      close_flows = close_flows | flows & {FLOWS_BITS{close_slot[slot]}};
+      close_order = close_order | order[slot] & {ORDER_BITS{close_slot[slot]}};
     end
   end
 
@@ -423,11 +398,11 @@ module fcs_bundle_builder
     .rst_n        (rst_n),
     .test_mode    (test_mode),
     .push         (close),
-    .push_remote  (close_from_hit ? hit_remote : yield_remote),
-    .push_class   (close_from_hit ? hit_class : yield_class),
-    .push_count   (close_from_hit ? hit_count : yield_count),
-    .push_pairs   (close_from_hit ? hit_pairs : yield_pairs),
-    .push_order   (close_from_hit ? hit_order : yield_order),
+    .push_remote  (close_remote),
+    .push_class   (close_class),
+    .push_count   (close_count),
+    .push_flows   (close_flows),
+    .push_order   (close_order),
     .room         (queue_room),
     .low          (queue_low),
     .stall        (builder_stall),
@@ -435,7 +410,7 @@ module fcs_bundle_builder
     .head_remote  (close_head_remote),
     .head_class   (close_head_class),
     .head_count   (close_head_count),
-    .head_pairs   (close_head_pairs),
+    .head_flows   (close_head_flows),
     .head_order   (close_head_order),
     .pop          (close_pop)
   );

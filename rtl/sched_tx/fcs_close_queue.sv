@@ -11,7 +11,7 @@ module fcs_close_queue
   input  logic [REMOTE_BITS-1:0]        push_remote,
   input  logic [CLASS_BITS-1:0]         push_class,
   input  logic [COUNT_BITS-1:0]         push_count,
-  input  logic [PAIRS_BITS-1:0]         push_pairs,
+  input  logic [MAX_PAIRS*FLOW_BITS-1:0] push_flows,
   input  logic [2*MAX_RECORDS-1:0]      push_order,
   output logic                          room,
   output logic                          low,
@@ -22,7 +22,7 @@ module fcs_close_queue
   output logic [REMOTE_BITS-1:0]        head_remote,
   output logic [CLASS_BITS-1:0]         head_class,
   output logic [COUNT_BITS-1:0]         head_count,
-  output logic [PAIRS_BITS-1:0]         head_pairs,
+  output logic [MAX_PAIRS*FLOW_BITS-1:0] head_flows,
   output logic [2*MAX_RECORDS-1:0]      head_order,
   input  logic                          pop
 );
@@ -30,6 +30,7 @@ module fcs_close_queue
   localparam int DEPTH = 8;
   localparam int POINTER_BITS = 3;
   localparam int FILL_BITS = 4;
+  localparam int FLOWS_BITS = MAX_PAIRS * FLOW_BITS;
 
   // The stall is raised at this fill so that the grants still to be placed after it
   // (two in the builder and three from the pick) can each push one close. It leaves out
@@ -67,7 +68,7 @@ module fcs_close_queue
   logic [REMOTE_BITS-1:0]   entry_remote [DEPTH];
   logic [CLASS_BITS-1:0]    entry_class [DEPTH];
   logic [COUNT_BITS-1:0]    entry_count [DEPTH];
-  logic [PAIRS_BITS-1:0]    entry_pairs [DEPTH];
+  logic [FLOWS_BITS-1:0]    entry_flows [DEPTH];
   logic [2*MAX_RECORDS-1:0] entry_order [DEPTH];
 
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
@@ -75,7 +76,7 @@ module fcs_close_queue
     logic [REMOTE_BITS-1:0]   stored_remote;
     logic [CLASS_BITS-1:0]    stored_class;
     logic [COUNT_BITS-1:0]    stored_count;
-    logic [PAIRS_BITS-1:0]    stored_pairs;
+    logic [FLOWS_BITS-1:0]    stored_flows;
     logic [2*MAX_RECORDS-1:0] stored_order;
 
     fcs_clock_gate u_gate (
@@ -89,21 +90,21 @@ module fcs_close_queue
       stored_remote <= push_remote;
       stored_class <= push_class;
       stored_count <= push_count;
-      stored_pairs <= push_pairs;
+      stored_flows <= push_flows;
       stored_order <= push_order;
     end
 
     assign entry_remote[entry] = stored_remote;
     assign entry_class[entry] = stored_class;
     assign entry_count[entry] = stored_count;
-    assign entry_pairs[entry] = stored_pairs;
+    assign entry_flows[entry] = stored_flows;
     assign entry_order[entry] = stored_order;
   end
 
   assign head_remote = entry_remote[read_pointer];
   assign head_class = entry_class[read_pointer];
   assign head_count = entry_count[read_pointer];
-  assign head_pairs = entry_pairs[read_pointer];
+  assign head_flows = entry_flows[read_pointer];
   assign head_order = entry_order[read_pointer];
 
 endmodule

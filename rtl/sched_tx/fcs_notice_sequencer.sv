@@ -28,7 +28,7 @@ module fcs_notice_sequencer
   input  logic [REMOTE_BITS-1:0]          close_head_remote,
   input  logic [CLASS_BITS-1:0]           close_head_class,
   input  logic [COUNT_BITS-1:0]           close_head_count,
-  input  logic [PAIRS_BITS-1:0]           close_head_pairs,
+  input  logic [MAX_PAIRS*FLOW_BITS-1:0]  close_head_flows,
   input  logic [2*MAX_RECORDS-1:0]        close_head_order,
   output logic                            close_pop,
 
@@ -166,6 +166,23 @@ module fcs_notice_sequencer
 
   assign close_pop = send_close;
 
+  // CLOSED BUNDLE PAIRS
+  // The count of a pair is the number of records that name it. The n records of a closed bundle
+  // sit in the top n fields of its order.
+  logic [PAIRS_BITS-1:0] close_pairs;
+
+  always_comb begin
+    for (int pair = 0; pair < MAX_PAIRS; pair++) begin
+      logic [COUNT_BITS-1:0] count;
+      count = '0;
+      for (int field = 0; field < MAX_RECORDS; field++) begin
+        count = count + COUNT_BITS'(close_head_order[field*INDEX_BITS +: INDEX_BITS] == INDEX_BITS'(pair)
+                                    && COUNT_BITS'(field) >= COUNT_BITS'(MAX_RECORDS) - close_head_count);
+      end
+      close_pairs[PAIRS_BITS-1-pair*PAIR_BITS -: PAIR_BITS] = {close_head_flows[MAX_PAIRS*FLOW_BITS-1-pair*FLOW_BITS -: FLOW_BITS], count};
+    end
+  end
+
   // NOTICE REGISTER
   // An audit request carries its sequence in the record order field, which it does not use.
   logic                   notice_clk;
@@ -220,7 +237,7 @@ module fcs_notice_sequencer
     end else begin
       bundle_class <= close_head_class;
       bundle_count <= close_head_count;
-      bundle_pairs <= close_head_pairs;
+      bundle_pairs <= close_pairs;
       notice_order <= close_head_order;
     end
   end
@@ -246,18 +263,43 @@ module fcs_notice_sequencer
     end
   end
 
+  // CLOSED BUNDLE RECORD ORDER
+  // The builder shifts each record index in from the top, so the records of a bundle of n
+  // sit in the top n fields and move down by 16 - n fields here.
+  logic [ORDER_BITS-1:0] close_order;
+  logic [3:0]            close_shift;
+
+  assign close_shift = 4'(COUNT_BITS'(MAX_RECORDS) - bundle_count);
+
+  always_comb begin
+    close_order = notice_order;
+    for (int level = 0; level < 4; level++) begin
+      if (close_shift[level]) begin
+        close_order = close_order >> (INDEX_BITS << level);
+      end
+    end
+  end
+
   // SEQUENCE WAIT
   // The sequence for a kind 0 or 1 notice reaches the sequence register three edges after the
-  // notice register, so the notice is carried three stages and meets its sequence there.
+  // notice register, so the notice is carried three stages and meets its sequence there. The
+  // frame needs the flows of the pairs but not their counts.
   localparam int WAIT_STAGES = 3;
+  localparam int FLOWS_BITS = MAX_PAIRS * FLOW_BITS;
+
+  typedef struct packed {
+    logic [1:0]             kind;
+    logic [REMOTE_BITS-1:0] remote;
+    logic [CLASS_BITS-1:0]  traffic_class;
+    logic [COUNT_BITS-1:0]  count;
+    logic [FLOWS_BITS-1:0]  flows;
+    logic [ORDER_BITS-1:0]  order;
+  } waiting_t;
 
   logic [WAIT_STAGES-1:0] pending_valid;
-  logic [1:0]             pending_kind [WAIT_STAGES];
-  logic [REMOTE_BITS-1:0] pending_remote [WAIT_STAGES];
-  logic [CLASS_BITS-1:0]  pending_class [WAIT_STAGES];
-  logic [COUNT_BITS-1:0]  pending_count [WAIT_STAGES];
-  logic [PAIRS_BITS-1:0]  pending_pairs [WAIT_STAGES];
-  logic [ORDER_BITS-1:0]  pending_order [WAIT_STAGES];
+  waiting_t               entering;
+  waiting_t               held [WAIT_STAGES];
+  waiting_t               pending [WAIT_STAGES];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -267,38 +309,32 @@ module fcs_notice_sequencer
     end
   end
 
+  always_comb begin
+    entering.kind = bundle_kind;
+    entering.remote = bundle_remote;
+    entering.traffic_class = bundle_class;
+    entering.count = bundle_count;
+    for (int pair = 0; pair < MAX_PAIRS; pair++) begin
+      entering.flows[FLOWS_BITS-1-pair*FLOW_BITS -: FLOW_BITS] = bundle_pairs[PAIRS_BITS-1-pair*PAIR_BITS -: FLOW_BITS];
+    end
+    entering.order = bundle_kind == NOTICE_REISSUE ? reissue_order
+                   : bundle_kind == NOTICE_REQUEST_TAKEN ? notice_order : close_order;
+  end
+
+  // Each stage holds the complement of what the stage before holds. The flops have an inverted
+  // output only, so the word then passes from stage to stage with no inverter between.
   for (genvar stage = 0; stage < WAIT_STAGES; stage++) begin : g_wait
-    logic                   stage_clk;
-    logic                   source_valid;
-    logic [1:0]             source_kind;
-    logic [REMOTE_BITS-1:0] source_remote;
-    logic [CLASS_BITS-1:0]  source_class;
-    logic [COUNT_BITS-1:0]  source_count;
-    logic [PAIRS_BITS-1:0]  source_pairs;
-    logic [ORDER_BITS-1:0]  source_order;
-    logic [1:0]             stage_kind;
-    logic [REMOTE_BITS-1:0] stage_remote;
-    logic [CLASS_BITS-1:0]  stage_class;
-    logic [COUNT_BITS-1:0]  stage_count;
-    logic [PAIRS_BITS-1:0]  stage_pairs;
-    logic [ORDER_BITS-1:0]  stage_order;
+    logic     source_valid;
+    waiting_t source;
+    logic     stage_clk;
+    waiting_t stored;
 
     if (stage == 0) begin : g_first
       assign source_valid = bundle_valid;
-      assign source_kind = bundle_kind;
-      assign source_remote = bundle_remote;
-      assign source_class = bundle_class;
-      assign source_count = bundle_count;
-      assign source_pairs = bundle_pairs;
-      assign source_order = bundle_kind == NOTICE_REISSUE ? reissue_order : notice_order;
+      assign source = entering;
     end else begin : g_next
       assign source_valid = pending_valid[stage-1];
-      assign source_kind = pending_kind[stage-1];
-      assign source_remote = pending_remote[stage-1];
-      assign source_class = pending_class[stage-1];
-      assign source_count = pending_count[stage-1];
-      assign source_pairs = pending_pairs[stage-1];
-      assign source_order = pending_order[stage-1];
+      assign source = held[stage-1];
     end
 
     fcs_clock_gate u_gate (
@@ -309,20 +345,11 @@ module fcs_notice_sequencer
     );
 
     always_ff @(posedge stage_clk) begin
-      stage_kind <= source_kind;
-      stage_remote <= source_remote;
-      stage_class <= source_class;
-      stage_count <= source_count;
-      stage_pairs <= source_pairs;
-      stage_order <= source_order;
+      stored <= ~source;
     end
 
-    assign pending_kind[stage] = stage_kind;
-    assign pending_remote[stage] = stage_remote;
-    assign pending_class[stage] = stage_class;
-    assign pending_count[stage] = stage_count;
-    assign pending_pairs[stage] = stage_pairs;
-    assign pending_order[stage] = stage_order;
+    assign held[stage] = stored;
+    assign pending[stage] = stage % 2 == 0 ? ~stored : stored;
   end
 
   // SEQUENCE REGISTER
@@ -357,8 +384,8 @@ module fcs_notice_sequencer
     // every kind 0 or 1 notice meets its sequence, and no other sequence arrives
     always_ff @(posedge clk) begin
       if (rst_n) begin
-        assert (sequence_valid[lane] == (pending_valid[WAIT_STAGES-1] && pending_kind[WAIT_STAGES-1] != NOTICE_REQUEST_TAKEN
-                && pending_remote[WAIT_STAGES-1][SLICE_BITS-1:0] == SLICE_BITS'(lane)));
+        assert (sequence_valid[lane] == (pending_valid[WAIT_STAGES-1] && pending[WAIT_STAGES-1].kind != NOTICE_REQUEST_TAKEN
+                && pending[WAIT_STAGES-1].remote[SLICE_BITS-1:0] == SLICE_BITS'(lane)));
       end
     end
   end
@@ -368,16 +395,16 @@ module fcs_notice_sequencer
   logic [1:0]               word_kind;
   logic [REMOTE_BITS-1:0]   word_remote;
   logic [COUNT_BITS-1:0]    word_count;
-  logic [PAIRS_BITS-1:0]    word_pairs;
+  logic [FLOWS_BITS-1:0]    word_flows;
   logic [ORDER_BITS-1:0]    word_order;
   logic [SEQUENCE_BITS-1:0] frame_sequence;
   logic [1:0]               record_kind;
 
-  assign word_kind = pending_kind[WAIT_STAGES-1];
-  assign word_remote = pending_remote[WAIT_STAGES-1];
-  assign word_count = pending_count[WAIT_STAGES-1];
-  assign word_pairs = pending_pairs[WAIT_STAGES-1];
-  assign word_order = pending_order[WAIT_STAGES-1];
+  assign word_kind = pending[WAIT_STAGES-1].kind;
+  assign word_remote = pending[WAIT_STAGES-1].remote;
+  assign word_count = pending[WAIT_STAGES-1].count;
+  assign word_flows = pending[WAIT_STAGES-1].flows;
+  assign word_order = pending[WAIT_STAGES-1].order;
   assign word_request = word_kind == NOTICE_REQUEST_TAKEN;
   assign frame_sequence = word_request ? word_order[SEQUENCE_BITS-1:0] : sequence_lane[word_remote[SLICE_BITS-1:0]];
   assign record_kind = word_kind == NOTICE_REISSUE ? RECORD_REISSUE : RECORD_NEW;
@@ -386,7 +413,7 @@ module fcs_notice_sequencer
     frame_write_image = '0;
     frame_write_image[FRAME_IMAGE_BITS-1 -: 4] = word_request ? TYPE_AUDIT_REQUEST : TYPE_BUNDLE;
     frame_write_image[FRAME_IMAGE_BITS-9 -: REMOTE_BITS] = word_remote;
-    frame_write_image[FRAME_IMAGE_BITS-18 -: CLASS_BITS] = pending_class[WAIT_STAGES-1];
+    frame_write_image[FRAME_IMAGE_BITS-18 -: CLASS_BITS] = pending[WAIT_STAGES-1].traffic_class;
     frame_write_image[FRAME_IMAGE_BITS-28 -: COUNT_BITS] = word_count;
     frame_write_image[FRAME_IMAGE_BITS-33 -: SEQUENCE_BITS] = frame_sequence;
     for (int record = 0; record < MAX_RECORDS; record++) begin
@@ -394,7 +421,7 @@ module fcs_notice_sequencer
       index = word_order[record*INDEX_BITS +: INDEX_BITS];
       if (COUNT_BITS'(record) < word_count) begin
         frame_write_image[FRAME_IMAGE_BITS-HEADER_BITS-1-record*RECORD_BITS -: RECORD_BITS] =
-          {record_kind, word_pairs[PAIRS_BITS-1-32'(index)*PAIR_BITS -: FLOW_BITS]};
+          {record_kind, word_flows[FLOWS_BITS-1-32'(index)*FLOW_BITS -: FLOW_BITS]};
       end
     end
   end

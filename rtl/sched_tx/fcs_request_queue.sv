@@ -18,72 +18,58 @@ module fcs_request_queue
   input  logic                      pop
 );
 
-  // The landing entry takes every request as it arrives. The older entry holds one that
-  // waits behind another, which the two-request limit of the slice allows.
-  logic                     landed;       // a request arrived in the last cycle
-  logic                     landing_kept;
-  logic                     landing_full;
-  logic [LOCAL_BITS-1:0]    landing_local;
-  logic [SEQUENCE_BITS-1:0] landing_sequence;
-  logic                     older_full;
-  logic [LOCAL_BITS-1:0]    older_local;
-  logic [SEQUENCE_BITS-1:0] older_sequence;
-  logic                     pop_landing;
-  logic                     pop_older;
-  logic                     move;
-  logic                     landing_clk;
-  logic                     older_clk;
+  // A request lands in the entry that the write pointer names and leaves from the one that the
+  // read pointer names, so no request moves between entries.
+  localparam int ENTRIES = 2;
 
-  assign landing_full = landed || landing_kept;
-  assign pop_landing = pop && !older_full;
-  assign pop_older = pop && older_full;
-  assign move = landing_full && !pop_landing && (!older_full || pop_older);
+  logic [ENTRIES-1:0]       full;
+  logic                     write_entry;
+  logic                     read_entry;
+  logic [LOCAL_BITS-1:0]    entry_local [ENTRIES];
+  logic [SEQUENCE_BITS-1:0] entry_sequence [ENTRIES];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      landed <= 1'b0;
-      landing_kept <= 1'b0;
-      older_full <= 1'b0;
+      full <= '0;
+      write_entry <= 1'b0;
+      read_entry <= 1'b0;
     end else begin
-      landed <= slice_valid;
-      landing_kept <= landing_full && !pop_landing && !move;
-      older_full <= move || older_full && !pop_older;
+      full <= (full | (slice_valid ? ENTRIES'(1) << write_entry : '0)) & ~(pop ? ENTRIES'(1) << read_entry : '0);
+      write_entry <= write_entry ^ slice_valid;
+      read_entry <= read_entry ^ pop;
     end
   end
 
-  fcs_clock_gate u_landing_gate (
-    .clk         (clk),
-    .enable      (slice_valid),
-    .test_enable (test_mode),
-    .gated_clk   (landing_clk)
-  );
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
+    logic                     entry_clk;
+    logic [LOCAL_BITS-1:0]    stored_local;
+    logic [SEQUENCE_BITS-1:0] stored_sequence;
 
-  fcs_clock_gate u_older_gate (
-    .clk         (clk),
-    .enable      (move),
-    .test_enable (test_mode),
-    .gated_clk   (older_clk)
-  );
+    fcs_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (slice_valid && write_entry == 1'(entry)),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk)
+    );
 
-  always_ff @(posedge landing_clk) begin
-    landing_local <= slice_local;
-    landing_sequence <= slice_sequence;
-  end
+    always_ff @(posedge entry_clk) begin
+      stored_local <= slice_local;
+      stored_sequence <= slice_sequence;
+    end
 
-  always_ff @(posedge older_clk) begin
-    older_local <= landing_local;
-    older_sequence <= landing_sequence;
+    assign entry_local[entry] = stored_local;
+    assign entry_sequence[entry] = stored_sequence;
   end
 
   // HEAD
-  assign head_valid = landing_full || older_full;
-  assign head_local = older_full ? older_local : landing_local;
-  assign head_sequence = older_full ? older_sequence : landing_sequence;
+  assign head_valid = |full;
+  assign head_local = entry_local[read_entry];
+  assign head_sequence = entry_sequence[read_entry];
 
   // a request never lands on one still waiting
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(slice_valid && landing_full && !pop_landing && !move));
+      assert (!(slice_valid && full[write_entry] && !(pop && read_entry == write_entry)));
     end
   end
 

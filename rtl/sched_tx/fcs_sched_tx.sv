@@ -74,7 +74,7 @@ module fcs_sched_tx
   logic [REMOTE_BITS-1:0] close_head_remote;
   logic [CLASS_BITS-1:0]  close_head_class;
   logic [COUNT_BITS-1:0]  close_head_count;
-  logic [PAIRS_BITS-1:0]  close_head_pairs;
+  logic [MAX_PAIRS*FLOW_BITS-1:0] close_head_flows;
   logic [ORDER_BITS-1:0]  close_head_order;
   logic                   close_pop;
 
@@ -104,7 +104,7 @@ module fcs_sched_tx
     .close_head_remote  (close_head_remote),
     .close_head_class   (close_head_class),
     .close_head_count   (close_head_count),
-    .close_head_pairs   (close_head_pairs),
+    .close_head_flows   (close_head_flows),
     .close_head_order   (close_head_order),
     .close_pop          (close_pop),
     .event_grant_return (event_grant_return)
@@ -151,7 +151,7 @@ module fcs_sched_tx
     .close_head_remote      (close_head_remote),
     .close_head_class       (close_head_class),
     .close_head_count       (close_head_count),
-    .close_head_pairs       (close_head_pairs),
+    .close_head_flows       (close_head_flows),
     .close_head_order       (close_head_order),
     .close_pop              (close_pop),
     .bundle_valid           (bundle_valid),
