@@ -254,11 +254,25 @@ module fcs_bundle_builder
   assign event_grant_return = grant_return_valid;
 
   // SLOT REGISTERS
+  // Each slot keeps the cycle at which its age runs out, against one free-running count, so it
+  // needs no counter of its own.
   logic [AGE_BITS-1:0] age_load;
+  logic [AGE_BITS-1:0] now;
+  logic [AGE_BITS-1:0] deadline_load;
 
   always_ff @(posedge clk) begin
     age_load <= bundle_age - AGE_BITS'(bundle_age != '0);
   end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      now <= '0;
+    end else begin
+      now <= now + AGE_BITS'(1);
+    end
+  end
+
+  assign deadline_load = now + age_load;
 
   for (genvar slot = 0; slot < OPEN_SLOTS; slot++) begin : g_slot
     logic                   key_clk;
@@ -270,7 +284,7 @@ module fcs_bundle_builder
     logic [ORDER_BITS-1:0]  slot_order;
     logic [COUNT_BITS-1:0]  slot_records;
     logic                   slot_has_room;
-    logic [AGE_BITS-1:0]    remaining;
+    logic [AGE_BITS-1:0]    deadline;
     logic                   slot_expired;
     logic [INDEX_BITS-1:0]  write_index;
 
@@ -291,6 +305,7 @@ module fcs_bundle_builder
     always_ff @(posedge key_clk) begin
       slot_key_remote <= place_remote;
       slot_key_class <= place_class;
+      deadline <= deadline_load;
     end
 
     always_ff @(posedge content_clk) begin
@@ -322,11 +337,9 @@ module fcs_bundle_builder
 
     always_ff @(posedge clk) begin
       if (opened[slot]) begin
-        remaining <= age_load;
         slot_expired <= age_load == '0;
-      end else if (remaining != '0) begin
-        remaining <= remaining - AGE_BITS'(1);
-        slot_expired <= remaining == AGE_BITS'(1);
+      end else if (now == deadline) begin
+        slot_expired <= 1'b1;
       end
     end
 

@@ -49,11 +49,13 @@ module fcs_frame_transmitter
   logic                   skid_valid;
   logic                   produce;
   logic                   last;
+  logic                   refill;         // the gate opens only to load a new frame
   logic [CRC_BITS-1:0]    crc_next;
   logic [BEAT_BITS-1:0]   beat_out;
 
   assign produce = frame_valid && !skid_valid;
   assign last = frame_left == '0;
+  assign refill = !frame_valid || last;
   assign take = read_valid && (!frame_valid || produce && last);
   assign read_want = take || !frame_valid || (produce ? frame_left <= 2'd1 : last);
 
@@ -87,8 +89,10 @@ module fcs_frame_transmitter
     .gated_clk   (frame_clk)
   );
 
+  // The frame registers take the new frame whenever the gate opens on an empty or finished
+  // frame, which is exactly when take is high. That keeps the late take off the wide select.
   always_ff @(posedge frame_clk) begin
-    if (take) begin
+    if (refill) begin
       frame_beat <= read_image[FRAME_IMAGE_BITS-1 -: BEAT_BITS];
       frame_rest <= read_image[REST_BITS-1:0];
       frame_left <= read_last_beat;
