@@ -47,6 +47,7 @@ module fcs_bundle_builder
   localparam int ORDER_BITS = MAX_RECORDS * INDEX_BITS;
   localparam int AGE_BITS = 8;
   localparam int FLOWS_BITS = MAX_PAIRS * FLOW_BITS;
+  localparam logic [ORDER_BITS-1:0] ORDER_POLARITY = {(MAX_RECORDS / 2){{INDEX_BITS{1'b1}}, {INDEX_BITS{1'b0}}}};
 
   // SLOT STATE
   logic [OPEN_SLOTS-1:0]  valid;
@@ -279,6 +280,7 @@ module fcs_bundle_builder
     logic                   content_clk;
     logic [REMOTE_BITS-1:0] slot_key_remote;
     logic [CLASS_BITS-1:0]  slot_key_class;
+    logic [FLOW_BITS-1:0]   first_flow;
     logic [FLOW_BITS-1:0]   slot_pair_flow [MAX_PAIRS];
     logic [MAX_PAIRS-1:0]   slot_pair_used;
     logic [ORDER_BITS-1:0]  slot_order;
@@ -306,6 +308,29 @@ module fcs_bundle_builder
       slot_key_remote <= place_remote;
       slot_key_class <= place_class;
       deadline <= deadline_load;
+      first_flow <= place_flow;
+    end
+
+    assign slot_pair_flow[0] = first_flow;
+
+    // Pairs after the first are written only when a grant takes them, each behind its own gate.
+    // A pair that the bundle does not use keeps a stale flow, which the used bits mask.
+    for (genvar pair = 1; pair < MAX_PAIRS; pair++) begin : g_pair
+      logic                 pair_clk;
+      logic [FLOW_BITS-1:0] stored_flow;
+
+      fcs_clock_gate u_pair_gate (
+        .clk         (clk),
+        .enable      (added[slot] && write_pair[slot][pair]),
+        .test_enable (test_mode),
+        .gated_clk   (pair_clk)
+      );
+
+      always_ff @(posedge pair_clk) begin
+        stored_flow <= place_flow;
+      end
+
+      assign slot_pair_flow[pair] = stored_flow;
     end
 
     always_ff @(posedge content_clk) begin
@@ -323,16 +348,9 @@ module fcs_bundle_builder
       slot_pair_used <= reopen[slot] ? MAX_PAIRS'(1) : slot_pair_used | write_pair[slot];
       // Record indexes shift in from the top, so the order needs no write decode. The notice
       // side aligns it by the record count. The first record of a new bundle is always pair 0.
-      slot_order <= {reopen[slot] ? INDEX_BITS'(0) : write_index, slot_order[ORDER_BITS-1:INDEX_BITS]};
-      // Unused pairs are kept zero. The count of each pair is found from the order when the
-      // notice is sent.
-      for (int pair = 0; pair < MAX_PAIRS; pair++) begin
-        if (reopen[slot]) begin
-          slot_pair_flow[pair] <= pair == 0 ? place_flow : '0;
-        end else if (write_pair[slot][pair]) begin
-          slot_pair_flow[pair] <= place_flow;
-        end
-      end
+      // Odd fields are held inverted, so each field takes the inverted output of the one above
+      // with no inverter between.
+      slot_order <= ~{reopen[slot] ? INDEX_BITS'(0) : write_index, slot_order[ORDER_BITS-1:INDEX_BITS]};
     end
 
     always_ff @(posedge clk) begin
@@ -364,7 +382,7 @@ module fcs_bundle_builder
     assign key_remote[slot] = slot_key_remote;
     assign key_class[slot] = slot_key_class;
     assign pair_used[slot] = slot_pair_used;
-    assign order[slot] = slot_order;
+    assign order[slot] = slot_order ^ ORDER_POLARITY;
     assign records[slot] = slot_records;
     assign room[slot] = slot_has_room;
     assign expired[slot] = slot_expired;

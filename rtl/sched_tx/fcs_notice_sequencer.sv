@@ -168,7 +168,8 @@ module fcs_notice_sequencer
 
   // CLOSED BUNDLE PAIRS
   // The count of a pair is the number of records that name it. The n records of a closed bundle
-  // sit in the top n fields of its order.
+  // sit in the top n fields of its order. A pair that no record names is sent as zero, because
+  // the builder leaves a stale flow in it.
   logic [PAIRS_BITS-1:0] close_pairs;
 
   always_comb begin
@@ -179,7 +180,8 @@ module fcs_notice_sequencer
         count = count + COUNT_BITS'(close_head_order[field*INDEX_BITS +: INDEX_BITS] == INDEX_BITS'(pair)
                                     && COUNT_BITS'(field) >= COUNT_BITS'(MAX_RECORDS) - close_head_count);
       end
-      close_pairs[PAIRS_BITS-1-pair*PAIR_BITS -: PAIR_BITS] = {close_head_flows[MAX_PAIRS*FLOW_BITS-1-pair*FLOW_BITS -: FLOW_BITS], count};
+      close_pairs[PAIRS_BITS-1-pair*PAIR_BITS -: PAIR_BITS] =
+        {close_head_flows[MAX_PAIRS*FLOW_BITS-1-pair*FLOW_BITS -: FLOW_BITS] & {FLOW_BITS{count != '0}}, count};
     end
   end
 
