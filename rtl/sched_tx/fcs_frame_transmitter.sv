@@ -146,25 +146,41 @@ module fcs_frame_transmitter
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (output_open && skid_valid) begin
+  // The beat registers sit behind clock gates, so they need no hold path.
+  logic output_clk;
+  logic skid_clk;
+
+  fcs_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_open && (skid_valid || produce)),
+    .test_enable (test_mode),
+    .gated_clk   (output_clk)
+  );
+
+  fcs_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (!output_open && produce),
+    .test_enable (test_mode),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    if (skid_valid) begin
       tx_tdata <= skid_data;
       out_bundle <= skid_bundle;
       out_remote <= skid_remote;
-    end else if (output_open && produce) begin
+    end else begin
       tx_tdata <= beat_out;
       out_bundle <= frame_bundle;
       out_remote <= frame_remote;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!output_open && produce) begin
-      skid_data <= beat_out;
-      skid_last <= last;
-      skid_bundle <= frame_bundle;
-      skid_remote <= frame_remote;
-    end
+  always_ff @(posedge skid_clk) begin
+    skid_data <= beat_out;
+    skid_last <= last;
+    skid_bundle <= frame_bundle;
+    skid_remote <= frame_remote;
   end
 
   // Every beat is whole, so the byte enables follow the valid register.
