@@ -60,7 +60,7 @@ module fcs_frame_queue
   logic                    stay_free;
   logic                    next_free;
   logic                    read_start;
-  logic                    read_bank;
+  logic [1:0]              read_bank;
 
   assign next_pointer = take_pointer + POINTER_BITS'(1);
   assign stay_free = take_pointer != write_pointer && !(write_valid && write_pointer[0] == take_pointer[0]);
@@ -80,8 +80,9 @@ module fcs_frame_queue
     end
   end
 
+  // Each bank has its own read select, so that the select of a wide word stays near its macro.
   always_ff @(posedge clk) begin
-    read_bank <= read_pointer[0];
+    read_bank <= {read_pointer[0], !read_pointer[0]};
   end
 
   // BANKS
@@ -114,7 +115,7 @@ module fcs_frame_queue
   logic [WORD_BITS-1:0] read_word;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign read_word = bank_data[read_bank];
+  assign read_word = bank_data[0] & {WORD_BITS{read_bank[0]}} | bank_data[1] & {WORD_BITS{read_bank[1]}};
   assign read_bundle = read_word[WORD_BITS-1];
   assign read_last_beat = read_word[WORD_BITS-2 -: 2];
   assign read_image = read_word[FRAME_IMAGE_BITS-1:0];

@@ -76,7 +76,6 @@ module fcs_notice_sequencer
   logic [LOCAL_BITS-1:0]    reissue_local [SLICES];
   logic [CLASS_BITS-1:0]    reissue_class [SLICES];
   logic [PAIRS_BITS-1:0]    reissue_pairs [SLICES];
-  logic [COUNT_BITS-1:0]    reissue_count [SLICES];
   logic [SLICES-1:0]        reissue_pop;
   logic [SLICES-1:0]        request_valid;
   logic [LOCAL_BITS-1:0]    request_local [SLICES];
@@ -96,7 +95,6 @@ module fcs_notice_sequencer
       .head_local   (reissue_local[lane]),
       .head_class   (reissue_class[lane]),
       .head_pairs   (reissue_pairs[lane]),
-      .head_count   (reissue_count[lane]),
       .pop          (reissue_pop[lane])
     );
 
@@ -185,6 +183,19 @@ module fcs_notice_sequencer
     end
   end
 
+  // REISSUE COUNT
+  logic [PAIRS_BITS-1:0] chosen_reissue_pairs;
+  logic [COUNT_BITS-1:0] reissue_count;
+
+  assign chosen_reissue_pairs = reissue_pairs[reissue_lane];
+
+  always_comb begin
+    reissue_count = '0;
+    for (int pair = 0; pair < MAX_PAIRS; pair++) begin
+      reissue_count = reissue_count + chosen_reissue_pairs[PAIRS_BITS-1-pair*PAIR_BITS-FLOW_BITS -: COUNT_BITS];
+    end
+  end
+
   // NOTICE REGISTER
   // An audit request carries its sequence in the record order field, which it does not use.
   logic                   notice_clk;
@@ -228,8 +239,8 @@ module fcs_notice_sequencer
   always_ff @(posedge notice_clk) begin
     if (send_reissue) begin
       bundle_class <= reissue_class[reissue_lane];
-      bundle_count <= reissue_count[reissue_lane];
-      bundle_pairs <= reissue_pairs[reissue_lane];
+      bundle_count <= reissue_count;
+      bundle_pairs <= chosen_reissue_pairs;
       notice_order <= '0;
     end else if (send_request) begin
       bundle_class <= '0;

@@ -17,7 +17,6 @@ module fcs_reissue_queue
   output logic [LOCAL_BITS-1:0]   head_local,
   output logic [CLASS_BITS-1:0]   head_class,
   output logic [PAIRS_BITS-1:0]   head_pairs,
-  output logic [COUNT_BITS-1:0]   head_count,
   input  logic                    pop
 );
 
@@ -73,13 +72,6 @@ module fcs_reissue_queue
   assign head_local = entry_local[read_entry];
   assign head_class = entry_class[read_entry];
   assign head_pairs = entry_pairs[read_entry];
-
-  always_comb begin
-    head_count = '0;
-    for (int pair = 0; pair < MAX_PAIRS; pair++) begin
-      head_count = head_count + head_pairs[PAIRS_BITS-1-pair*PAIR_BITS-FLOW_BITS -: COUNT_BITS];
-    end
-  end
 
   // a request never lands on one still waiting
   always_ff @(posedge clk) begin
