@@ -119,6 +119,7 @@ module fcs_frame_transmitter
   logic                   skid_bundle;
   logic [REMOTE_BITS-1:0] skid_remote;
   logic                   out_bundle;
+  logic [BEAT_BITS-1:0]   tx_data_inverted;  // held inverted, so the port takes the flops' inverted output
   logic [REMOTE_BITS-1:0] out_remote;
 
   assign output_open = !tx_tvalid || tx_tready;
@@ -166,11 +167,11 @@ module fcs_frame_transmitter
 
   always_ff @(posedge output_clk) begin
     if (skid_valid) begin
-      tx_tdata <= skid_data;
+      tx_data_inverted <= ~skid_data;
       out_bundle <= skid_bundle;
       out_remote <= skid_remote;
     end else begin
-      tx_tdata <= beat_out;
+      tx_data_inverted <= ~beat_out;
       out_bundle <= frame_bundle;
       out_remote <= frame_remote;
     end
@@ -182,6 +183,8 @@ module fcs_frame_transmitter
     skid_bundle <= frame_bundle;
     skid_remote <= frame_remote;
   end
+
+  assign tx_tdata = ~tx_data_inverted;
 
   // Every beat is whole, so the byte enables follow the valid register.
   assign tx_tkeep = {16{tx_tvalid}};

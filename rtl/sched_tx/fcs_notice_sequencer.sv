@@ -334,8 +334,8 @@ module fcs_notice_sequencer
                    : bundle_kind == NOTICE_REQUEST_TAKEN ? notice_order : close_order;
   end
 
-  // Each stage holds the complement of what the stage before holds. The flops have an inverted
-  // output only, so the word then passes from stage to stage with no inverter between.
+  // Odd stages hold the word inverted. The flops have an inverted output only, so the word
+  // passes from stage to stage with no inverter between, and the last stage holds it true.
   for (genvar stage = 0; stage < WAIT_STAGES; stage++) begin : g_wait
     logic     source_valid;
     waiting_t source;
@@ -358,11 +358,11 @@ module fcs_notice_sequencer
     );
 
     always_ff @(posedge stage_clk) begin
-      stored <= ~source;
+      stored <= stage == 0 ? source : ~source;
     end
 
     assign held[stage] = stored;
-    assign pending[stage] = stage % 2 == 0 ? ~stored : stored;
+    assign pending[stage] = stage % 2 == 1 ? ~stored : stored;
   end
 
   // SEQUENCE REGISTER
