@@ -262,6 +262,14 @@ the slices carry the lost bundle's class and pairs. The builder closes each one
 as a new bundle of kind 2 records, flow by flow, with a kind 1 notice, and it
 closes waiting reissues ahead of bundles of new grants.
 
+Closed bundles wait for their notice in an eight-entry close queue. An entry
+holds the remote, class, record count, the four flows and the record order (a
+2-bit pair index for each record), 88 bits. The count of each pair is not
+stored: the notice counts the records that name the pair. The queue stops the
+pick once it holds three bundles, because five grants can still be on their
+way (two in the builder and three in the pick) and each of them can close one
+bundle.
+
 Frame buffer and transmitter
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -280,6 +288,38 @@ sequence that has already been sent. When the last beat of a bundle frame is
 accepted on ``mac_tx`` the scheduler sends ``sent_*`` to the slice. A one-record
 bundle fills one beat, so at one grant a cycle in one-record bundles the
 transmitter has no spare beat, and each audit request frame costs one grant.
+
+``mac_tx_tready`` steers only the output register and a one-beat skid
+register, so it reaches none of the logic behind them. With the buffer empty
+and ``tready`` high, the first beat of a frame is on ``mac_tx`` eight edges
+after its bundle closes, which leaves four cycles against the limit in
+*Tsavorite-FCS interface, Bundle rules*.
+
+.. list-table:: From close to the first beat
+   :header-rows: 1
+
+   * - edge
+     - register
+   * - 0
+     - close queue entry
+   * - 1
+     - notice register (``bundle_*``)
+   * - 2 to 4
+     - sequence wait stages, the sequence register also loads at 4
+   * - 5
+     - frame buffer word written
+   * - 6
+     - frame buffer word read
+   * - 7
+     - frame register
+   * - 8
+     - ``mac_tx`` output register
+
+The CRC-32 takes one 128-bit update a beat. The frame is hashed as if it began
+with four zero bytes, starting from 0x9226F562, the value that four zero bytes
+take to all ones. Each beat then hashes the last 32 bits of the beat before it
+and its own first 96 bits, so the last beat, whose last 32 bits carry the CRC,
+needs no update of a different width.
 
 Ledger slice
 ~~~~~~~~~~~~
