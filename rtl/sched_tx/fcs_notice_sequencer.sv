@@ -430,12 +430,15 @@ module fcs_notice_sequencer
     frame_write_image[FRAME_IMAGE_BITS-28 -: COUNT_BITS] = word_count;
     frame_write_image[FRAME_IMAGE_BITS-33 -: SEQUENCE_BITS] = frame_sequence;
     for (int record = 0; record < MAX_RECORDS; record++) begin
-      logic [INDEX_BITS-1:0] index;
-      index = word_order[record*INDEX_BITS +: INDEX_BITS];
-      if (COUNT_BITS'(record) < word_count) begin
-        frame_write_image[FRAME_IMAGE_BITS-HEADER_BITS-1-record*RECORD_BITS -: RECORD_BITS] =
-          {record_kind, word_flows[FLOWS_BITS-1-32'(index)*FLOW_BITS -: FLOW_BITS]};
+      logic                 used;
+      logic [FLOW_BITS-1:0] flow;
+      used = COUNT_BITS'(record) < word_count;
+      flow = '0;
+      for (int pair = 0; pair < MAX_PAIRS; pair++) begin
+        flow = flow | word_flows[FLOWS_BITS-1-pair*FLOW_BITS -: FLOW_BITS]
+                    & {FLOW_BITS{used && word_order[record*INDEX_BITS +: INDEX_BITS] == INDEX_BITS'(pair)}};
       end
+      frame_write_image[FRAME_IMAGE_BITS-HEADER_BITS-1-record*RECORD_BITS -: RECORD_BITS] = {record_kind & {2{used}}, flow};
     end
   end
 
