@@ -71,6 +71,7 @@ module fcs_flow_port
   logic                      switch_now;
   logic                      fill_now;
   logic                      renew;
+  logic                      renew_early;
   logic [7:0]                quantum_source;
   logic [7:0]                quantum_limit;
 
@@ -151,8 +152,13 @@ module fcs_flow_port
   assign quantum_source = switch_now ? next_config[7:0] : head_config[7:0];
   assign quantum_limit = (quantum_source == '0) ? 8'd1 : quantum_source;
 
+  // A head that is the port's only active flow starts its next quantum in the cycle of the grant
+  // that ends this one. Waiting for quantum_done to renew it cost a cycle in which two alternating
+  // ports could both be masked.
+  assign renew_early = grant & (remaining == 8'd1) & ~next_valid & ~prefetch_pending & ~fill_armed;
+
   always_ff @(posedge clk) begin
-    if (switch_now | renew) begin
+    if (switch_now | renew | renew_early) begin
       remaining <= quantum_limit;
     end else if (grant) begin
       remaining <= remaining - 8'd1;
