@@ -83,6 +83,11 @@ module fcs_sched
   output logic [SCAN_CHAINS-1:0]        scan_out
 );
 
+  // RESET AND HANDSHAKES
+  logic                          reset_n;
+  logic                          rx_ready;
+  logic                          tx_valid;
+
   // PARSER TO FLOW TABLE
   logic                          init_done;
   logic                          request_valid;
@@ -137,17 +142,28 @@ module fcs_sched
   logic [OPEN_SLOTS*CLASS_BITS-1:0]  slot_class;
   logic [OPEN_SLOTS-1:0]         slot_room;
 
+  // RESET
+  // The port comes from the top's reset register late in the cycle, so it is registered here
+  // before it fans out to every flop. The handshake outputs follow the registered reset at once,
+  // which keeps them low in every cycle in which the logic behind them is in reset.
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
+  assign rx_tready = rx_ready & reset_n;
+  assign tx_tvalid = tx_valid & reset_n;
+
   // RECEIVE
   fcs_rx_parser u_rx (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (reset_n),
     .init_done          (init_done),
     .rx_tdata           (rx_tdata),
     .rx_tkeep           (rx_tkeep),
     .rx_tlast           (rx_tlast),
     .rx_tuser           (rx_tuser),
     .rx_tvalid          (rx_tvalid),
-    .rx_tready          (rx_tready),
+    .rx_tready          (rx_ready),
     .audit_credit       (slice_audit_credit),
     .audit_valid        (audit_valid),
     .audit_remote       (audit_remote),
@@ -167,7 +183,7 @@ module fcs_sched
   // REGISTERS
   fcs_sched_regs u_regs (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (reset_n),
     .reg_valid          (reg_valid),
     .reg_write          (reg_write),
     .reg_address        (reg_address),
@@ -193,7 +209,7 @@ module fcs_sched
   // FLOW TABLE
   fcs_flow_table u_flows (
     .clk                    (clk),
-    .rst_n                  (rst_n),
+    .rst_n                  (reset_n),
     .test_mode              (test_mode),
     .init_done              (init_done),
     .request_valid          (request_valid),
@@ -229,7 +245,7 @@ module fcs_sched
   for (genvar port = 0; port < PORTS; port++) begin : g_shaper
     fcs_port_shaper u_shaper (
       .clk                (clk),
-      .rst_n              (rst_n),
+      .rst_n              (reset_n),
       .test_mode          (test_mode),
       .config_write       (shaper_write[port]),
       .config_data        (shaper_data),
@@ -246,7 +262,7 @@ module fcs_sched
   // PICK
   fcs_drr_pick u_pick (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .enable          (enable),
     .builder_stall   (builder_stall),
     .return_throttle (return_throttle),
@@ -272,7 +288,7 @@ module fcs_sched
   // BUNDLE BUILDER AND TRANSMITTER
   fcs_sched_tx u_tx (
     .clk                    (clk),
-    .rst_n                  (rst_n),
+    .rst_n                  (reset_n),
     .test_mode              (test_mode),
     .grant_valid            (grant_valid),
     .grant_flow             (grant_flow),
@@ -298,7 +314,7 @@ module fcs_sched
     .tx_tdata               (tx_tdata),
     .tx_tkeep               (tx_tkeep),
     .tx_tlast               (tx_tlast),
-    .tx_tvalid              (tx_tvalid),
+    .tx_tvalid              (tx_valid),
     .tx_tready              (tx_tready),
     .slice_sequence_valid   (slice_sequence_valid),
     .slice_sequence         (slice_sequence),

@@ -95,9 +95,10 @@ module fcs_sched_regs
     shaper_write[shaper_port] = access_valid & access_write & is_shaper;
   end
 
-  assign shaper_data = access_wdata[23:0];
-  assign shaper_shaped = access_wdata[15:0] != '0;
-  assign shaper_bucket_zero = access_wdata[23:16] == '0;
+  // The shapers load this bus in reset, so it is zero then.
+  assign shaper_data = access_wdata[23:0] & {24{rst_n}};
+  assign shaper_shaped = shaper_data[15:0] != '0;
+  assign shaper_bucket_zero = shaper_data[23:16] == '0;
   always_comb begin
     shaper_read = '0;
     for (int p = 0; p < PORTS; p++) begin
