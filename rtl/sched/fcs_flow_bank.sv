@@ -1,4 +1,4 @@
-// One flow-table bank: a 256x32 RAM for the 16 ports of one bank, their write-backs, prefetches, requests and register accesses.
+// One flow-table bank: a 256x32 RAM for the 16 ports of one bank, their write-backs, fetches, requests and register accesses.
 module fcs_flow_bank
   import fcs_pkg::*;
 (
@@ -29,25 +29,21 @@ module fcs_flow_bank
   input  logic [15:0]                  head_valid,
   input  logic [16*4-1:0]              head_index,
   input  logic [16*32-1:0]             head_word,
-  input  logic [15:0]                  next_valid,
-  input  logic [16*4-1:0]              next_index,
-  input  logic [16*BACKLOG_BITS-1:0]   next_backlog,
   input  logic [16*FLOWS_PER_PORT-1:0] active,
   input  logic [15:0]                  event_request,
-  input  logic [15:0]                  switch_ready,
+  input  logic [15:0]                  retire_ready,
   input  logic [15:0]                  fill_ready,
   input  logic [15:0]                  grant,
   output logic [15:0]                  lane_head,
-  output logic [15:0]                  lane_next,
   output logic [BACKLOG_BITS-1:0]      lane_sum,
   output logic [BACKLOG_BITS-1:0]      lane_sum_granted,
   output logic [15:0]                  drop_head,
-  output logic [15:0]                  drop_next,
   output logic [15:0]                  event_go,
-  output logic [15:0]                  prefetch_issue,
-  output logic [15:0]                  prefetch_cancel,
-  output logic [3:0]                   prefetch_index,
-  output logic [15:0]                  prefetch_data_valid,
+  output logic [15:0]                  fetch_issue,
+  output logic [15:0]                  fetch_cancel,
+  output logic [3:0]                   fetch_index,
+  output logic [15:0]                  fetch_data_valid,
+  output logic                         fetch_others,
   output logic [31:0]                  ram_data,
   output logic [15:0]                  update_valid,
   output logic [FLOWS_PER_PORT-1:0]    update_bits,
@@ -56,12 +52,12 @@ module fcs_flow_bank
 );
 
   // Access budget, worst case of one-credit quanta and one-credit requests. Every grant ends its
-  // head, so it costs its bank one write-back and one prefetch, and every request for a flow held
+  // head, so it costs its bank one write-back and one fetch, and every request for a flow held
   // in RAM costs a read and a write. Round robin over 64 ports gives each bank one grant in four
   // cycles, so a bank sees 1 write-back + 1 prefetch + 1 request read + 1 request write = 4
   // accesses in 4 cycles, all of its cycles. When both wait, the event queue and the request lane
   // therefore split the RAM evenly: the lane takes it after losing twice in a row. Write-backs and
-  // prefetches then keep their share of one grant in four cycles, and requests beyond the other
+  // fetches then keep their share of one grant in four cycles, and requests beyond the other
   // half wait in the queue, which holds mac_rx_tready low. Requests for loaded flows use no cycle.
 
   localparam int QUEUE_DEPTH = 4;
@@ -88,12 +84,8 @@ module fcs_flow_bank
   logic                      view_head_valid;
   logic [3:0]                view_head_index;
   logic [BACKLOG_BITS-1:0]   view_head_backlog;
-  logic                      view_next_valid;
-  logic [3:0]                view_next_index;
-  logic [BACKLOG_BITS-1:0]   view_next_backlog;
   logic                      view_granted;
   logic                      in_head;
-  logic                      in_next;
   logic                      hold_inflight;
   logic                      hold_writeback;
   logic                      lane_flops;
@@ -107,7 +99,6 @@ module fcs_flow_bank
   // APPLY STAGE
   logic                      apply_valid;
   logic [3:0]                apply_member;
-  logic                      apply_head;
   logic [BACKLOG_BITS-1:0]   apply_backlog;
   logic [BACKLOG_BITS-1:0]   apply_credits;
   logic                      apply_granted;
@@ -161,20 +152,19 @@ module fcs_flow_bank
   logic [15:0]               prefetch_select;
   logic [FLOWS_PER_PORT-1:0] prefetch_active;
   logic [3:0]                prefetch_head;
-  logic                      prefetch_head_valid;
-  logic [FLOWS_PER_PORT-1:0] prefetch_masked;
   logic [FLOWS_PER_PORT-1:0] prefetch_upper;
   logic [FLOWS_PER_PORT-1:0] prefetch_upper_prefix;
-  logic [FLOWS_PER_PORT-1:0] prefetch_masked_prefix;
+  logic [FLOWS_PER_PORT-1:0] prefetch_all_prefix;
   logic [FLOWS_PER_PORT-1:0] prefetch_upper_first;
   logic                      prefetch_upper_found;
-  logic [FLOWS_PER_PORT-1:0] prefetch_masked_first;
+  logic [FLOWS_PER_PORT-1:0] prefetch_all_first;
   logic                      prefetch_found;
   logic [FLOWS_PER_PORT-1:0] prefetch_onehot;
   logic [3:0]                prefetch_candidate;
   logic                      prefetch_inflight;
   logic [3:0]                prefetch_member;
   logic [3:0]                prefetch_read_index;
+  logic                      prefetch_others;
 
   // ACTIVE MAP UPDATE
   logic                      written;
@@ -203,18 +193,12 @@ module fcs_flow_bank
     view_head_valid = 1'b0;
     view_head_index = '0;
     view_head_backlog = '0;
-    view_next_valid = 1'b0;
-    view_next_index = '0;
-    view_next_backlog = '0;
     view_granted = 1'b0;
     for (int m = 0; m < 16; m++) begin
       if (lane_select[m]) begin
         view_head_valid = view_head_valid | head_valid[m];
         view_head_index = view_head_index | head_index[m*4 +: 4];
         view_head_backlog = view_head_backlog | head_word[m*32 +: BACKLOG_BITS];
-        view_next_valid = view_next_valid | next_valid[m];
-        view_next_index = view_next_index | next_index[m*4 +: 4];
-        view_next_backlog = view_next_backlog | next_backlog[m*BACKLOG_BITS +: BACKLOG_BITS];
         view_granted = view_granted | grant[m];
       end
     end
@@ -222,12 +206,11 @@ module fcs_flow_bank
 
   // LANE RESOLUTION
   // A request for a loaded flow is added in flops, one cycle later in the apply stage. A flow
-  // whose prefetch data is on the RAM output, or whose write-back still waits in the event queue,
+  // whose fetch data is on the RAM output, or whose write-back still waits in the event queue,
   // is held until it settles, and so is any operation on the port that the apply stage is
   // changing. A register access always goes to the RAM, which holds the configuration of loaded
   // flows too, and takes the backlog from the loaded copy.
   assign in_head = view_head_valid & (view_head_index == lane_index);
-  assign in_next = view_next_valid & (view_next_index == lane_index);
   assign hold_inflight = prefetch_inflight & (prefetch_member == lane_member) & (prefetch_read_index == lane_index);
 
   always_comb begin
@@ -240,8 +223,8 @@ module fcs_flow_bank
   end
 
   assign hold_apply = apply_valid & (apply_member == lane_member);
-  assign lane_flops = lane_valid & ~lane_is_access & (in_head | in_next) & ~hold_apply;
-  assign lane_wants_ram = lane_valid & (lane_is_access | ~(in_head | in_next)) & ~hold_inflight & ~hold_writeback & ~hold_apply;
+  assign lane_flops = lane_valid & ~lane_is_access & in_head & ~hold_apply;
+  assign lane_wants_ram = lane_valid & (lane_is_access | ~in_head) & ~hold_inflight & ~hold_writeback & ~hold_apply;
 
   // RAM SCHEDULE
   assign write_phase = rmw_valid & (rmw_kind != KIND_READ);
@@ -277,8 +260,7 @@ module fcs_flow_bank
   always_ff @(posedge clk) begin
     if (lane_flops) begin
       apply_member <= lane_member;
-      apply_head <= in_head;
-      apply_backlog <= in_head ? view_head_backlog : view_next_backlog;
+      apply_backlog <= view_head_backlog;
       apply_credits <= lane_credits;
       apply_granted <= lane_granted;
     end
@@ -290,14 +272,12 @@ module fcs_flow_bank
   assign apply_total_granted = apply_total - 1'b1;
   assign lane_sum = apply_total[BACKLOG_BITS] ? '1 : apply_total[BACKLOG_BITS-1:0];
   assign lane_sum_granted = apply_total_granted[BACKLOG_BITS] ? '1 : apply_total_granted[BACKLOG_BITS-1:0];
-  assign apply_granted_now = apply_head & ((apply_select & grant) != '0);
-  assign lane_head = apply_select & {16{apply_valid & apply_head}};
-  assign lane_next = apply_select & {16{apply_valid & ~apply_head}};
+  assign apply_granted_now = (apply_select & grant) != '0;
+  assign lane_head = apply_select & {16{apply_valid}};
 
   // REGISTER ACCESS TO A LOADED FLOW
-  // A write drops the flow from its slot, and the RAM word takes the loaded backlog.
+  // A write drops the flow from its port, and the RAM word takes the loaded backlog.
   assign drop_head = lane_select & {16{lane_takes_ram & lane_is_access & access_write & in_head}};
-  assign drop_next = lane_select & {16{lane_takes_ram & lane_is_access & access_write & in_next}};
 
   // REQUEST QUEUE
   // The write position is decoded from the registered count, so the pop decision, which comes
@@ -351,14 +331,12 @@ module fcs_flow_bank
       rmw_index <= lane_index;
       if (!lane_is_access) begin
         rmw_operand <= lane_credits;
-      end else if (in_head) begin
-        rmw_operand <= view_head_backlog;
       end else begin
-        rmw_operand <= view_next_backlog;
+        rmw_operand <= view_head_backlog;
       end
       rmw_granted <= lane_is_access & lane_granted;
       rmw_is_access <= lane_is_access;
-      rmw_loaded <= lane_is_access & (in_head | in_next);
+      rmw_loaded <= lane_is_access & in_head;
     end
   end
 
@@ -439,8 +417,8 @@ module fcs_flow_bank
   end
 
   assign event_go = event_select;
-  assign event_push = (event_select & (switch_ready | fill_ready)) != '0;
-  assign event_push_wb = (event_select & switch_ready & head_valid) != '0;
+  assign event_push = (event_select & (retire_ready | fill_ready)) != '0;
+  assign event_push_wb = (event_select & retire_ready) != '0;
 
   always_comb begin
     event_push_member = '0;
@@ -456,7 +434,7 @@ module fcs_flow_bank
   end
 
   // EVENT QUEUE
-  // Each entry is an optional write-back of the retired head followed by a prefetch for the port.
+  // Each entry is an optional write-back of the retired head followed by a fetch for the port.
   assign event_space = event_count != 2'(EVENT_DEPTH);
   assign event_pop = event_takes_ram & ~event_wb_valid[0];
 
@@ -492,25 +470,24 @@ module fcs_flow_bank
     end
   end
 
-  // PREFETCH CANDIDATE
-  // The next active flow after the head, by index and round robin, chosen when the read issues.
+  // FETCH CANDIDATE
+  // The next active flow after the last head, by index and round robin, chosen when the read
+  // issues. The port holds no flow then, and the last head's own bit is fresh from its
+  // write-back, so it is found again when it is the only active flow.
   assign prefetch_select = 16'(1) << event_member[0];
 
   always_comb begin
     prefetch_active = '0;
     prefetch_head = '0;
-    prefetch_head_valid = 1'b0;
     for (int m = 0; m < 16; m++) begin
       if (prefetch_select[m]) begin
         prefetch_active = prefetch_active | active[m*FLOWS_PER_PORT +: FLOWS_PER_PORT];
         prefetch_head = prefetch_head | head_index[m*4 +: 4];
-        prefetch_head_valid = prefetch_head_valid | head_valid[m];
       end
     end
   end
 
-  assign prefetch_masked = prefetch_active & ~(prefetch_head_valid ? (FLOWS_PER_PORT'(1) << prefetch_head) : '0);
-  assign prefetch_upper = prefetch_masked & ((FLOWS_PER_PORT'('1) << prefetch_head) << 1);
+  assign prefetch_upper = prefetch_active & ((FLOWS_PER_PORT'('1) << prefetch_head) << 1);
 
   fcs_prefix_or16 u_prefetch_upper (
     .value  (prefetch_upper),
@@ -518,16 +495,16 @@ module fcs_flow_bank
   );
 
   fcs_prefix_or16 u_prefetch_all (
-    .value  (prefetch_masked),
-    .prefix (prefetch_masked_prefix)
+    .value  (prefetch_active),
+    .prefix (prefetch_all_prefix)
   );
 
   assign prefetch_upper_first = prefetch_upper & ~{prefetch_upper_prefix[14:0], 1'b0};
   assign prefetch_upper_found = prefetch_upper_prefix[15];
-  assign prefetch_masked_first = prefetch_masked & ~{prefetch_masked_prefix[14:0], 1'b0};
-  assign prefetch_found = prefetch_masked_prefix[15];
+  assign prefetch_all_first = prefetch_active & ~{prefetch_all_prefix[14:0], 1'b0};
+  assign prefetch_found = prefetch_all_prefix[15];
 
-  assign prefetch_onehot = prefetch_upper_found ? prefetch_upper_first : prefetch_masked_first;
+  assign prefetch_onehot = prefetch_upper_found ? prefetch_upper_first : prefetch_all_first;
 
   always_comb begin
     prefetch_candidate = '0;
@@ -538,9 +515,9 @@ module fcs_flow_bank
     end
   end
 
-  assign prefetch_issue = prefetch_select & {16{event_pop & prefetch_found}};
-  assign prefetch_cancel = prefetch_select & {16{event_pop & ~prefetch_found}};
-  assign prefetch_index = prefetch_candidate;
+  assign fetch_issue = prefetch_select & {16{event_pop & prefetch_found}};
+  assign fetch_cancel = prefetch_select & {16{event_pop & ~prefetch_found}};
+  assign fetch_index = prefetch_candidate;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -554,10 +531,12 @@ module fcs_flow_bank
     if (event_pop) begin
       prefetch_member <= event_member[0];
       prefetch_read_index <= prefetch_candidate;
+      prefetch_others <= (prefetch_active & ~prefetch_onehot) != '0;
     end
   end
 
-  assign prefetch_data_valid = (16'(1) << prefetch_member) & {16{prefetch_inflight}};
+  assign fetch_data_valid = (16'(1) << prefetch_member) & {16{prefetch_inflight}};
+  assign fetch_others = prefetch_others;
   assign ram_data = read_data;
 
   // RAM
@@ -595,6 +574,6 @@ module fcs_flow_bank
 
   // INVARIANTS
   assert property (@(posedge clk) disable iff (!rst_n)
-    ((event_go & (lane_head | lane_next | drop_head | drop_next)) == '0) && !(event_push && !event_space));
+    ((event_go & (lane_head | drop_head)) == '0) && !(event_push && !event_space));
 
 endmodule

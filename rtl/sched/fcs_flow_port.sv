@@ -1,4 +1,4 @@
-// Loaded flows of one egress port: head and prefetched flow words, quantum count, active map and room flag.
+// Loaded flow of one egress port: head flow word, quantum count, active map and room flag.
 module fcs_flow_port
   import fcs_pkg::*;
 (
@@ -15,23 +15,22 @@ module fcs_flow_port
 
   // LANE OPERATION FROM THE BANK
   input  logic                      lane_head,
-  input  logic                      lane_next,
   input  logic [BACKLOG_BITS-1:0]   lane_sum,
   input  logic [BACKLOG_BITS-1:0]   lane_sum_granted,
   input  logic                      drop_head,
-  input  logic                      drop_next,
 
   // EVENTS
   output logic                      event_request,
-  output logic                      switch_ready,
+  output logic                      retire_ready,
   output logic                      fill_ready,
   input  logic                      event_go,
 
-  // PREFETCH
-  input  logic                      prefetch_issue,
-  input  logic                      prefetch_cancel,
-  input  logic [3:0]                prefetch_index,
-  input  logic                      prefetch_data_valid,
+  // FETCH
+  input  logic                      fetch_issue,
+  input  logic                      fetch_cancel,
+  input  logic [3:0]                fetch_index,
+  input  logic                      fetch_data_valid,
+  input  logic                      fetch_others,
   input  logic [31:0]               ram_data,
 
   // ACTIVE MAP UPDATE FROM A RAM WRITE
@@ -48,28 +47,23 @@ module fcs_flow_port
   output logic                      head_valid,
   output logic [3:0]                head_index,
   output logic [31:0]               head_word,
-  output logic                      next_valid,
-  output logic [3:0]                next_index,
-  output logic [BACKLOG_BITS-1:0]   next_backlog,
   output logic [FLOWS_PER_PORT-1:0] active
 );
 
   logic                      head_clock;
-  logic                      next_clock;
   logic [19:0]               head_config;      // {enable, remote, class, quantum}
   logic [BACKLOG_BITS-1:0]   head_backlog;
-  logic [19:0]               next_config;
   logic [7:0]                remaining;        // credits left in the head's quantum
   logic                      room;
   logic                      room_valid;
-  logic                      prefetch_pending;
-  logic                      fill_armed;
+  logic                      fetch_pending;
+  logic                      others;           // another flow of the port may be active
 
   logic                      head_active;
   logic                      quantum_done;
   logic                      retire;
-  logic                      switch_now;
-  logic                      fill_now;
+  logic                      retire_now;
+  logic                      fetch_now;
   logic                      renew;
   logic                      renew_early;
   logic [7:0]                quantum_source;
@@ -89,57 +83,74 @@ module fcs_flow_port
   assign room_needed = head_valid & ~room_valid;
 
   // EVENT CONDITIONS
-  // A fill is asked for only after a flow of this port became active or a slot was dropped, so a
-  // port whose other flows are idle does not keep the bank busy with prefetches that find nothing.
-  assign switch_ready = next_valid & (~head_valid | retire) & ~grantable;
-  assign fill_ready = ~next_valid & ~prefetch_pending & fill_armed;
-  assign switch_now = event_go & switch_ready;
-  assign fill_now = event_go & fill_ready;
-  assign renew = head_active & quantum_done & ~next_valid & ~prefetch_pending & ~fill_armed;
+  // A head is given up only while another flow of the port may be active. Otherwise it stays
+  // loaded, renews its own quantum and waits for credits or room, which costs no bank cycle.
+  // The bank then writes the head back and reads the next active flow by index, round robin,
+  // which may be the same flow again.
+  assign retire_ready = head_valid & retire & others & ~grantable;
+  assign fill_ready = ~head_valid & others & ~fetch_pending;
+  assign retire_now = event_go & retire_ready;
+  assign fetch_now = event_go & (retire_ready | fill_ready);
+  assign renew = head_active & quantum_done & ~others;
+  assign renew_early = grant & (remaining == 8'd1) & ~others;
 
   always_ff @(posedge clk) begin
-    event_request <= (next_valid & (~head_valid | retire)) | fill_ready;
+    event_request <= (head_valid & retire & others) | fill_ready;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fill_armed <= 1'b0;
-    end else if ((update_valid & update_active) | drop_head | drop_next) begin
-      fill_armed <= 1'b1;
-    end else if (switch_now | fill_now) begin
-      fill_armed <= 1'b0;
+      others <= 1'b0;
+    end else if ((update_valid & update_active) | drop_head) begin
+      others <= 1'b1;
+    end else if (fetch_data_valid) begin
+      others <= fetch_others;
+    end else if (fetch_cancel) begin
+      others <= 1'b0;
     end
   end
 
   // HEAD FLOW
   // The configuration fields of a loaded flow always equal its RAM word. A register write to a
-  // loaded flow goes to the RAM and drops the flow from its slot, so these flops load only from
-  // the prefetched slot.
+  // loaded flow goes to the RAM and drops the flow, so these flops load only from the RAM.
   fcs_clock_gate u_head_gate (
     .clk         (clk),
-    .enable      (switch_now),
+    .enable      (fetch_data_valid),
     .test_enable (test_mode),
     .gated_clk   (head_clock)
   );
 
   always_ff @(posedge head_clock) begin
-    head_config <= next_config;
-    head_index <= next_index;
+    head_config <= ram_data[31:12];
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch_issue) begin
+      head_index <= fetch_index;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
-    end else if (switch_now) begin
-      head_valid <= 1'b1;
-    end else if (drop_head) begin
-      head_valid <= 1'b0;
+      fetch_pending <= 1'b0;
+    end else begin
+      if (fetch_data_valid) begin
+        head_valid <= 1'b1;
+      end else if (retire_now | drop_head) begin
+        head_valid <= 1'b0;
+      end
+      if (fetch_now) begin
+        fetch_pending <= 1'b1;
+      end else if (fetch_data_valid | fetch_cancel) begin
+        fetch_pending <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (switch_now) begin
-      head_backlog <= next_backlog;
+    if (fetch_data_valid) begin
+      head_backlog <= ram_data[BACKLOG_BITS-1:0];
     end else if (lane_head) begin
       head_backlog <= grant ? lane_sum_granted : lane_sum;
     end else if (grant) begin
@@ -149,67 +160,23 @@ module fcs_flow_port
   end
 
   // QUANTUM
-  assign quantum_source = switch_now ? next_config[7:0] : head_config[7:0];
-  assign quantum_limit = (quantum_source == '0) ? 8'd1 : quantum_source;
-
   // A head that is the port's only active flow starts its next quantum in the cycle of the grant
   // that ends this one. Waiting for quantum_done to renew it cost a cycle in which two alternating
   // ports could both be masked.
-  assign renew_early = grant & (remaining == 8'd1) & ~next_valid & ~prefetch_pending & ~fill_armed;
+  assign quantum_source = fetch_data_valid ? ram_data[19:12] : head_config[7:0];
+  assign quantum_limit = (quantum_source == '0) ? 8'd1 : quantum_source;
 
   always_ff @(posedge clk) begin
-    if (switch_now | renew | renew_early) begin
+    if (fetch_data_valid | renew | renew_early) begin
       remaining <= quantum_limit;
     end else if (grant) begin
       remaining <= remaining - 8'd1;
     end
   end
 
-  // PREFETCHED FLOW
-  fcs_clock_gate u_next_gate (
-    .clk         (clk),
-    .enable      (prefetch_data_valid),
-    .test_enable (test_mode),
-    .gated_clk   (next_clock)
-  );
-
-  always_ff @(posedge next_clock) begin
-    next_config <= ram_data[31:12];
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      next_valid <= 1'b0;
-      prefetch_pending <= 1'b0;
-    end else begin
-      if (prefetch_data_valid) begin
-        next_valid <= 1'b1;
-      end else if (switch_now | drop_next) begin
-        next_valid <= 1'b0;
-      end
-      if (switch_now | fill_now) begin
-        prefetch_pending <= 1'b1;
-      end else if (prefetch_data_valid | prefetch_cancel) begin
-        prefetch_pending <= 1'b0;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (prefetch_issue) begin
-      next_index <= prefetch_index;
-    end
-    if (prefetch_data_valid) begin
-      next_backlog <= ram_data[BACKLOG_BITS-1:0];
-    end else if (lane_next) begin
-      next_backlog <= lane_sum;
-    end
-  end
-
   // ACTIVE MAP
-  // Written with every RAM write of this port's flows, so a loaded flow's bit is stale until its
-  // write-back. Prefetch candidates never include the head and are sought only with the
-  // prefetched slot empty.
+  // Written with every RAM write of this port's flows, so the head's bit is stale until its
+  // write-back, which comes before the next fetch of the port.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active <= '0;
@@ -220,7 +187,7 @@ module fcs_flow_port
 
   // ROOM FLAG
   always_ff @(posedge clk) begin
-    if (switch_now) begin
+    if (fetch_data_valid) begin
       room_valid <= 1'b0;
     end else if (room_write) begin
       room_valid <= 1'b1;
@@ -232,6 +199,6 @@ module fcs_flow_port
 
   // INVARIANTS
   assert property (@(posedge clk) disable iff (!rst_n)
-    !grant || (head_valid && (head_backlog != '0) && !quantum_done && !switch_now));
+    !grant || (head_valid && (head_backlog != '0) && !quantum_done && !retire_now));
 
 endmodule

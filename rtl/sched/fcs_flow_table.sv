@@ -81,12 +81,9 @@ module fcs_flow_table
   // PORT STATE
   logic [PORTS-1:0]                port_head_valid;
   logic [PORTS*32-1:0]             port_head_word;
-  logic [PORTS-1:0]                port_next_valid;
-  logic [PORTS*4-1:0]              port_next_index;
-  logic [PORTS*BACKLOG_BITS-1:0]   port_next_backlog;
   logic [PORTS*FLOWS_PER_PORT-1:0] port_active;
   logic [PORTS-1:0]                port_event_request;
-  logic [PORTS-1:0]                port_switch_ready;
+  logic [PORTS-1:0]                port_retire_ready;
   logic [PORTS-1:0]                port_fill_ready;
   logic [PORTS-1:0]                room_needed;
   logic [PORTS-1:0]                room_write;
@@ -94,16 +91,15 @@ module fcs_flow_table
 
   // BANK OUTPUTS, ONE ROW PER BANK
   logic [MEMBERS-1:0]      lane_head [BANKS];
-  logic [MEMBERS-1:0]      lane_next [BANKS];
   logic [BACKLOG_BITS-1:0] lane_sum [BANKS];
   logic [BACKLOG_BITS-1:0] lane_sum_granted [BANKS];
   logic [MEMBERS-1:0]      drop_head [BANKS];
-  logic [MEMBERS-1:0]      drop_next [BANKS];
   logic [MEMBERS-1:0]      event_go [BANKS];
-  logic [MEMBERS-1:0]      prefetch_issue [BANKS];
-  logic [MEMBERS-1:0]      prefetch_cancel [BANKS];
-  logic [3:0]              prefetch_index [BANKS];
-  logic [MEMBERS-1:0]      prefetch_data_valid [BANKS];
+  logic [MEMBERS-1:0]      fetch_issue [BANKS];
+  logic [MEMBERS-1:0]      fetch_cancel [BANKS];
+  logic [3:0]              fetch_index [BANKS];
+  logic [MEMBERS-1:0]      fetch_data_valid [BANKS];
+  logic                    fetch_others [BANKS];
   logic [31:0]             ram_data [BANKS];
   logic [MEMBERS-1:0]      update_valid [BANKS];
   logic [FLOWS_PER_PORT-1:0] update_bits [BANKS];
@@ -207,12 +203,9 @@ module fcs_flow_table
     logic [MEMBERS-1:0]                bank_head_valid;
     logic [MEMBERS*4-1:0]              bank_head_index;
     logic [MEMBERS*32-1:0]             bank_head_word;
-    logic [MEMBERS-1:0]                bank_next_valid;
-    logic [MEMBERS*4-1:0]              bank_next_index;
-    logic [MEMBERS*BACKLOG_BITS-1:0]   bank_next_backlog;
     logic [MEMBERS*FLOWS_PER_PORT-1:0] bank_active;
     logic [MEMBERS-1:0]                bank_event_request;
-    logic [MEMBERS-1:0]                bank_switch_ready;
+    logic [MEMBERS-1:0]                bank_retire_ready;
     logic [MEMBERS-1:0]                bank_fill_ready;
     logic [MEMBERS-1:0]                bank_grant;
 
@@ -221,12 +214,9 @@ module fcs_flow_table
       assign bank_head_valid[member] = port_head_valid[PORT];
       assign bank_head_index[member*4 +: 4] = head_index[PORT*4 +: 4];
       assign bank_head_word[member*32 +: 32] = port_head_word[PORT*32 +: 32];
-      assign bank_next_valid[member] = port_next_valid[PORT];
-      assign bank_next_index[member*4 +: 4] = port_next_index[PORT*4 +: 4];
-      assign bank_next_backlog[member*BACKLOG_BITS +: BACKLOG_BITS] = port_next_backlog[PORT*BACKLOG_BITS +: BACKLOG_BITS];
       assign bank_active[member*FLOWS_PER_PORT +: FLOWS_PER_PORT] = port_active[PORT*FLOWS_PER_PORT +: FLOWS_PER_PORT];
       assign bank_event_request[member] = port_event_request[PORT];
-      assign bank_switch_ready[member] = port_switch_ready[PORT];
+      assign bank_retire_ready[member] = port_retire_ready[PORT];
       assign bank_fill_ready[member] = port_fill_ready[PORT];
       assign bank_grant[member] = grant[PORT];
     end
@@ -251,25 +241,21 @@ module fcs_flow_table
       .head_valid          (bank_head_valid),
       .head_index          (bank_head_index),
       .head_word           (bank_head_word),
-      .next_valid          (bank_next_valid),
-      .next_index          (bank_next_index),
-      .next_backlog        (bank_next_backlog),
       .active              (bank_active),
       .event_request       (bank_event_request),
-      .switch_ready        (bank_switch_ready),
+      .retire_ready        (bank_retire_ready),
       .fill_ready          (bank_fill_ready),
       .grant               (bank_grant),
       .lane_head           (lane_head[bank]),
-      .lane_next           (lane_next[bank]),
       .lane_sum            (lane_sum[bank]),
       .lane_sum_granted    (lane_sum_granted[bank]),
       .drop_head           (drop_head[bank]),
-      .drop_next           (drop_next[bank]),
       .event_go            (event_go[bank]),
-      .prefetch_issue      (prefetch_issue[bank]),
-      .prefetch_cancel     (prefetch_cancel[bank]),
-      .prefetch_index      (prefetch_index[bank]),
-      .prefetch_data_valid (prefetch_data_valid[bank]),
+      .fetch_issue         (fetch_issue[bank]),
+      .fetch_cancel        (fetch_cancel[bank]),
+      .fetch_index         (fetch_index[bank]),
+      .fetch_data_valid    (fetch_data_valid[bank]),
+      .fetch_others        (fetch_others[bank]),
       .ram_data            (ram_data[bank]),
       .update_valid        (update_valid[bank]),
       .update_bits         (update_bits[bank]),
@@ -293,19 +279,18 @@ module fcs_flow_table
       .last_credit         (last_credit[port]),
       .head_changed        (head_changed[port]),
       .lane_head           (lane_head[BANK][MEMBER]),
-      .lane_next           (lane_next[BANK][MEMBER]),
       .lane_sum            (lane_sum[BANK]),
       .lane_sum_granted    (lane_sum_granted[BANK]),
       .drop_head           (drop_head[BANK][MEMBER]),
-      .drop_next           (drop_next[BANK][MEMBER]),
       .event_request       (port_event_request[port]),
-      .switch_ready        (port_switch_ready[port]),
+      .retire_ready        (port_retire_ready[port]),
       .fill_ready          (port_fill_ready[port]),
       .event_go            (event_go[BANK][MEMBER]),
-      .prefetch_issue      (prefetch_issue[BANK][MEMBER]),
-      .prefetch_cancel     (prefetch_cancel[BANK][MEMBER]),
-      .prefetch_index      (prefetch_index[BANK]),
-      .prefetch_data_valid (prefetch_data_valid[BANK][MEMBER]),
+      .fetch_issue         (fetch_issue[BANK][MEMBER]),
+      .fetch_cancel        (fetch_cancel[BANK][MEMBER]),
+      .fetch_index         (fetch_index[BANK]),
+      .fetch_data_valid    (fetch_data_valid[BANK][MEMBER]),
+      .fetch_others        (fetch_others[BANK]),
       .ram_data            (ram_data[BANK]),
       .update_valid        (update_valid[BANK][MEMBER]),
       .update_bits         (update_bits[BANK]),
@@ -316,9 +301,6 @@ module fcs_flow_table
       .head_valid          (port_head_valid[port]),
       .head_index          (head_index[port*4 +: 4]),
       .head_word           (port_head_word[port*32 +: 32]),
-      .next_valid          (port_next_valid[port]),
-      .next_index          (port_next_index[port*4 +: 4]),
-      .next_backlog        (port_next_backlog[port*BACKLOG_BITS +: BACKLOG_BITS]),
       .active              (port_active[port*FLOWS_PER_PORT +: FLOWS_PER_PORT])
     );
 
