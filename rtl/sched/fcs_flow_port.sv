@@ -39,6 +39,7 @@ module fcs_flow_port
   input  logic                      update_active,
 
   // ROOM SCAN
+  input  logic                      room_select,
   input  logic                      room_write,
   input  logic                      room_value,
   output logic                      room_needed,
@@ -56,6 +57,7 @@ module fcs_flow_port
   logic [7:0]                remaining;        // credits left in the head's quantum
   logic                      room;
   logic                      room_valid;
+  logic [1:0]                room_checking;    // selected one and two cycles ago, head unchanged
   logic                      fetch_pending;
   logic                      others;           // another flow of the port may be active
 
@@ -80,7 +82,7 @@ module fcs_flow_port
   assign retire = ~head_active | quantum_done | (room_valid & ~room);
   assign head_ready = head_active & ~quantum_done & room_valid & room;
   assign last_credit = (remaining == 8'd1) | (head_backlog == BACKLOG_BITS'(1));
-  assign room_needed = head_valid & ~room_valid;
+  assign room_needed = head_valid & ~room_valid & (room_checking == '0);
 
   // EVENT CONDITIONS
   // A head is given up only while another flow of the port may be active. Otherwise it stays
@@ -186,13 +188,22 @@ module fcs_flow_port
   end
 
   // ROOM FLAG
+  // A check is written two cycles after its selection, and only for the head it selected.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      room_checking <= '0;
+    end else begin
+      room_checking <= {room_checking[0], room_select} & {2{~fetch_data_valid}};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (fetch_data_valid) begin
       room_valid <= 1'b0;
-    end else if (room_write) begin
+    end else if (room_write & room_checking[1]) begin
       room_valid <= 1'b1;
     end
-    if (room_write) begin
+    if (room_write & room_checking[1]) begin
       room <= room_value;
     end
   end

@@ -86,6 +86,7 @@ module fcs_flow_table
   logic [PORTS-1:0]                port_retire_ready;
   logic [PORTS-1:0]                port_fill_ready;
   logic [PORTS-1:0]                room_needed;
+  logic [PORTS-1:0]                room_select;
   logic [PORTS-1:0]                room_write;
   logic [PORTS-1:0]                room_value;
 
@@ -295,6 +296,7 @@ module fcs_flow_table
       .update_valid        (update_valid[BANK][MEMBER]),
       .update_bits         (update_bits[BANK]),
       .update_active       (update_active[BANK]),
+      .room_select         (room_select[port]),
       .room_write          (room_write[port]),
       .room_value          (room_value[port]),
       .room_needed         (room_needed[port]),
@@ -320,6 +322,7 @@ module fcs_flow_table
     .slot_remote (slot_remote),
     .slot_class  (slot_class),
     .slot_room   (slot_room),
+    .room_select (room_select),
     .room_write  (room_write),
     .room_value  (room_value)
   );

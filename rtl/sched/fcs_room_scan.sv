@@ -12,15 +12,17 @@ module fcs_room_scan
   input  logic [OPEN_SLOTS*REMOTE_BITS-1:0] slot_remote,
   input  logic [OPEN_SLOTS*CLASS_BITS-1:0]  slot_class,
   input  logic [OPEN_SLOTS-1:0]          slot_room,
+  output logic [PORTS-1:0]               room_select,
   output logic [PORTS-1:0]               room_write,
   output logic [PORTS-1:0]               room_value
 );
 
   // Two checkers each look at one port of their group of 32 every cycle. A new head, whose room
-  // is not known yet, is checked first, otherwise the group is refreshed in turn. Heads change at
-  // most once a cycle in steady state, so a new head waits about one cycle and a loaded head's
-  // flag is refreshed every 32 to 64 cycles. A stale "room" costs a grant that the builder gives
-  // back, and a stale "no room" passes a head over early.
+  // is not known yet, is checked first, otherwise the group is refreshed in turn. A check takes
+  // three stages: the port and its head's remote and class are registered, then the room, and
+  // then the flag is written. A port marks itself when it is selected and ignores the write if
+  // its head changed in between. A stale "room" costs a grant that the builder gives back, and a
+  // stale "no room" passes a head over early.
   localparam int UNITS = 2;
   localparam int GROUP = PORTS / UNITS;
 
@@ -36,18 +38,28 @@ module fcs_room_scan
 
   for (genvar unit = 0; unit < UNITS; unit++) begin : g_unit
     logic [GROUP-1:0]       needed;
-    logic [REMOTE_BITS-1:0] remote;
-    logic [CLASS_BITS-1:0]  traffic_class;
-    logic                   full;
-    logic                   open_room;
-
-    assign needed = room_needed[unit*GROUP +: GROUP];
-
     logic [15:0]            low_prefix;
     logic [15:0]            high_prefix;
     logic [15:0]            low_first;
     logic [15:0]            high_first;
     logic [GROUP-1:0]       chosen;
+    logic [4:0]             chosen_member;
+    logic [REMOTE_BITS-1:0] chosen_remote;
+    logic [CLASS_BITS-1:0]  chosen_class;
+
+    logic                   lookup_valid;
+    logic [4:0]             lookup_member;
+    logic [REMOTE_BITS-1:0] lookup_remote;
+    logic [CLASS_BITS-1:0]  lookup_class;
+    logic                   full;
+    logic                   open_room;
+
+    logic                   result_valid;
+    logic [4:0]             result_member;
+    logic                   result_room;
+
+    // SELECT
+    assign needed = room_needed[unit*GROUP +: GROUP];
 
     fcs_prefix_or16 u_low (
       .value  (needed[15:0]),
@@ -73,31 +85,64 @@ module fcs_room_scan
     end
 
     always_comb begin
-      remote = '0;
-      traffic_class = '0;
+      chosen_member = '0;
+      chosen_remote = '0;
+      chosen_class = '0;
       for (int m = 0; m < GROUP; m++) begin
         if (chosen[m]) begin
-          remote = remote | head_remote[(unit*GROUP + m)*REMOTE_BITS +: REMOTE_BITS];
-          traffic_class = traffic_class | head_class[(unit*GROUP + m)*CLASS_BITS +: CLASS_BITS];
+          chosen_member = chosen_member | 5'(m);
+          chosen_remote = chosen_remote | head_remote[(unit*GROUP + m)*REMOTE_BITS +: REMOTE_BITS];
+          chosen_class = chosen_class | head_class[(unit*GROUP + m)*CLASS_BITS +: CLASS_BITS];
         end
       end
     end
-    assign full = ({1'b0, remote} >= 9'(REMOTES)) | remote_full[remote];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        lookup_valid <= 1'b0;
+      end else begin
+        lookup_valid <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      lookup_member <= chosen_member;
+      lookup_remote <= chosen_remote;
+      lookup_class <= chosen_class;
+    end
+
+    // LOOK UP
+    assign full = ({1'b0, lookup_remote} >= 9'(REMOTES)) | remote_full[lookup_remote];
 
     always_comb begin
       open_room = 1'b0;
       for (int s = 0; s < OPEN_SLOTS; s++) begin
         if (slot_valid[s] & slot_room[s]
-            & (slot_remote[s*REMOTE_BITS +: REMOTE_BITS] == remote)
-            & (slot_class[s*CLASS_BITS +: CLASS_BITS] == traffic_class)) begin
+            & (slot_remote[s*REMOTE_BITS +: REMOTE_BITS] == lookup_remote)
+            & (slot_class[s*CLASS_BITS +: CLASS_BITS] == lookup_class)) begin
           open_room = 1'b1;
         end
       end
     end
 
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        result_valid <= 1'b0;
+      end else begin
+        result_valid <= lookup_valid;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      result_member <= lookup_member;
+      result_room <= ~full | open_room;
+    end
+
+    // WRITE
     for (genvar member = 0; member < GROUP; member++) begin : g_member
-      assign room_write[unit*GROUP + member] = chosen[member];
-      assign room_value[unit*GROUP + member] = ~full | open_room;
+      assign room_select[unit*GROUP + member] = chosen[member];
+      assign room_write[unit*GROUP + member] = result_valid & (result_member == 5'(member));
+      assign room_value[unit*GROUP + member] = result_room;
     end
   end
 
