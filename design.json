@@ -18,7 +18,6 @@
     "rtl/ledger/fcs_ledger_registers.sv",
     "rtl/ledger/fcs_ledger_remotes.sv",
     "rtl/ledger/fcs_ledger_timers.sv",
-    "rtl/sched/fcs_prefix_or.sv",
     "rtl/sched/fcs_drr_pick.sv",
     "rtl/sched/fcs_flow_bank.sv",
     "rtl/sched/fcs_flow_port.sv",

@@ -32,20 +32,35 @@ module fcs_drr_pick
   output logic [CLASS_BITS-1:0]         grant_class
 );
 
-  logic [PORTS-1:0]       port_ready_q;
-  logic [PORTS-1:0]       eligible;
-  logic [PORTS-1:0]       spent;
-  logic [PORTS-1:0]       above;
-  logic [PORTS-1:0]       upper;
-  logic [PORTS-1:0]       upper_prefix;
-  logic [PORTS-1:0]       all_prefix;
-  logic [PORTS-1:0]       upper_first;
-  logic [PORTS-1:0]       all_first;
-  logic                   any_upper;
-  logic [5:0]             grant_port;
-  logic [3:0]             grant_index;
-  logic [REMOTE_BITS-1:0] remote_selected;
-  logic [CLASS_BITS-1:0]  class_selected;
+  localparam int GROUPS = 8;
+  localparam int MEMBERS = PORTS / GROUPS;
+  localparam int FIELD_BITS = 6 + 4 + REMOTE_BITS + CLASS_BITS;
+
+  logic [PORTS-1:0]      port_ready_q;
+  logic [PORTS-1:0]      eligible;
+  logic [PORTS-1:0]      spent;
+  logic [PORTS-1:0]      above;
+  logic [PORTS-1:0]      upper;
+  logic [PORTS-1:0]      upper_first;        // first candidate of each group, above the pointer
+  logic [PORTS-1:0]      all_first;          // first candidate of each group
+  logic [GROUPS-1:0]     upper_found;
+  logic [GROUPS-1:0]     all_found;
+  logic [GROUPS-1:0]     upper_group;
+  logic [GROUPS-1:0]     all_group;
+  logic [GROUPS-1:0]     upper_group_prefix;
+  logic [GROUPS-1:0]     all_group_prefix;
+  logic                  any_upper;
+  logic                  picked;
+  logic [GROUPS-1:0]     winner_group;
+  logic [PORTS-1:0]      winner_first;
+  logic [PORTS-1:0]      winner_after;       // members above the winner, within each group
+  logic [GROUPS-1:0]     group_after;        // groups above the winner's
+  logic [FIELD_BITS-1:0] field [PORTS];
+  logic [FIELD_BITS-1:0] upper_field [GROUPS];
+  logic [FIELD_BITS-1:0] all_field [GROUPS];
+  logic [FIELD_BITS-1:0] upper_selected;
+  logic [FIELD_BITS-1:0] all_selected;
+  logic [FIELD_BITS-1:0] selected;
 
   // ELIGIBILITY
   // Registered, so it lags the port state by one cycle. A port whose last grant used its last
@@ -66,61 +81,110 @@ module fcs_drr_pick
   assign grantable = eligible & ~spent & ~head_changed;
 
   // PICK
-  // Two prefix-OR trees find the first candidate above the last grant and the first overall.
+  // Two levels of eight: each group finds its first candidate above the last grant and its first
+  // overall, and the groups are then ranked the same way. The grant fields are selected inside
+  // each group while the groups are ranked, which keeps the field multiplexer short.
   assign upper = grantable & above;
 
-  fcs_prefix_or u_upper_prefix (
-    .value  (upper),
-    .prefix (upper_prefix)
-  );
+  for (genvar group = 0; group < GROUPS; group++) begin : g_group
+    logic [MEMBERS-1:0] upper_prefix;
+    logic [MEMBERS-1:0] all_prefix;
 
-  fcs_prefix_or u_all_prefix (
-    .value  (grantable),
-    .prefix (all_prefix)
-  );
+    always_comb begin
+      upper_prefix[0] = upper[group*MEMBERS];
+      all_prefix[0] = grantable[group*MEMBERS];
+      for (int m = 1; m < MEMBERS; m++) begin
+        upper_prefix[m] = upper_prefix[m-1] | upper[group*MEMBERS + m];
+        all_prefix[m] = all_prefix[m-1] | grantable[group*MEMBERS + m];
+      end
+    end
 
-  assign upper_first = upper & ~{upper_prefix[PORTS-2:0], 1'b0};
-  assign all_first = grantable & ~{all_prefix[PORTS-2:0], 1'b0};
-  assign any_upper = upper_prefix[PORTS-1];
-  assign grant = any_upper ? upper_first : all_first;
+    assign upper_first[group*MEMBERS +: MEMBERS] = upper[group*MEMBERS +: MEMBERS] & ~{upper_prefix[MEMBERS-2:0], 1'b0};
+    assign all_first[group*MEMBERS +: MEMBERS] = grantable[group*MEMBERS +: MEMBERS] & ~{all_prefix[MEMBERS-2:0], 1'b0};
+    assign upper_found[group] = upper_prefix[MEMBERS-1];
+    assign all_found[group] = all_prefix[MEMBERS-1];
 
+    always_comb begin
+      upper_field[group] = '0;
+      all_field[group] = '0;
+      for (int m = 0; m < MEMBERS; m++) begin
+        upper_field[group] = upper_field[group] | (field[group*MEMBERS + m] & {FIELD_BITS{upper_first[group*MEMBERS + m]}});
+        all_field[group] = all_field[group] | (field[group*MEMBERS + m] & {FIELD_BITS{all_first[group*MEMBERS + m]}});
+      end
+    end
+  end
+
+  always_comb begin
+    upper_group_prefix[0] = upper_found[0];
+    all_group_prefix[0] = all_found[0];
+    for (int g = 1; g < GROUPS; g++) begin
+      upper_group_prefix[g] = upper_group_prefix[g-1] | upper_found[g];
+      all_group_prefix[g] = all_group_prefix[g-1] | all_found[g];
+    end
+  end
+
+  assign upper_group = upper_found & ~{upper_group_prefix[GROUPS-2:0], 1'b0};
+  assign all_group = all_found & ~{all_group_prefix[GROUPS-2:0], 1'b0};
+  assign any_upper = upper_group_prefix[GROUPS-1];
+  assign picked = all_group_prefix[GROUPS-1];
+
+  assign winner_group = any_upper ? upper_group : all_group;
+  assign winner_first = any_upper ? upper_first : all_first;
+  assign group_after = {any_upper ? upper_group_prefix[GROUPS-2:0] : all_group_prefix[GROUPS-2:0], 1'b0};
+
+  for (genvar group = 0; group < GROUPS; group++) begin : g_grant
+    assign grant[group*MEMBERS +: MEMBERS] = winner_first[group*MEMBERS +: MEMBERS] & {MEMBERS{winner_group[group]}};
+
+    always_comb begin
+      winner_after[group*MEMBERS] = 1'b0;
+      for (int m = 1; m < MEMBERS; m++) begin
+        winner_after[group*MEMBERS + m] = winner_after[group*MEMBERS + m - 1] | winner_first[group*MEMBERS + m - 1];
+      end
+    end
+  end
+
+  // POINTER
+  // Every port above the winner, in later groups or later in its own group.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       above <= '0;
-    end else if (all_prefix[PORTS-1]) begin
-      above <= {any_upper ? upper_prefix[PORTS-2:0] : all_prefix[PORTS-2:0], 1'b0};
+    end else if (picked) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        above[g*MEMBERS +: MEMBERS] <= {MEMBERS{group_after[g]}} | (winner_after[g*MEMBERS +: MEMBERS] & {MEMBERS{winner_group[g]}});
+      end
     end
   end
 
   // GRANT FIELDS
+  for (genvar port = 0; port < PORTS; port++) begin : g_field
+    assign field[port] = {6'(port), head_index[port*4 +: 4], head_remote[port*REMOTE_BITS +: REMOTE_BITS],
+                          head_class[port*CLASS_BITS +: CLASS_BITS]};
+  end
+
   always_comb begin
-    grant_port = '0;
-    grant_index = '0;
-    remote_selected = '0;
-    class_selected = '0;
-    for (int p = 0; p < PORTS; p++) begin
-      if (grant[p]) begin
-        grant_port = grant_port | 6'(p);
-        grant_index = grant_index | head_index[p*4 +: 4];
-        remote_selected = remote_selected | head_remote[p*REMOTE_BITS +: REMOTE_BITS];
-        class_selected = class_selected | head_class[p*CLASS_BITS +: CLASS_BITS];
-      end
+    upper_selected = '0;
+    all_selected = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      upper_selected = upper_selected | (upper_field[g] & {FIELD_BITS{upper_group[g]}});
+      all_selected = all_selected | (all_field[g] & {FIELD_BITS{all_group[g]}});
     end
   end
+
+  assign selected = any_upper ? upper_selected : all_selected;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       grant_valid <= 1'b0;
     end else begin
-      grant_valid <= all_prefix[PORTS-1];
+      grant_valid <= picked;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (all_prefix[PORTS-1]) begin
-      grant_flow <= {grant_port, grant_index};
-      grant_remote <= remote_selected;
-      grant_class <= class_selected;
+    if (picked) begin
+      grant_flow <= selected[FIELD_BITS-1 -: FLOW_BITS];
+      grant_remote <= selected[CLASS_BITS +: REMOTE_BITS];
+      grant_class <= selected[CLASS_BITS-1:0];
     end
   end
 
