@@ -68,11 +68,16 @@ module fcs_flow_bank
 
   // REQUEST QUEUE
   logic [2:0]                queue_count;
+  logic [1:0]                queue_read;
+  logic [1:0]                queue_write;
   logic [3:0]                queue_member [QUEUE_DEPTH];
   logic [3:0]                queue_index [QUEUE_DEPTH];
   logic [BACKLOG_BITS-1:0]   queue_credits [QUEUE_DEPTH];
+  logic                      queue_valid;
+  logic [3:0]                queue_head_member;
+  logic [3:0]                queue_head_index;
+  logic [BACKLOG_BITS-1:0]   queue_head_credits;
   logic                      queue_pop;
-  logic [QUEUE_DEPTH:0]      queue_at;         // queue_count == i, from the register
 
   // LANE
   logic                      access_busy;
@@ -122,16 +127,20 @@ module fcs_flow_bank
   logic [31:0]               rmw_word;
 
   // EVENT QUEUE
-  logic [1:0]                event_count;
-  logic                      event_wb_valid [EVENT_DEPTH];
+  logic [EVENT_DEPTH-1:0]    event_valid;
+  logic                      event_read;
+  logic                      event_write;
+  logic [EVENT_DEPTH-1:0]    event_wb_valid;
   logic [3:0]                event_member [EVENT_DEPTH];
   logic [3:0]                event_wb_index [EVENT_DEPTH];
-  logic [31:0]               event_wb_data [EVENT_DEPTH];
+  logic                      event_head_wb;
+  logic [3:0]                event_head_member;
+  logic [3:0]                event_head_index;
+  logic [31:0]               event_head_word;
   logic                      event_space;
   logic                      event_wants_ram;
   logic                      event_takes_ram;
   logic                      event_pop;
-  logic [EVENT_DEPTH:0]      event_at;         // event_count == i, from the register
   logic [15:0]               event_candidates;
   logic [15:0]               event_above;
   logic [15:0]               event_upper;
@@ -145,7 +154,6 @@ module fcs_flow_bank
   logic                      event_push;
   logic                      event_push_wb;
   logic [3:0]                event_push_member;
-  logic [31:0]               event_push_word;
   logic [3:0]                event_push_index;
 
   // PREFETCH
@@ -184,9 +192,9 @@ module fcs_flow_bank
   // LANE SELECTION
   // A register access goes ahead of queued requests.
   assign lane_is_access = access_valid & ~access_busy;
-  assign lane_valid = lane_is_access | (queue_count != '0);
-  assign lane_member = lane_is_access ? access_member : queue_member[0];
-  assign lane_index = lane_is_access ? access_index : queue_index[0];
+  assign lane_valid = lane_is_access | queue_valid;
+  assign lane_member = lane_is_access ? access_member : queue_head_member;
+  assign lane_index = lane_is_access ? access_index : queue_head_index;
   assign lane_select = 16'(1) << lane_member;
 
   always_comb begin
@@ -216,7 +224,7 @@ module fcs_flow_bank
   always_comb begin
     hold_writeback = 1'b0;
     for (int i = 0; i < EVENT_DEPTH; i++) begin
-      if ((event_count > 2'(i)) & event_wb_valid[i] & (event_member[i] == lane_member) & (event_wb_index[i] == lane_index)) begin
+      if (event_valid[i] & event_wb_valid[i] & (event_member[i] == lane_member) & (event_wb_index[i] == lane_index)) begin
         hold_writeback = 1'b1;
       end
     end
@@ -228,7 +236,7 @@ module fcs_flow_bank
 
   // RAM SCHEDULE
   assign write_phase = rmw_valid & (rmw_kind != KIND_READ);
-  assign event_wants_ram = event_count != '0;
+  assign event_wants_ram = event_valid[event_read];
   assign lane_takes_ram = lane_wants_ram & ~init_active & ~write_phase & (~event_wants_ram | (lane_wait == 2'd2));
   assign event_takes_ram = event_wants_ram & ~init_active & ~write_phase & ~lane_takes_ram;
 
@@ -246,7 +254,7 @@ module fcs_flow_bank
   // The loaded backlog is taken at resolution, with a grant in that cycle noted, and the apply
   // stage adds the credits in the next cycle. A grant in the apply cycle takes the second sum, so
   // request and grant both apply.
-  assign lane_credits = lane_is_access ? '0 : queue_credits[0];
+  assign lane_credits = lane_is_access ? '0 : queue_head_credits;
   assign lane_granted = in_head & view_granted;
 
   always_ff @(posedge clk) begin
@@ -280,36 +288,35 @@ module fcs_flow_bank
   assign drop_head = lane_select & {16{lane_takes_ram & lane_is_access & access_write & in_head}};
 
   // REQUEST QUEUE
-  // The write position is decoded from the registered count, so the pop decision, which comes
-  // late from the lane, only selects between two neighbouring positions.
+  // A ring, so the pop decision, which comes late from the lane, moves only the read pointer.
+  assign queue_valid = queue_count != '0;
+  assign queue_head_member = queue_member[queue_read];
+  assign queue_head_index = queue_index[queue_read];
+  assign queue_head_credits = queue_credits[queue_read];
   assign queue_pop = ~lane_is_access & (lane_flops | lane_takes_ram);
   assign push_space = queue_count != 3'(QUEUE_DEPTH);
-
-  always_comb begin
-    for (int i = 0; i <= QUEUE_DEPTH; i++) begin
-      queue_at[i] = queue_count == 3'(i);
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_count <= '0;
+      queue_read <= '0;
+      queue_write <= '0;
     end else begin
       queue_count <= queue_count + 3'(push_valid) - 3'(queue_pop);
+      if (queue_pop) begin
+        queue_read <= queue_read + 2'd1;
+      end
+      if (push_valid) begin
+        queue_write <= queue_write + 2'd1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if (push_valid & (queue_pop ? queue_at[i+1] : queue_at[i])) begin
-        queue_member[i] <= push_member;
-        queue_index[i] <= push_index;
-        queue_credits[i] <= push_credits;
-      end else if (queue_pop & (i < QUEUE_DEPTH - 1)) begin
-        queue_member[i] <= queue_member[(i + 1) % QUEUE_DEPTH];
-        queue_index[i] <= queue_index[(i + 1) % QUEUE_DEPTH];
-        queue_credits[i] <= queue_credits[(i + 1) % QUEUE_DEPTH];
-      end
+    if (push_valid) begin
+      queue_member[queue_write] <= push_member;
+      queue_index[queue_write] <= push_index;
+      queue_credits[queue_write] <= push_credits;
     end
   end
 
@@ -363,12 +370,12 @@ module fcs_flow_bank
   // ACTIVE MAP UPDATE
   // Every RAM write of a flow word, a read-modify-write or a write-back, tells the port whether
   // that flow is active.
-  assign written = write_phase | (event_takes_ram & event_wb_valid[0]);
-  assign written_member = write_phase ? rmw_member : event_member[0];
-  assign written_index = write_phase ? rmw_index : event_wb_index[0];
-  assign written_enable = write_phase ? rmw_word[31] : event_wb_data[0][31];
-  assign written_remote = write_phase ? rmw_word[30:23] : event_wb_data[0][30:23];
-  assign written_backlog = write_phase ? rmw_word[BACKLOG_BITS-1:0] : event_wb_data[0][BACKLOG_BITS-1:0];
+  assign written = write_phase | (event_takes_ram & event_head_wb);
+  assign written_member = write_phase ? rmw_member : event_head_member;
+  assign written_index = write_phase ? rmw_index : event_head_index;
+  assign written_enable = write_phase ? rmw_word[31] : event_head_word[31];
+  assign written_remote = write_phase ? rmw_word[30:23] : event_head_word[30:23];
+  assign written_backlog = write_phase ? rmw_word[BACKLOG_BITS-1:0] : event_head_word[BACKLOG_BITS-1:0];
 
   assign update_valid = (16'(1) << written_member) & {16{written & ~init_active}};
   assign update_bits = FLOWS_PER_PORT'(1) << written_index;
@@ -382,7 +389,7 @@ module fcs_flow_bank
   always_comb begin
     event_candidates = event_request;
     event_candidates = event_candidates & ~((16'(1) << access_member) & {16{access_valid}});
-    event_candidates = event_candidates & ~((16'(1) << queue_member[0]) & {16{queue_count != '0}});
+    event_candidates = event_candidates & ~((16'(1) << queue_head_member) & {16{queue_valid}});
     event_candidates = event_candidates & ~(apply_select & {16{apply_valid}});
     if (~event_space | init_active) begin
       event_candidates = '0;
@@ -422,12 +429,10 @@ module fcs_flow_bank
 
   always_comb begin
     event_push_member = '0;
-    event_push_word = '0;
     event_push_index = '0;
     for (int i = 0; i < 16; i++) begin
       if (event_select[i]) begin
         event_push_member = event_push_member | 4'(i);
-        event_push_word = event_push_word | head_word[i*32 +: 32];
         event_push_index = event_push_index | head_index[i*4 +: 4];
       end
     end
@@ -435,36 +440,53 @@ module fcs_flow_bank
 
   // EVENT QUEUE
   // Each entry is an optional write-back of the retired head followed by a fetch for the port.
-  assign event_space = event_count != 2'(EVENT_DEPTH);
-  assign event_pop = event_takes_ram & ~event_wb_valid[0];
+  // The entry keeps no copy of the word: a retired port holds its flops unchanged until its own
+  // fetch returns, which is after the write-back, so the word is read from the port when the
+  // write-back takes the RAM.
+  assign event_space = ~&event_valid;
+  assign event_head_wb = event_wb_valid[event_read];
+  assign event_head_member = event_member[event_read];
+  assign event_head_index = event_wb_index[event_read];
+  assign event_pop = event_takes_ram & ~event_head_wb;
 
   always_comb begin
-    for (int i = 0; i <= EVENT_DEPTH; i++) begin
-      event_at[i] = event_count == 2'(i);
+    event_head_word = '0;
+    for (int m = 0; m < 16; m++) begin
+      if (event_head_member == 4'(m)) begin
+        event_head_word = head_word[m*32 +: 32];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      event_count <= '0;
+      event_valid <= '0;
+      event_read <= 1'b0;
+      event_write <= 1'b0;
     end else begin
-      event_count <= event_count + 2'(event_push) - 2'(event_pop);
+      for (int i = 0; i < EVENT_DEPTH; i++) begin
+        if (event_push & (event_write == 1'(i))) begin
+          event_valid[i] <= 1'b1;
+        end else if (event_pop & (event_read == 1'(i))) begin
+          event_valid[i] <= 1'b0;
+        end
+      end
+      if (event_pop) begin
+        event_read <= ~event_read;
+      end
+      if (event_push) begin
+        event_write <= ~event_write;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < EVENT_DEPTH; i++) begin
-      if (event_push & (event_pop ? event_at[i+1] : event_at[i])) begin
+      if (event_push & (event_write == 1'(i))) begin
         event_wb_valid[i] <= event_push_wb;
         event_member[i] <= event_push_member;
         event_wb_index[i] <= event_push_index;
-        event_wb_data[i] <= event_push_word;
-      end else if (event_pop & (i < EVENT_DEPTH - 1)) begin
-        event_wb_valid[i] <= event_wb_valid[(i + 1) % EVENT_DEPTH];
-        event_member[i] <= event_member[(i + 1) % EVENT_DEPTH];
-        event_wb_index[i] <= event_wb_index[(i + 1) % EVENT_DEPTH];
-        event_wb_data[i] <= event_wb_data[(i + 1) % EVENT_DEPTH];
-      end else if ((i == 0) & event_takes_ram) begin
+      end else if (event_takes_ram & (event_read == 1'(i))) begin
         event_wb_valid[i] <= 1'b0;
       end
     end
@@ -474,7 +496,7 @@ module fcs_flow_bank
   // The next active flow after the last head, by index and round robin, chosen when the read
   // issues. The port holds no flow then, and the last head's own bit is fresh from its
   // write-back, so it is found again when it is the only active flow.
-  assign prefetch_select = 16'(1) << event_member[0];
+  assign prefetch_select = 16'(1) << event_head_member;
 
   always_comb begin
     prefetch_active = '0;
@@ -529,7 +551,7 @@ module fcs_flow_bank
 
   always_ff @(posedge clk) begin
     if (event_pop) begin
-      prefetch_member <= event_member[0];
+      prefetch_member <= event_head_member;
       prefetch_read_index <= prefetch_candidate;
       prefetch_others <= (prefetch_active & ~prefetch_onehot) != '0;
     end
@@ -543,8 +565,8 @@ module fcs_flow_bank
   always_comb begin
     chip_enable = 1'b1;
     write_enable = 1'b0;
-    address = {event_member[0], prefetch_candidate};
-    write_data = event_wb_data[0];
+    address = {event_head_member, prefetch_candidate};
+    write_data = event_head_word;
     if (init_active) begin
       write_enable = 1'b1;
       address = init_address;
@@ -555,9 +577,9 @@ module fcs_flow_bank
       write_data = rmw_word;
     end else if (lane_takes_ram) begin
       address = {lane_member, lane_index};
-    end else if (event_takes_ram & event_wb_valid[0]) begin
+    end else if (event_takes_ram & event_head_wb) begin
       write_enable = 1'b1;
-      address = {event_member[0], event_wb_index[0]};
+      address = {event_head_member, event_head_index};
     end else if (~(event_takes_ram & prefetch_found)) begin
       chip_enable = 1'b0;
     end
