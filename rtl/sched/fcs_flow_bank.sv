@@ -368,18 +368,20 @@ module fcs_flow_bank
   assign access_data = {read_data[31:BACKLOG_BITS], rmw_kept};
 
   // ACTIVE MAP UPDATE
-  // Every RAM write of a flow word, a read-modify-write or a write-back, tells the port whether
-  // that flow is active.
-  assign written = write_phase | (event_takes_ram & event_head_wb);
-  assign written_member = write_phase ? rmw_member : event_head_member;
-  assign written_index = write_phase ? rmw_index : event_head_index;
+  // Every RAM write of a flow word, a read-modify-write, a write-back or an initialising write,
+  // tells the port whether that flow is active. The initialising writes clear the maps, which
+  // therefore need no reset.
+  assign written = init_active | write_phase | (event_takes_ram & event_head_wb);
+  assign written_member = init_active ? init_address[7:4] : (write_phase ? rmw_member : event_head_member);
+  assign written_index = init_active ? init_address[3:0] : (write_phase ? rmw_index : event_head_index);
   assign written_enable = write_phase ? rmw_word[31] : event_head_word[31];
   assign written_remote = write_phase ? rmw_word[30:23] : event_head_word[30:23];
   assign written_backlog = write_phase ? rmw_word[BACKLOG_BITS-1:0] : event_head_word[BACKLOG_BITS-1:0];
 
-  assign update_valid = (16'(1) << written_member) & {16{written & ~init_active}};
+  assign update_valid = (16'(1) << written_member) & {16{written}};
   assign update_bits = FLOWS_PER_PORT'(1) << written_index;
-  assign update_active = written_enable
+  assign update_active = ~init_active
+                       & written_enable
                        & ({1'b0, written_remote} < 9'(REMOTES))
                        & (written_backlog != '0);
 

@@ -52,6 +52,10 @@ module fcs_flow_port
 );
 
   logic                      head_clock;
+  logic                      backlog_clock;
+  logic                      quantum_clock;
+  logic                      active_clock;
+  logic                      quantum_load;
   logic [19:0]               head_config;      // {enable, remote, class, quantum}
   logic [BACKLOG_BITS-1:0]   head_backlog;
   logic [7:0]                remaining;        // credits left in the head's quantum
@@ -150,14 +154,24 @@ module fcs_flow_port
     end
   end
 
-  always_ff @(posedge clk) begin
+  fcs_clock_gate u_backlog_gate (
+    .clk         (clk),
+    .enable      (fetch_data_valid | lane_head | grant),
+    .test_enable (test_mode),
+    .gated_clk   (backlog_clock)
+  );
+
+  always_ff @(posedge backlog_clock) begin
     if (fetch_data_valid) begin
       head_backlog <= ram_data[BACKLOG_BITS-1:0];
     end else if (lane_head) begin
       head_backlog <= grant ? lane_sum_granted : lane_sum;
-    end else if (grant) begin
+    end else begin
       head_backlog <= head_backlog - BACKLOG_BITS'(1);
     end
+  end
+
+  always_ff @(posedge clk) begin
     head_changed <= drop_head;
   end
 
@@ -168,23 +182,36 @@ module fcs_flow_port
   assign quantum_source = fetch_data_valid ? ram_data[19:12] : head_config[7:0];
   assign quantum_limit = (quantum_source == '0) ? 8'd1 : quantum_source;
 
-  always_ff @(posedge clk) begin
-    if (fetch_data_valid | renew | renew_early) begin
+  assign quantum_load = fetch_data_valid | renew | renew_early;
+
+  fcs_clock_gate u_quantum_gate (
+    .clk         (clk),
+    .enable      (quantum_load | grant),
+    .test_enable (test_mode),
+    .gated_clk   (quantum_clock)
+  );
+
+  always_ff @(posedge quantum_clock) begin
+    if (quantum_load) begin
       remaining <= quantum_limit;
-    end else if (grant) begin
+    end else begin
       remaining <= remaining - 8'd1;
     end
   end
 
   // ACTIVE MAP
   // Written with every RAM write of this port's flows, so the head's bit is stale until its
-  // write-back, which comes before the next fetch of the port.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      active <= '0;
-    end else if (update_valid) begin
-      active <= (active & ~update_bits) | (update_bits & {FLOWS_PER_PORT{update_active}});
-    end
+  // write-back, which comes before the next fetch of the port. The bank's initialising writes
+  // clear it after reset.
+  fcs_clock_gate u_active_gate (
+    .clk         (clk),
+    .enable      (update_valid),
+    .test_enable (test_mode),
+    .gated_clk   (active_clock)
+  );
+
+  always_ff @(posedge active_clock) begin
+    active <= (active & ~update_bits) | (update_bits & {FLOWS_PER_PORT{update_active}});
   end
 
   // ROOM FLAG
