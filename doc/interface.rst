@@ -382,7 +382,9 @@ Shapers
 Each port has a token bucket of ``bucket`` tokens (0 counts as 1), full after
 reset. Each cycle ``rate`` is added to a 16-bit fraction, and each carry adds
 a token up to ``bucket``. Rate 0 turns the shaper off (the port always holds
-a token). A write to the shaper register clips the tokens to the new bucket.
+a token), and the fraction is zero after reset and while the shaper is off. A
+write that turns the shaper on starts it with a full bucket. A write to the
+shaper register clips the tokens to the new bucket.
 Over any T cycles a shaped port gets at most ``bucket + ceil(rate * T /
 65536)`` grants.
 

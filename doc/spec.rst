@@ -156,12 +156,21 @@ enable, remote, class, quantum and backlog (32 bits, the layout of the FLOW
 register). The words sit in four ``fakeram7_256x32`` banks selected by
 ``port[1:0]``, at address ``{port[5:2], index}``.
 
-Each port keeps two flow words in flops: its head flow, which it is serving,
-and the next active flow, which is prefetched while the head is served. A
-grant never waits for a RAM read. A request for a loaded flow (head or
-prefetched) is added to the flops only, because the banks have no write mask
-and the flop copy is written back over the RAM word when its turn ends. Only
-requests for other flows read and write the RAM.
+Each port keeps its head flow word in flops, with a 16-bit map of its active
+flows. A grant never waits for a RAM read, because a port without a loaded
+head is not eligible. When the head's turn ends, the port gives it up and its
+bank writes the word back and then reads the port's next active flow by index,
+round robin, into the head. The head's own bit is fresh from its write-back by
+then, so a port whose other flows have gone idle reads the same flow again. A
+port whose head is its only active flow does not give it up at all. It renews
+the quantum in the cycle of the grant that ends it, and keeps a head without
+backlog or room loaded until credits or room come back. This costs no bank
+cycle.
+
+A request for the loaded head is added to the flops only, because the banks
+have no write mask and the flop copy is written back over the RAM word when
+its turn ends. Only requests for other flows read and write the RAM. A request
+for a head that has been given up waits until its write-back is done.
 
 A bank is single-port, so it gives one access a cycle. With one-credit quanta
 every grant ends its flow's turn, and with one-credit requests every request
@@ -177,7 +186,7 @@ every port ready is then as follows.
    * - write-back of the flow whose turn ended
      - 1
      - the granted port's
-   * - prefetch of that port's next active flow
+   * - read of that port's next active flow
      - 1
      - the granted port's
    * - request read and write
@@ -188,11 +197,13 @@ every port ready is then as follows.
      -
 
 With every port ready the round robin grants consecutive ports, so the
-write-backs and prefetches rotate over the four banks and leave each bank half
-its cycles. Requests then use the other half, and the budget is full but met.
-The write-back and prefetch have priority. A port whose next flow is not yet
-loaded is not eligible, so a bank conflict delays one port and not the grant
-rate. Requests, grant returns for flows that are not loaded and register
+write-backs and reads rotate over the four banks and leave each bank half its
+cycles. Requests then use the other half, and the budget is full but met. A
+port is not eligible from the end of its head's turn until the next head is
+loaded, about ten cycles with no bank conflict, and each port is granted
+once in 64 cycles, so a bank conflict delays one port and not the grant rate.
+When both wait, the write-backs and reads and the request lane share the bank
+evenly. Requests, grant returns for flows that are not loaded and register
 accesses wait for their bank in small queues.
 
 Two limits follow from the budget.
@@ -208,31 +219,44 @@ Port shapers
 
 Each port has a token bucket (``fcs_port_shaper``) with the rate, bucket and
 clipping rules of *Tsavorite-FCS interface, Shapers*. A port with rate 0 always
-holds a token.
+holds a token. Its count then reads all ones and is clipped to the bucket
+wherever it is used, so shaping starts from a full bucket when a rate is
+written, and a smaller bucket clips the count from the cycle after its write.
+The fraction is held at zero while the rate is 0.
 
 Pick
 ~~~~
 
 A port is eligible when the scheduler is enabled, its ``tm_port_ready`` bit is
-high, it holds a token, and one of its loaded flows is active and its remote
-has room. Room means an open bundle of the flow's remote and class that has
-fewer than 16 records and either holds the flow already or holds fewer than 4
-flows, or else a free window entry. A head flow without room is passed over
-with its backlog kept, and the port moves to its next active flow, so one
-remote that stops answering holds up no other remote.
+high, it holds a token, and its loaded head is active and its remote has room.
+Room means an open bundle of the flow's remote and class that has fewer than
+16 records and either holds the flow already or holds fewer than 4 flows, or
+else a free window entry. A head flow without room is passed over with its
+backlog kept, and the port moves to its next active flow, so one remote that
+stops answering holds up no other remote.
 
 The eligibility terms are pipelined. The token, quantum and backlog terms are
-one cycle old when they are used. The ready and room terms and anything set by
-a register write may be up to four cycles old, as the interface note allows.
+one cycle old when they are used, and the ready term two. Anything set by a
+register write may be up to four cycles old, as the interface note allows.
 The 64-way round-robin pick and its pointer update stay in one cycle, because
 splitting the pick would let stale state grant one port twice for one token.
-The port granted in the last cycle is masked when that grant used its last
-token, the last credit of its quantum or the last of its flow's backlog,
-because its one-cycle-old terms do not yet show it. A grant takes one credit
-from the flow's backlog and one token from the port.
+The ports are ranked in eight groups of eight, and the grant's flow, remote and class
+are selected inside each group while the groups are ranked. The port granted
+in the last cycle is masked when that grant used its last token, the last
+credit of its quantum or the last of its flow's backlog, because its
+one-cycle-old terms do not yet show it. A grant takes one credit from the
+flow's backlog and one token from the port.
+
+The room term comes from two checkers, each serving 32 ports. A checker looks
+at one head a cycle in three stages (select the head, look up the window map
+and the open bundles, write the port's flag), and takes a new head ahead of
+refreshing the others in turn. A new head's room is therefore known three
+cycles after it loads when its checker is free, and a loaded head's room is
+refreshed at least once in 32 cycles. A check is dropped if its port's head
+changes before it is written.
 
 The room term can also be stale when another port takes the last place of the
-same remote in the same or the previous cycle. Such a grant reaches the
+same remote in the same or the previous cycles. Such a grant reaches the
 builder, finds no room, and is given back to its flow's backlog (event
 ``grant_return``). No credit is lost and the builder never stalls.
 
