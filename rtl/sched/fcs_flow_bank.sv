@@ -182,12 +182,26 @@ module fcs_flow_bank
   logic [REMOTE_BITS-1:0]    written_remote;
   logic [BACKLOG_BITS-1:0]   written_backlog;
 
+  // INITIALISATION
+  logic                      initialising;
+
   // RAM
   logic                      chip_enable;
   logic                      write_enable;
   logic [7:0]                address;
   logic [31:0]               write_data;
   logic [31:0]               read_data;
+
+  // INITIALISATION
+  // A local copy of the table's flag, a cycle late, keeps the long wire out of the lane and event
+  // decisions. The extra cycle writes address 0 once more.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      initialising <= 1'b1;
+    end else begin
+      initialising <= init_active;
+    end
+  end
 
   // LANE SELECTION
   // A register access goes ahead of queued requests.
@@ -237,8 +251,8 @@ module fcs_flow_bank
   // RAM SCHEDULE
   assign write_phase = rmw_valid & (rmw_kind != KIND_READ);
   assign event_wants_ram = event_valid[event_read];
-  assign lane_takes_ram = lane_wants_ram & ~init_active & ~write_phase & (~event_wants_ram | (lane_wait == 2'd2));
-  assign event_takes_ram = event_wants_ram & ~init_active & ~write_phase & ~lane_takes_ram;
+  assign lane_takes_ram = lane_wants_ram & ~initialising & ~write_phase & (~event_wants_ram | (lane_wait == 2'd2));
+  assign event_takes_ram = event_wants_ram & ~initialising & ~write_phase & ~lane_takes_ram;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -371,16 +385,16 @@ module fcs_flow_bank
   // Every RAM write of a flow word, a read-modify-write, a write-back or an initialising write,
   // tells the port whether that flow is active. The initialising writes clear the maps, which
   // therefore need no reset.
-  assign written = init_active | write_phase | (event_takes_ram & event_head_wb);
-  assign written_member = init_active ? init_address[7:4] : (write_phase ? rmw_member : event_head_member);
-  assign written_index = init_active ? init_address[3:0] : (write_phase ? rmw_index : event_head_index);
+  assign written = initialising | write_phase | (event_takes_ram & event_head_wb);
+  assign written_member = initialising ? init_address[7:4] : (write_phase ? rmw_member : event_head_member);
+  assign written_index = initialising ? init_address[3:0] : (write_phase ? rmw_index : event_head_index);
   assign written_enable = write_phase ? rmw_word[31] : event_head_word[31];
   assign written_remote = write_phase ? rmw_word[30:23] : event_head_word[30:23];
   assign written_backlog = write_phase ? rmw_word[BACKLOG_BITS-1:0] : event_head_word[BACKLOG_BITS-1:0];
 
   assign update_valid = (16'(1) << written_member) & {16{written}};
   assign update_bits = FLOWS_PER_PORT'(1) << written_index;
-  assign update_active = ~init_active
+  assign update_active = ~initialising
                        & written_enable
                        & ({1'b0, written_remote} < 9'(REMOTES))
                        & (written_backlog != '0);
@@ -393,7 +407,7 @@ module fcs_flow_bank
     event_candidates = event_candidates & ~((16'(1) << access_member) & {16{access_valid}});
     event_candidates = event_candidates & ~((16'(1) << queue_head_member) & {16{queue_valid}});
     event_candidates = event_candidates & ~(apply_select & {16{apply_valid}});
-    if (~event_space | init_active) begin
+    if (~event_space | initialising) begin
       event_candidates = '0;
     end
   end
@@ -569,7 +583,7 @@ module fcs_flow_bank
     write_enable = 1'b0;
     address = {event_head_member, prefetch_candidate};
     write_data = event_head_word;
-    if (init_active) begin
+    if (initialising) begin
       write_enable = 1'b1;
       address = init_address;
       write_data = '0;
