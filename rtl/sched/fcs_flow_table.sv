@@ -232,7 +232,7 @@ module fcs_flow_table
       .push_index          (push_index),
       .push_credits        (push_credits),
       .push_space          (bank_space[bank]),
-      .access_valid        (access_pending[bank] & ~init_active),
+      .access_valid        (access_pending[bank]),
       .access_write        (access_pending_write),
       .access_member       (access_pending_flow[9:6]),
       .access_index        (access_pending_flow[3:0]),
