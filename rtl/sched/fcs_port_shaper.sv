@@ -70,7 +70,7 @@ module fcs_port_shaper
   assign held = full ? limit : tokens;
   assign add = carry & ~grant & ~full;
   assign take = grant & ~carry;
-  assign tokens_next = take ? held - 8'd1 : (add ? held + 8'd1 : held);
+  assign tokens_next = held + {{7{take}}, add | take};
 
   always_ff @(posedge clk) begin
     tokens <= tokens_next | {8{~shaped}};
