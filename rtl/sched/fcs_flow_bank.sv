@@ -54,7 +54,7 @@ module fcs_flow_bank
   // Access budget, worst case of one-credit quanta and one-credit requests. Every grant ends its
   // head, so it costs its bank one write-back and one fetch, and every request for a flow held
   // in RAM costs a read and a write. Round robin over 64 ports gives each bank one grant in four
-  // cycles, so a bank sees 1 write-back + 1 prefetch + 1 request read + 1 request write = 4
+  // cycles, so a bank sees 1 write-back + 1 fetch + 1 request read + 1 request write = 4
   // accesses in 4 cycles, all of its cycles. When both wait, the event queue and the request lane
   // therefore split the RAM evenly: the lane takes it after losing twice in a row. Write-backs and
   // fetches then keep their share of one grant in four cycles, and requests beyond the other
@@ -156,23 +156,23 @@ module fcs_flow_bank
   logic [3:0]                event_push_member;
   logic [3:0]                event_push_index;
 
-  // PREFETCH
-  logic [15:0]               prefetch_select;
-  logic [FLOWS_PER_PORT-1:0] prefetch_active;
-  logic [3:0]                prefetch_head;
-  logic [FLOWS_PER_PORT-1:0] prefetch_upper;
-  logic [FLOWS_PER_PORT-1:0] prefetch_upper_prefix;
-  logic [FLOWS_PER_PORT-1:0] prefetch_all_prefix;
-  logic [FLOWS_PER_PORT-1:0] prefetch_upper_first;
-  logic                      prefetch_upper_found;
-  logic [FLOWS_PER_PORT-1:0] prefetch_all_first;
-  logic                      prefetch_found;
-  logic [FLOWS_PER_PORT-1:0] prefetch_onehot;
-  logic [3:0]                prefetch_candidate;
-  logic                      prefetch_inflight;
-  logic [3:0]                prefetch_member;
-  logic [3:0]                prefetch_read_index;
-  logic                      prefetch_others;
+  // FETCH
+  logic [15:0]               fetch_select;
+  logic [FLOWS_PER_PORT-1:0] fetch_active;
+  logic [3:0]                fetch_head;
+  logic [FLOWS_PER_PORT-1:0] fetch_upper;
+  logic [FLOWS_PER_PORT-1:0] fetch_upper_prefix;
+  logic [FLOWS_PER_PORT-1:0] fetch_all_prefix;
+  logic [FLOWS_PER_PORT-1:0] fetch_upper_first;
+  logic                      fetch_upper_found;
+  logic [FLOWS_PER_PORT-1:0] fetch_all_first;
+  logic                      fetch_found;
+  logic [FLOWS_PER_PORT-1:0] fetch_onehot;
+  logic [3:0]                fetch_candidate;
+  logic                      fetch_inflight;
+  logic [3:0]                fetch_member;
+  logic [3:0]                fetch_read_index;
+  logic                      fetch_rest;
 
   // ACTIVE MAP UPDATE
   logic                      written;
@@ -233,7 +233,7 @@ module fcs_flow_bank
   // changing. A register access always goes to the RAM, which holds the configuration of loaded
   // flows too, and takes the backlog from the loaded copy.
   assign in_head = view_head_valid & (view_head_index == lane_index);
-  assign hold_inflight = prefetch_inflight & (prefetch_member == lane_member) & (prefetch_read_index == lane_index);
+  assign hold_inflight = fetch_inflight & (fetch_member == lane_member) & (fetch_read_index == lane_index);
 
   always_comb begin
     hold_writeback = 1'b0;
@@ -512,76 +512,76 @@ module fcs_flow_bank
   // The next active flow after the last head, by index and round robin, chosen when the read
   // issues. The port holds no flow then, and the last head's own bit is fresh from its
   // write-back, so it is found again when it is the only active flow.
-  assign prefetch_select = 16'(1) << event_head_member;
+  assign fetch_select = 16'(1) << event_head_member;
 
   always_comb begin
-    prefetch_active = '0;
-    prefetch_head = '0;
+    fetch_active = '0;
+    fetch_head = '0;
     for (int m = 0; m < 16; m++) begin
-      if (prefetch_select[m]) begin
-        prefetch_active = prefetch_active | active[m*FLOWS_PER_PORT +: FLOWS_PER_PORT];
-        prefetch_head = prefetch_head | head_index[m*4 +: 4];
+      if (fetch_select[m]) begin
+        fetch_active = fetch_active | active[m*FLOWS_PER_PORT +: FLOWS_PER_PORT];
+        fetch_head = fetch_head | head_index[m*4 +: 4];
       end
     end
   end
 
-  assign prefetch_upper = prefetch_active & ((FLOWS_PER_PORT'('1) << prefetch_head) << 1);
+  assign fetch_upper = fetch_active & ((FLOWS_PER_PORT'('1) << fetch_head) << 1);
 
-  fcs_prefix_or16 u_prefetch_upper (
-    .value  (prefetch_upper),
-    .prefix (prefetch_upper_prefix)
+  fcs_prefix_or16 u_fetch_upper (
+    .value  (fetch_upper),
+    .prefix (fetch_upper_prefix)
   );
 
-  fcs_prefix_or16 u_prefetch_all (
-    .value  (prefetch_active),
-    .prefix (prefetch_all_prefix)
+  fcs_prefix_or16 u_fetch_all (
+    .value  (fetch_active),
+    .prefix (fetch_all_prefix)
   );
 
-  assign prefetch_upper_first = prefetch_upper & ~{prefetch_upper_prefix[14:0], 1'b0};
-  assign prefetch_upper_found = prefetch_upper_prefix[15];
-  assign prefetch_all_first = prefetch_active & ~{prefetch_all_prefix[14:0], 1'b0};
-  assign prefetch_found = prefetch_all_prefix[15];
+  assign fetch_upper_first = fetch_upper & ~{fetch_upper_prefix[14:0], 1'b0};
+  assign fetch_upper_found = fetch_upper_prefix[15];
+  assign fetch_all_first = fetch_active & ~{fetch_all_prefix[14:0], 1'b0};
+  assign fetch_found = fetch_all_prefix[15];
 
-  assign prefetch_onehot = prefetch_upper_found ? prefetch_upper_first : prefetch_all_first;
+  assign fetch_onehot = fetch_upper_found ? fetch_upper_first : fetch_all_first;
 
   always_comb begin
-    prefetch_candidate = '0;
+    fetch_candidate = '0;
     for (int i = 0; i < FLOWS_PER_PORT; i++) begin
-      if (prefetch_onehot[i]) begin
-        prefetch_candidate = prefetch_candidate | 4'(i);
+      if (fetch_onehot[i]) begin
+        fetch_candidate = fetch_candidate | 4'(i);
       end
     end
   end
 
-  assign fetch_issue = prefetch_select & {16{event_pop & prefetch_found}};
-  assign fetch_cancel = prefetch_select & {16{event_pop & ~prefetch_found}};
-  assign fetch_index = prefetch_candidate;
+  assign fetch_issue = fetch_select & {16{event_pop & fetch_found}};
+  assign fetch_cancel = fetch_select & {16{event_pop & ~fetch_found}};
+  assign fetch_index = fetch_candidate;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      prefetch_inflight <= 1'b0;
+      fetch_inflight <= 1'b0;
     end else begin
-      prefetch_inflight <= event_pop & prefetch_found;
+      fetch_inflight <= event_pop & fetch_found;
     end
   end
 
   always_ff @(posedge clk) begin
     if (event_pop) begin
-      prefetch_member <= event_head_member;
-      prefetch_read_index <= prefetch_candidate;
-      prefetch_others <= (prefetch_active & ~prefetch_onehot) != '0;
+      fetch_member <= event_head_member;
+      fetch_read_index <= fetch_candidate;
+      fetch_rest <= (fetch_active & ~fetch_onehot) != '0;
     end
   end
 
-  assign fetch_data_valid = (16'(1) << prefetch_member) & {16{prefetch_inflight}};
-  assign fetch_others = prefetch_others;
+  assign fetch_data_valid = (16'(1) << fetch_member) & {16{fetch_inflight}};
+  assign fetch_others = fetch_rest;
   assign ram_data = read_data;
 
   // RAM
   always_comb begin
     chip_enable = 1'b1;
     write_enable = 1'b0;
-    address = {event_head_member, prefetch_candidate};
+    address = {event_head_member, fetch_candidate};
     write_data = event_head_word;
     if (initialising) begin
       write_enable = 1'b1;
@@ -596,7 +596,7 @@ module fcs_flow_bank
     end else if (event_takes_ram & event_head_wb) begin
       write_enable = 1'b1;
       address = {event_head_member, event_head_index};
-    end else if (~(event_takes_ram & prefetch_found)) begin
+    end else if (~(event_takes_ram & fetch_found)) begin
       chip_enable = 1'b0;
     end
   end
