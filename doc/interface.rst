@@ -179,7 +179,9 @@ at any time for at least 4 cycles of its own clock.
 
 Let edge R be the first ``clk`` edge that samples ``rst_n`` low. The top
 passes ``rst_n`` through two registers to the partitions and to its own
-logic, so all of them are reset at edge R + 2 and after. The ports follow
+logic, so the slices and the top are reset at edge R + 2 and after. The
+scheduler registers its ``rst_n`` once more before it fans out, so it is
+reset at edge R + 3 and after. The ports follow
 this timing.
 
 - ``mac_rx_tready`` and ``mac_tx_tvalid`` are low at edge R + 1 and after. A

@@ -117,8 +117,10 @@ is tabled in *Tsavorite-FCS interface, Resets*. We add the following.
 
 - ``rst_n`` alone, in mid-traffic, drops every flow, window, bundle, sequence
   and ledger word. The top registers it twice and sends the second register's
-  output to both partitions and to its own logic, so all of them enter and
-  leave reset on the same edge. The top closes ``mac_rx_tready`` and
+  output to both partitions and to its own logic. The scheduler registers it
+  once more, because a reset that arrives late in the cycle cannot reach
+  every one of its flops, so it enters and leaves reset one edge after the
+  slices. The top closes ``mac_rx_tready`` and
   ``mac_tx_tvalid`` from the first register, one edge earlier, because the
   scheduler's own ready and valid registers are still high at the edge that
   resets it. Both stay low until every partition has finished clearing its
