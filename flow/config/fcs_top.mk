@@ -28,6 +28,11 @@ export MACRO_SLOW_LIBS = $(SENSOR_DIR)/thermal_sensor_slow.lib $(call partition_
 export MACRO_FAST_LIBS = $(SENSOR_DIR)/thermal_sensor_fast.lib $(call partition_libs,fast)
 export MACRO_TYP_LIBS = $(SENSOR_DIR)/thermal_sensor_typical.lib $(call partition_libs,typ)
 
+# The partitions and the sensor are placed by the floorplan script. The macro
+# placer still checks each against the core with its halo, and the stock 10 um
+# would not let the scheduler stand full height.
+export MACRO_PLACE_HALO = 1 1
+
 # The front end reads the partitions' RTL whole, memory wrappers included, so
 # synthesis reads the memories' cells too. The partitions themselves are black
 # boxes there: their own views would clash with their RTL.

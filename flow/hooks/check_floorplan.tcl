@@ -59,7 +59,17 @@ foreach {layer resistance} {M8 8.4e-3 M9 8.9e-3} {
     set_layer_rc -layer $layer -resistance $resistance -capacitance 1e-10
   }
 }
+# The top has no supply pins, since it is fed from bumps over M9 (modelled as
+# bump sources in the grid analysis), so there the grid is checked without
+# terminals.
+set terminals {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    lappend terminals $bterm
+  }
+}
+set terminal_option [expr {[llength $terminals] > 0 ? "" : "-dont_require_terminals"}]
 foreach net {VDD VSS} {
-  check_power_grid -net $net -floorplanning
+  check_power_grid -net $net -floorplanning {*}$terminal_option
 }
 utl::info FLW 903 "Supplies: every supply pin is connected."
