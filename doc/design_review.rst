@@ -7,7 +7,8 @@ case, and the plan was changed as stated unless the row is open. Rows R1 to R9
 come from the first review and S1 to S6 from the second, made on the fixed
 plan. Rows M1 to M3 are faults that the Murphi models found in the first
 reading of the fixed plan, and B1 was found while deriving the flow bank budget
-for the specification. The last column names the testbench run, the model or
+for the specification. C1 is a later change of the architecture, with the
+hazard that it brings. The last column names the testbench run, the model or
 the flow run that covers each row. A reference model entry is a scenario of the
 Python reference model.
 
@@ -61,8 +62,7 @@ Python reference model.
        write-back overwrote it, since the banks have no write mask. The
        request was lost.
      - high
-     - A request for a loaded flow (head or prefetched) goes to the flops
-       only.
+     - A request for a port's loaded head goes to the flops only.
      - ``flows``; reference model R5
    * - R6
      - Banked by ``flow[1:0]``, flows 0, 4, 8 and 12 of every port shared
@@ -172,7 +172,20 @@ Python reference model.
        queue fills, and the interface note gives no back-pressure for
        requests.
      - medium
-     - Open. The specification proposes ``mac_rx_tready`` low while the
-       request queue of the bank of the request in the receive register is
-       full; the interface note must add it.
-     - ``flows`` once the interface note allows it
+     - ``mac_rx_tready`` is low while the request queue of the bank of the
+       request in the receive register is full.
+     - ``flows`` keeps such streams below one request every two cycles a
+       bank, so no run drives the back-pressure yet
+   * - C1
+     - A later change removed the prefetched flow word of each port to bring
+       the scheduler's size down. Without it a port whose head turn ends has
+       no loaded flow until its bank has written the head back and read the
+       next active flow, and a port with one active flow would lose a cycle
+       at each quantum.
+     - medium
+     - A port is not eligible without a loaded head, so a bank conflict
+       delays one port and not the grant rate. A port whose head is its only
+       active flow keeps it loaded and renews the quantum in the cycle of its
+       last grant.
+     - ``workload``, ``one_slice``, ``flows`` and ``shaper`` at 1000 grants
+       per kcycle; the one-credit case of ``flows``

@@ -214,7 +214,8 @@ Two limits follow from the budget.
   costs that bank two accesses and the grant rate is one in two cycles.
 - One-credit requests for unloaded flows of one bank, one a cycle, need two
   accesses a cycle in that bank, which no schedule gives. Such a stream fills
-  the bank's request queue within a few cycles (see Open points).
+  the bank's request queue within a few cycles, and ``mac_rx_tready`` is then
+  low until the queue has room (*Tsavorite-FCS interface, Receive messages*).
 
 Port shapers
 ~~~~~~~~~~~~
@@ -860,15 +861,3 @@ records sent, and the event counters against its own counts. Each run prints
 
 The eleven runs must take under 40 seconds together, because the sign-off
 flow repeats them for gate-level simulation and mutants.
-
-Open points
------------
-
-- Requests. The interface note lets ``mac_rx_tready`` fall only for reset,
-  initialisation and a full audit queue. A stream of one-credit requests for
-  flows of one bank that are not loaded, one a cycle, needs two accesses a
-  cycle in a single-port bank, and fills that bank's request queue within a
-  few cycles. We propose that ``mac_rx_tready`` is also low while the request
-  queue of the bank of the request in the receive register is full. Until the
-  interface note says so, the testbench keeps such streams below one request
-  every two cycles for each bank.
