@@ -30,7 +30,7 @@ MACRO = {
 # TRIAL SYNTHESIS
 # Standard-cell area in um2 after scan swap, without macros and taps, from the
 # trial runs recorded in runs/.
-CELL_AREA = {"fcs_ledger": 5440.0, "fcs_sched": 13920.0}
+CELL_AREA = {"fcs_ledger": 5440.0, "fcs_sched": 11545.0}
 UTILIZATION = {"fcs_ledger": 0.54, "fcs_sched": 0.52}
 
 # TOP OUTLINE
