@@ -144,7 +144,7 @@ signoff-design:
 # PICTURES
 # Small placement pictures for the run records, from the placed databases.
 runs/%_placed.png: $(call results,%)/3_place.odb flow/report/picture.tcl
-	PICTURE_DB=$< PICTURE_PNG=$@ PICTURE_WIDTH=480 QT_QPA_PLATFORM=offscreen \
+	PICTURE_DB=$< PICTURE_PNG=$@ PICTURE_WIDTH=320 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/report/picture.tcl
 
 .PHONY: pictures

@@ -67,6 +67,17 @@ run has reached yet.
      - n/a
      - 19,899
      - `Scheduler trial placement`_
+   * - S3
+     - a30a660
+     - ``fcs_sched``
+     - detailed placement
+     - +7.5
+     - 0.0
+     - -0.3
+     - n/a
+     - n/a
+     - 16,295
+     - `Scheduler size and timing`_
 
 Ledger outline
 --------------
@@ -117,3 +128,65 @@ registered closer to the ports. The reset paths run from the ``rst_n`` port
 registers (S2 -126.2 ps), so the partition must register its reset before it
 fans out. The swing between the two runs on the flow-table paths comes from
 the placer alone, which shows how little margin these paths have.
+
+Scheduler size and timing
+-------------------------
+
+After S2 the scheduler was rebuilt on both sides. The room scan, which ran a
+select, a 32-way multiplexer, a window-map lookup and a slot compare in one
+cycle, now takes three registered stages, and a port accepts a result only
+if its head has not changed since it was selected. The pick ranks eight
+groups of eight ports and selects the grant's fields inside each group, with
+the pick and pointer update still in one cycle (proved equivalent to the old
+pick with ``equiv_induct``). The partition registers its ``rst_n`` before the
+fan-out. For size, each port now holds its head flow only, since the bank
+reads the next active flow when the head is written back, and the shapers,
+the bundle builder and the transmitter lost most of their hold multiplexers
+to clock gates. The transmitter keeps one CRC-32 update for every beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - S2
+     - S3
+   * - cells after synthesis (synth_stat)
+     - 104,080
+     - 75,551
+   * - cells after the scan swap, um2
+     - about 13,700
+     - 11,545
+   * - outline (um)
+     - 136.1 x 270.0
+     - 123.1 x 261.4
+   * - utilization at the floorplan
+     - 0.511
+     - 0.512
+   * - placed cells, SLVT share
+     - 105,133, 14.6%
+     - 75,874, 13.5%
+   * - WNS, TNS
+     - -126.2 ps, -357.6 ns
+     - +7.5 ps, 0
+
+::
+
+   worst slack max 7.5
+   tns max 0.0
+   [INFO FLW-0907] Placed cells: 75874, SLVT 13.5%.
+   PASS targets/fcs_sched/utilization: 0.512 at floorplan, target 0.52
+
+The sign-off size check on the S3 netlist fails:
+
+::
+
+   fail cells: 70509 cells (at most 60000), buffers and ties aside; 40000 planned
+
+ Per module, the 64 shapers take about 17,200 cells, the 64
+ports 22,500, the four banks 13,000 and the transmit side about 15,400. The
+shapers' 50 flops and the head word of 32 bits a port, which must be kept
+whole for the write-back because the banks have no write mask, set a floor of
+about 45,000 cells for the grant side alone, so we do not expect the size bar
+to be met without cutting function. The worst paths in S3 are bank
+initialisation to the event queue and the transmitter's frame register, with
+7.5 ps to 16 ps in hand.
