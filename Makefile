@@ -60,6 +60,9 @@ $(STAMPS)/%.floorplan: FORCE
 $(STAMPS)/%.place: FORCE
 	$(call stamp,$(call layout_config,$*) $(place_hooks))
 
+$(STAMPS)/%.scan: FORCE
+	$(call stamp,flow/hooks/scan_stitch.tcl)
+
 # FLOORPLAN SCRIPTS
 # The generator runs every time; a script it writes is replaced only when its
 # content changes.
@@ -101,8 +104,37 @@ $(call results,%)/2_floorplan.odb: $(call results,%)/1_synth.odb $(call floorpla
 $(call results,%)/3_3_place_gp.odb: $(call results,%)/2_floorplan.odb $(STAMPS)/%.place
 	$(call ORFS,$*) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-$(call results,%)/3_place.odb: $(call results,%)/3_3_place_gp.odb
-	$(call ORFS,$*) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+$(call results,%)/3_5_place_dp.odb: $(call results,%)/3_3_place_gp.odb
+	$(call ORFS,$*) do-3_4_place_resized do-3_5_place_dp
+
+# Scan chains are stitched after detailed placement, in a stage of their own
+# that saves 3_6_scan.odb, so that the clock tree sees the lockup latches.
+$(call results,%)/3_place.odb: $(call results,%)/3_5_place_dp.odb $(STAMPS)/%.scan
+	rm -f $(call results,$*)/3_6_scan.odb
+	$(call ORFS,$*) RUN_SCRIPT=$(CURDIR)/flow/hooks/scan_stitch.tcl RUN_LOG_NAME_STEM=3_6_scan run
+	cp $(call results,$*)/3_6_scan.odb $@
+	$(call ORFS,$*) do-3_place.sdc
+
+# SCAN SHIFT
+# A random pattern is shifted through every chain of the placed netlists, and
+# a copy with one chain cut must fail. The top's chains 4 to 23 run through
+# the partitions, so their netlists join the top's.
+scan_report = $(WORK)/reports/asap7/$(1)/$(VARIANT)/3_6_scan_chains.rpt
+scan_parts_fcs_top := $(call results,fcs_sched)/3_place.odb $(call results,fcs_ledger)/3_place.odb
+scan_chains_fcs_top := --chains 4=$(call scan_report,fcs_sched) \
+	$(foreach offset,8 12 16 20,--chains $(offset)=$(call scan_report,fcs_ledger))
+
+define scan
+.PHONY: scan-$(1)
+scan-$(1): $(call results,$(1))/3_place.odb $(scan_parts_$(1))
+	$(PYTHON) checks/scan_shift.py $(1) $$^ --chains 0=$(call scan_report,$(1)) \
+	  $(scan_chains_$(1)) --work $(WORK)/scan/$(1)
+	GOOD_ODB=$(call results,$(1))/3_place.odb BAD_ODB=$(WORK)/scan/$(1)_broken.odb \
+	  openroad -no_init -no_splash -exit tests/cases/scan_broken_chain.tcl
+	! $(PYTHON) checks/scan_shift.py $(1) $(WORK)/scan/$(1)_broken.odb $(scan_parts_$(1)) \
+	  --chains 0=$(call scan_report,$(1)) $(scan_chains_$(1)) --work $(WORK)/scan/$(1)_broken
+endef
+$(foreach level,$(LEVELS),$(eval $(call scan,$(level))))
 
 # PARTITION VIEWS
 # One session a corner, so that each view keeps its own clock-to-output, and
