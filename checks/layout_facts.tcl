@@ -77,26 +77,38 @@ foreach blockage [$block getBlockages] {
 }
 
 # SCAN
-# A stitched chain feeds each scan input from a port or another flop; a flop
-# that feeds its own scan input is not on a chain yet.
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {![string match SDF* $master]} {
-    continue
-  }
-  set source none
-  set net [[$inst findITerm SI] getNet]
-  if {$net ne "NULL"} {
-    set source net
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [[$iterm getInst] getName] ne [$inst getName]} {
-        set source [[[$iterm getInst] getMaster] getName]
+# A stitched chain feeds each scan input from an input port, another flop or
+# a lockup latch, through any buffers placed on the way; a flop that feeds
+# its own scan input is not on a chain yet.
+proc scan_source {net flop} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return port
       }
     }
-    if {[llength [$net getBTerms]] > 0} {
-      set source port
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
     }
+    if {$driver eq "NULL" || $driver eq $flop} {
+      return none
+    }
+    set master [[$driver getMaster] getName]
+    if {![regexp {^(BUF|HB)} $master]} {
+      return $master
+    }
+    set net [[$driver findITerm A] getNet]
   }
-  puts "scan [$inst getName] $source"
+  return none
+}
+
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match SDF* $master]} {
+    puts "scan [$inst getName] [scan_source [[$inst findITerm SI] getNet] $inst]"
+  }
 }
 puts "end"
