@@ -1,0 +1,137 @@
+Scan chains stitched by location
+================================
+
+Until this run every DFFHQN was swapped for its SDFH after the floorplan, with
+its scan input tied to its own QN, and the floorplan target check read
+``0 of 4 chains``. We now stitch the chains in a stage of their own
+(``3_6_scan``, ``flow/hooks/scan_stitch.tcl``) between detailed placement and
+``3_place.odb``, so that the clock tree is built with the lockup latches in
+place.
+
+How the chains are ordered
+--------------------------
+
+The flops of a level are cut into four strips of equal count across the edge
+that holds the scan ports, one chain a strip. Inside a strip the flops of each
+clock net (the root clock or one clock gate's output) form a nearest-neighbour
+path, and the chain takes next the group whose end is nearest its tail. A
+``DLLx1`` lockup latch, clocked by the launching flop's clock and open while it
+is low, is placed wherever a chain moves to another clock net.
+
+We first ordered the ledger by location alone. The gated register groups are
+interleaved, so three flops in four would have needed a lockup latch. The
+figures below were measured on the ledger's detailed placement.
+
+.. list-table:: Ledger, ordering against lockup latches
+   :header-rows: 1
+
+   * - ordering
+     - lockup latches
+     - chain wire (mm)
+   * - location alone, serpentine
+     - 5,514
+     - 10.2
+   * - clock groups, serpentine within each
+     - 591
+     - 44.4
+   * - clock groups, nearest neighbour (adopted)
+     - 591
+     - 29.8
+
+Results
+-------
+
+.. list-table:: ``make place-LEVEL``, scan stage
+   :header-rows: 1
+
+   * - level
+     - scan flops
+     - chain lengths
+     - lockup latches
+     - chain wire (mm)
+     - legalization
+   * - ``fcs_ledger``
+     - 7,291
+     - 1,822 and 3 x 1,823
+     - 591
+     - 29.8
+     - 1.3 um at most, HPWL +1%
+   * - ``fcs_sched``
+     - 16,400
+     - 4 x 4,100
+     - 663
+     - 80.0
+     - 1.5 um at most, HPWL +1%
+   * - ``fcs_top`` (own flops)
+     - 1,650
+     - 2 x 412, 2 x 413
+     - 65
+     - 3.9
+     - 1.5 um at most, HPWL +0%
+
+The top's own figures come from a scratch floorplan. The generated top
+outline is 281 um high inside, and the placed scheduler (299 um with its
+halo) does not fit it (MPL-0006), so for this run only we widened the die by
+11 um and raised it by 20 um, moved the east and north partitions to match,
+and skipped the supply check after the grid, which stops with PSM-0025 on the
+top. The top's chains cross from ``clk`` and ``clk_axil`` to the event
+counters' gated clocks and into ``clk_sensor``, each through a lockup latch.
+
+The floorplan target check now reads, on both placed partitions::
+
+   PASS targets/fcs_ledger/scan_chains: 4 chains start at a port, 0 scan inputs not stitched
+   PASS targets/fcs_sched/scan_chains: 4 chains start at a port, 0 scan inputs not stitched
+   PASS targets/fcs_top/scan_chains: 4 chains start at a port, 0 scan inputs not stitched
+
+Its layout facts had to follow buffers first, because every switching port has
+one and no chain head sits on the port's own net. On the database before the
+scan stage the check reads 0 chains and 7,291 unstitched inputs, and on a copy
+with one chain cut it reads 1 unstitched input.
+
+Shift simulation
+----------------
+
+``make scan-LEVEL`` writes the placed netlist, shifts a random stream through
+every chain in Icarus with the kit's cell models, and requires the last 256
+bits at each ``scan_out`` after exactly the stitched length, with the chain's
+inversion (every SDFH gives QN). The sum of the lengths must equal the scan
+flops in the netlist. Each flop output is given 10 ps in the simulation, since
+a zero-delay flop behind a deeper clock buffer chain would otherwise take its
+neighbour's new value. A copy with one chain cut
+(``tests/cases/scan_broken_chain.tcl``) must fail.
+
+::
+
+   PASS scan/fcs_ledger/chain0: 256 bits out of scan_out[0] after 1822 shift cycles
+   PASS scan/fcs_ledger/flops: all 7291 scan flops on 4 chains
+   FAIL scan/fcs_ledger/chain3: the pattern never reaches scan_out[3] intact   (cut copy)
+   PASS scan/fcs_sched/chain0: 256 bits out of scan_out[0] after 4100 shift cycles
+   PASS scan/fcs_sched/flops: all 16400 scan flops on 4 chains
+
+The ledger's run takes about 2 minutes for both copies, and the scheduler's
+good copy 15 minutes. The scheduler's cut copy was stopped before its verdict
+to free the machine for the top.
+
+Chain count and test time
+-------------------------
+
+Four chains a level are fixed by the ports at RTL freeze (``SCAN_CHAINS``),
+24 in all, and every chain shifts at once from the top's pins. The longest
+chain sets the shift cycles of each pattern. The scheduler's 4,100 flops a
+chain take 4,100 x 5 ns = 20.5 us to load at 200 MHz, the ledger's 1,823
+take 9.1 us. With load and unload overlapped, 2,000 patterns take about
+2,000 x 20.5 us = 41 ms, which we accept. The 24 chains would hold about
+1,970 flops each if they were balanced across the levels, so eight scheduler
+chains would halve the test time at the cost of eight more test pins on
+the east edge.
+
+Not checked
+-----------
+
+- Shift timing was not run. The flow's constraints hold ``scan_en`` low, so
+  post-tree hold repair does not see the scan paths, and shift hold at the fast
+  corner is left to sign-off.
+- The simulation ran on the placed netlists, not on routed ones, since the flow
+  ends at placement.
+- Sign-off's logic check will see the lockup latches in the final netlist until
+  they are listed under ``[[allow]]``.
