@@ -97,3 +97,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "every flop becomes a scan flop after the floorplan and the chains are stitched after placement; the RTL ties scan_out low"
+
+# SCAN LOCKUP LATCHES
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain moves to another clock net, open while the launching clock is low"
