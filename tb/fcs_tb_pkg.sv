@@ -297,6 +297,13 @@ package fcs_tb_pkg;
     function new(int number);
       id = number;
     endfunction
+
+    // Tests queue drops through this method only. Verilator 5.046 turns a push_back on the queue
+    // of remotes[r], with r a variable, into a push on a temporary that starts empty and is then
+    // copied over the queue, so a loop over remotes gave each one the drops of those before it.
+    function void drop_ahead(int ahead);
+      drop_sequences.push_back(wrap16(last_sent + ahead));
+    endfunction
   endclass
 
   // FLOWS AS THE BENCH HAS CONFIGURED THEM

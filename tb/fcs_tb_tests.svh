@@ -448,7 +448,6 @@
     task automatic test_loss();
       longint reissues;
       int f[8];
-      int sequence_number;
       watchdog_cycles = 40000;
       for (int k = 0; k < SLICES; k++) begin
         set_audit_timeout(k, 6);
@@ -492,7 +491,7 @@
       end
 
       // a gap in the sequence
-      sb.remotes[3].drop_sequences.push_back(wrap16(sb.remotes[3].last_sent + 2));
+      sb.remotes[3].drop_ahead(2);
       bundles_for(f[3], 3, 2, 60);
       wait_quiet("sequence gap", 3000);
       if (sb.reissues_seen != reissues + 1) begin
@@ -501,7 +500,7 @@
 
       // the last bundle of a burst lost: found through the audit request
       sb.watched[4] = 1;
-      sb.remotes[4].drop_sequences.push_back(wrap16(sb.remotes[4].last_sent + 2));
+      sb.remotes[4].drop_ahead(2);
       bundles_for(f[4], 2, 2, 60);
       wait_quiet("lost tail", 3000);
       if (sb.reissues_seen != reissues + 2) begin
@@ -509,9 +508,10 @@
       end
 
       // two of four bundles lost, and one reissue lost again
-      sequence_number = sb.remotes[5].last_sent;
       sb.remotes[5].withhold = 1'b1;
-      sb.remotes[5].drop_sequences = '{wrap16(sequence_number + 2), wrap16(sequence_number + 3), wrap16(sequence_number + 5)};
+      sb.remotes[5].drop_ahead(2);
+      sb.remotes[5].drop_ahead(3);
+      sb.remotes[5].drop_ahead(5);
       bundles_for(f[5], 4, 3, 24);
       wait_in_flight(5, 4, 400);
       sb.release_remote(5);
@@ -524,7 +524,7 @@
       for (int r = 0; r < SLICES; r++) begin
         sb.remotes[r].withhold = 1'b1;
         for (int i = 1; i <= WINDOW; i++) begin
-          sb.remotes[r].drop_sequences.push_back(wrap16(sb.remotes[r].last_sent + i));
+          sb.remotes[r].drop_ahead(i);
         end
       end
       for (int i = 0; i < WINDOW; i++) begin
@@ -1035,7 +1035,7 @@
       // sixteen flows of one remote and class: bundles of four flows, one lost
       remote_policy(wide, 2, 12, 24);
       reissues = sb.reissues_seen;
-      sb.remotes[wide].drop_sequences.push_back(wrap16(sb.remotes[wide].last_sent + 3));
+      sb.remotes[wide].drop_ahead(3);
       for (int p = 0; p < 16; p++) begin
         set_flow(p * FLOWS_PER_PORT + 4, 1'b1, wide, 5, 1);
       end
@@ -1050,7 +1050,7 @@
       // four of those flows fill one bundle of sixteen records, which is lost
       // Nothing follows the lost bundle, so the audit timer finds it, set short here.
       set_audit_timeout(1, 8);
-      sb.remotes[wide].drop_sequences.push_back(wrap16(sb.remotes[wide].last_sent + 1));
+      sb.remotes[wide].drop_ahead(1);
       for (int p = 0; p < 4; p++) begin
         sb.push_request(p * FLOWS_PER_PORT + 4, 4);
       end
