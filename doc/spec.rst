@@ -295,7 +295,10 @@ holds the remote, class, record count, the four flows and the record order (a
 stored: the notice counts the records that name the pair. The queue stops the
 pick once it holds three bundles, because five grants can still be on their
 way (two in the builder and three in the pick) and each of them can close one
-bundle.
+bundle. A bundle that leaves the queue at an edge is not counted at that edge.
+Counting it would stop the pick with two bundles held whenever a reissue or an
+audit request took the notice cycle between two closes, which costs a grant
+although the notices have cycles to spare.
 
 Frame buffer and transmitter
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

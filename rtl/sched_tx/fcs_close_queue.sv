@@ -33,8 +33,7 @@ module fcs_close_queue
   localparam int FLOWS_BITS = MAX_PAIRS * FLOW_BITS;
 
   // The stall is raised at this fill so that the grants still to be placed after it
-  // (two in the builder and three from the pick) can each push one close. It leaves out
-  // the pop of the same cycle to keep the notice choice off this path.
+  // (two in the builder and three from the pick) can each push one close.
   localparam int GRANTS_IN_FLIGHT = 5;
   localparam int STALL_FILL = DEPTH - GRANTS_IN_FLIGHT;
 
@@ -56,7 +55,9 @@ module fcs_close_queue
       write_pointer <= write_pointer + POINTER_BITS'(push);
       read_pointer <= read_pointer + POINTER_BITS'(pop);
       fill <= fill_next;
-      stall <= fill + FILL_BITS'(push) >= FILL_BITS'(STALL_FILL);
+      // The pop of the same cycle counts. Without it an audit request notice that kept
+      // one close waiting was enough to stop the pick for a cycle with two bundles held.
+      stall <= fill_next >= FILL_BITS'(STALL_FILL);
     end
   end
 
