@@ -178,11 +178,12 @@ at any time for at least 4 cycles of its own clock.
      - ``s_axil_*ready`` low, ``s_axil_bvalid`` and ``s_axil_rvalid`` low
 
 Let edge R be the first ``clk`` edge that samples ``rst_n`` low. The top
-passes ``rst_n`` through two registers to the partitions and to its own
-logic, so the slices and the top are reset at edge R + 2 and after. The
-scheduler registers its ``rst_n`` once more before it fans out, so it is
-reset at edge R + 3 and after. The ports follow
-this timing.
+passes ``rst_n`` through two registers to its own logic, and from the first
+register to the ``rst_n`` port of each partition, which registers it once more
+before it fans out. The scheduler, the slices and the top are therefore all
+reset at edge R + 2 and after. They also leave reset together, at the second
+edge after the first that samples ``rst_n`` high. The ports follow this
+timing.
 
 - ``mac_rx_tready`` and ``mac_tx_tvalid`` are low at edge R + 1 and after. A
   beat can pass only at edge R, when nothing is in reset yet, and it is lost

@@ -116,15 +116,16 @@ no asynchronous reset. What each reset clears and what the ports do meanwhile
 is tabled in *Tsavorite-FCS interface, Resets*. We add the following.
 
 - ``rst_n`` alone, in mid-traffic, drops every flow, window, bundle, sequence
-  and ledger word. The top registers it twice and sends the second register's
-  output to both partitions and to its own logic. The scheduler registers it
-  once more, because a reset that arrives late in the cycle cannot reach
-  every one of its flops, so it enters and leaves reset one edge after the
-  slices. The top closes ``mac_rx_tready`` and
-  ``mac_tx_tvalid`` from the first register, one edge earlier, because the
-  scheduler's own ready and valid registers are still high at the edge that
-  resets it. Both stay low until every partition has finished clearing its
-  memories (at most ``INIT_CYCLES``).
+  and ledger word. The top registers it twice, and its own logic takes the
+  second register. Each partition takes the first register's output and
+  registers it once more before its fan-out, because a reset that arrives
+  late in the cycle cannot reach every flop of a partition. The scheduler,
+  the slices and the top therefore enter and leave reset on the same edge
+  (edge R + 2 of *Tsavorite-FCS interface, Resets*). The top closes
+  ``mac_rx_tready`` and ``mac_tx_tvalid`` from the first register, one edge
+  earlier, because the scheduler's own ready and valid registers are still
+  high at the edge that resets it. Both stay low until every partition has
+  finished clearing its memories (at most ``INIT_CYCLES``).
 - After ``rst_n`` the sequences of every remote start again at 1. A remote
   whose own sequence was not reset would discard them as old, so the remotes
   are reset with the device. The testbench resets its remote models whenever it

@@ -95,6 +95,15 @@ module fcs_ledger
   logic [3:0][15:0]                     visit_timer;
   logic [3:0]                           visit_restarted;
 
+  // RESET
+  // The port comes from the top's first reset register, late in the cycle, so it
+  // is registered here before it fans out to every flop of the slice.
+  logic                                 reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // UNIT SIGNALS
   logic                                 init_done;
   logic                                 log_push;
@@ -153,7 +162,7 @@ module fcs_ledger
   // REMOTE STATE
   fcs_ledger_remotes u_remotes (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (reset_n),
     .test_mode          (test_mode),
     .open_write         (open_write),
     .open_local         (open_local),
@@ -191,7 +200,7 @@ module fcs_ledger
   // NOTICES
   fcs_ledger_intake u_intake (
     .clk                  (clk),
-    .rst_n                (rst_n),
+    .rst_n                (reset_n),
     .bundle_valid         (bundle_valid),
     .bundle_kind          (bundle_kind),
     .bundle_local         (bundle_local),
@@ -223,7 +232,7 @@ module fcs_ledger
   // SENT-BUNDLE LOG
   fcs_ledger_log u_log (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (reset_n),
     .test_mode           (test_mode),
     .init_done           (init_done),
     .push                (log_push),
@@ -241,7 +250,7 @@ module fcs_ledger
   // AUDITS
   fcs_ledger_audit_queue u_audit_queue (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (reset_n),
     .test_mode          (test_mode),
     .init_done          (init_done),
     .audit_valid        (audit_valid),
@@ -260,7 +269,7 @@ module fcs_ledger
 
   fcs_ledger_engine u_engine (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (reset_n),
     .test_mode           (test_mode),
     .init_done           (init_done),
     .head_valid          (head_valid),
@@ -317,7 +326,7 @@ module fcs_ledger
   // LEDGER
   fcs_ledger_drain u_drain (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .init_done       (init_done),
     .entry_class     (entry_class),
     .entry_count     (entry_count),
@@ -343,7 +352,7 @@ module fcs_ledger
 
   fcs_ledger_pipeline u_pipeline (
     .clk                     (clk),
-    .rst_n                   (rst_n),
+    .rst_n                   (reset_n),
     .ecc_invert              (ecc_invert),
     .audit_issue             (audit_issue),
     .audit_address           (audit_address),
@@ -366,7 +375,7 @@ module fcs_ledger
   // TIMERS
   fcs_ledger_timers u_timers (
     .clk                    (clk),
-    .rst_n                  (rst_n),
+    .rst_n                  (reset_n),
     .timer                  (timer),
     .restart                (restart),
     .sent_count             (sent_count),
@@ -393,7 +402,7 @@ module fcs_ledger
   // REGISTERS
   fcs_ledger_registers u_registers (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .test_mode      (test_mode),
     .init_done      (init_done),
     .reg_valid      (reg_valid),

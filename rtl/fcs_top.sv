@@ -54,21 +54,21 @@ module fcs_top
 
   // CLOCKS AND RESET
   logic reset_n;
-  logic port_enable;
+  logic partition_reset_n;
   logic clk_axil;
   logic clk_sensor;
   logic sensor_transfer;
 
   fcs_clock_unit u_clock_unit (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .axil_clken      (axil_clken),
-    .test_mode       (test_mode),
-    .reset_n         (reset_n),
-    .port_enable     (port_enable),
-    .clk_axil        (clk_axil),
-    .clk_sensor      (clk_sensor),
-    .sensor_transfer (sensor_transfer)
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .axil_clken        (axil_clken),
+    .test_mode         (test_mode),
+    .reset_n           (reset_n),
+    .partition_reset_n (partition_reset_n),
+    .clk_axil          (clk_axil),
+    .clk_sensor        (clk_sensor),
+    .sensor_transfer   (sensor_transfer)
   );
 
   // AXI4-LITE SLAVE
@@ -311,13 +311,13 @@ module fcs_top
   logic sched_rx_tready;
   logic sched_tx_tvalid;
 
-  assign mac_rx_tready = sched_rx_tready & port_enable;
-  assign mac_tx_tvalid = sched_tx_tvalid & port_enable;
+  assign mac_rx_tready = sched_rx_tready & partition_reset_n;
+  assign mac_tx_tvalid = sched_tx_tvalid & partition_reset_n;
 
   // SCHEDULER
   fcs_sched u_sched (
     .clk                    (clk),
-    .rst_n                  (reset_n),
+    .rst_n                  (partition_reset_n),
     .rx_tdata               (mac_rx_tdata),
     .rx_tkeep               (mac_rx_tkeep),
     .rx_tlast               (mac_rx_tlast),
@@ -382,7 +382,7 @@ module fcs_top
   // LEDGER SLICE 0
   fcs_ledger u_ledger0 (
     .clk                     (clk),
-    .rst_n                   (reset_n),
+    .rst_n                   (partition_reset_n),
     .bundle_valid            (slice_bundle_valid[0]),
     .bundle_kind             (bundle_kind),
     .bundle_local            (bundle_local),
@@ -431,7 +431,7 @@ module fcs_top
   // LEDGER SLICE 1
   fcs_ledger u_ledger1 (
     .clk                     (clk),
-    .rst_n                   (reset_n),
+    .rst_n                   (partition_reset_n),
     .bundle_valid            (slice_bundle_valid[1]),
     .bundle_kind             (bundle_kind),
     .bundle_local            (bundle_local),
@@ -480,7 +480,7 @@ module fcs_top
   // LEDGER SLICE 2
   fcs_ledger u_ledger2 (
     .clk                     (clk),
-    .rst_n                   (reset_n),
+    .rst_n                   (partition_reset_n),
     .bundle_valid            (slice_bundle_valid[2]),
     .bundle_kind             (bundle_kind),
     .bundle_local            (bundle_local),
@@ -529,7 +529,7 @@ module fcs_top
   // LEDGER SLICE 3
   fcs_ledger u_ledger3 (
     .clk                     (clk),
-    .rst_n                   (reset_n),
+    .rst_n                   (partition_reset_n),
     .bundle_valid            (slice_bundle_valid[3]),
     .bundle_kind             (bundle_kind),
     .bundle_local            (bundle_local),

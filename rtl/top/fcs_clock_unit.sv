@@ -4,16 +4,17 @@ module fcs_clock_unit (
   input  logic rst_n,
   input  logic axil_clken,
   input  logic test_mode,
-  output logic reset_n,               // to both partitions and the top's own logic
-  output logic port_enable,           // rst_n one edge later, closes the MAC handshakes
+  output logic reset_n,               // the top's own logic
+  output logic partition_reset_n,     // one edge earlier, registered again in each partition
   output logic clk_axil,
   output logic clk_sensor,
   output logic sensor_transfer        // first core cycle after a clk_sensor edge
 );
 
   // RESET PIPELINE
-  // Every partition takes reset_n from this one register, so all of them leave
-  // reset on the same edge, as their audit credits and notices require.
+  // Each partition registers the first register's output once more before its
+  // fan-out, so the partitions and the top's own logic all enter and leave
+  // reset on the same edge.
   logic rst_n_registered;
 
   always_ff @(posedge clk) begin
@@ -21,7 +22,7 @@ module fcs_clock_unit (
     reset_n <= rst_n_registered;
   end
 
-  assign port_enable = rst_n_registered;
+  assign partition_reset_n = rst_n_registered;
 
   // AXI4-LITE CLOCK
   // axil_clken reaches the gate with no register and no reset, so clk_axil
