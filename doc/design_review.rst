@@ -8,7 +8,7 @@ come from the first review and S1 to S6 from the second, made on the fixed
 plan. Rows M1 to M3 are faults that the Murphi models found in the first
 reading of the fixed plan, and B1 was found while deriving the flow bank budget
 for the specification. C1 is a later change of the architecture, with the
-hazard that it brings. The last column names the testbench run, the model or
+hazard that it brings, and F1 a fault found by a testbench run. The last column names the testbench run, the model or
 the flow run that covers each row. A reference model entry is a scenario of the
 Python reference model.
 
@@ -189,3 +189,12 @@ Python reference model.
        last grant.
      - ``workload``, ``one_slice``, ``flows`` and ``shaper`` at 1000 grants
        per kcycle; the one-credit case of ``flows``
+   * - F1
+     - The close queue stopped the pick when its fill plus the push of the
+       cycle reached three, without the pop of the same cycle. An audit
+       request that took the notice slot between two closes then stalled the
+       pick for a cycle with two bundles held, and one grant was lost.
+     - medium
+     - The stall compares the next fill, pop included, with three.
+     - ``window`` at 1000 grants per kcycle with the slices reset one edge
+       apart from the scheduler

@@ -514,7 +514,7 @@ platform of OpenROAD-flow-scripts.
      - 702
      - 1 a slice
 
-.. list-table:: Levels (plan estimates until trial synthesis)
+.. list-table:: Levels, plan estimates
    :header-rows: 1
 
    * - level
@@ -546,32 +546,68 @@ platform of OpenROAD-flow-scripts.
      -
      -
 
-That is about 118,000 cells and 26 SRAM macros. The largest flop groups, which
-the trial synthesis will check first, are the slice's per-remote state (about
-100 bits a remote, 6,400 flops at 64 remotes) and the scheduler's two loaded
-flow words a port (4,096 flops), its shapers (3,072), its open slots (about
-2,200) and its window counts (768). Together they are half the scheduler's
-planned cells, so the scheduler estimate is the one most likely to grow.
+That is about 118,000 cells and 26 SRAM macros. The trial synthesis gives the
+figures below (runs L3 and S3 of the run table). Cells are counted as the
+sign-off size check counts them, without buffers and ties, and the cell area
+is that of the standard cells after the scan swap, without memories and taps.
+The generator sizes each core from these areas at the target utilisation.
 
-The die is about 325 x 203 um (1.6:1, 66,000 um2), with a 2 um margin inside
-the die edge.
+.. list-table:: Levels, trial synthesis
+   :header-rows: 1
 
-- ``u_sched`` stands along the west edge at full height (x 2 to 71), so its
-  receive and transmit pins face the MAC pins and its north edge meets the
-  port-ready pins.
-- A 10 um channel, then the slices in two columns (x 81 to 197 and 207 to 323)
-  with a 10 um channel between them: ``u_ledger0`` south-west, ``u_ledger1``
-  north-west, ``u_ledger2`` south-east, ``u_ledger3`` north-east. The north
-  pair is mirrored about the x axis, so that every slice's pins face the band.
-- The central band runs from y 77 to 126 across both columns. It holds the
-  top's own logic (router, registers, counters, sensor interface) and the
-  sensor. At about 1,300 um2 of cells in 11,000 um2 it is lightly used,
-  because it must be tall enough for the sensor and its halo.
+   * - level
+     - cells
+     - cell area (um2)
+     - utilisation at the floorplan
+     - core (um)
+   * - ``fcs_ledger`` (48 remotes)
+     - 36,518
+     - 5,440
+     - 53.2%
+     - 131.8 x 103.7
+   * - ``fcs_sched``
+     - 70,509
+     - 11,545
+     - 51.2%
+     - 121.0 x 259.2
+   * - ``fcs_top`` (own)
+     - about 8,900
+     -
+     -
+     -
+
+The slice is 1.7 times its estimate and stays under its locked bar of 44,000.
+The scheduler is 3.5 times its estimate and over its bar of 60,000, which the
+pending list records. Its cells sit in the 64 shapers (about 17,200, with 50
+flops each), the 64 ports (about 22,500, each holding its head word of 32
+bits whole, because the banks have no write mask and the word is written back
+at the end of its turn), the four banks with their queues (about 13,000) and
+the transmit side (about 15,400). The plan counted about 100 cells a port for
+all of this, which the stated function cannot meet. We neither pad nor cut
+function to reach either figure.
+
+The floorplan generator (``flow/floorplan/generate.py``) derives the outlines
+from the cell areas above. The die is 423.9 x 265.7 um (1.6:1, 112,600 um2),
+with a 2.16 um margin inside the die edge. The plan's die of 325 x 203 um came
+from the estimates and is replaced.
+
+- ``u_sched`` (123.1 x 261.4 um) stands along the west edge at full height
+  (x 2.2 to 125.3), so its receive and transmit pins face the MAC pins and
+  its north edge meets the port-ready pins.
+- A 10 um channel, then the slices (138.2 x 101.5 um each) in two columns
+  (x 135.2 to 273.5 and 283.4 to 421.6) with a 10 um channel between them:
+  ``u_ledger0`` south-west, ``u_ledger1`` north-west, ``u_ledger2``
+  south-east, ``u_ledger3`` north-east. The north pair is mirrored about the
+  x axis, so that every slice's pins face the band.
+- The central band runs from y 103.7 to 162.0 across both columns. It holds
+  the top's own logic (router, registers, counters, sensor interface) and the
+  sensor. It is lightly used, because it must be tall enough for the sensor
+  and its halo at the sensor's given height.
 - ``thermal_sensor`` is centred at 40% of the width and 55% of the height
-  (130, 111.65 um). With its 4 um halo it covers x 116 to 144 and y 97.65 to
-  125.65, so the halo reaches the band's north edge with 0.35 um to spare. It
-  has routing blockages on M1 to M5. The scheduler-to-slice buses pass it on
-  M1 to M5 around the halo, or over it on M6 and M7.
+  (169.5, 146.1 um). With its 4 um halo it covers x 155.5 to 183.5 and y 132.1
+  to 160.1, so the halo stays 1.9 um inside the band's north edge. It has
+  routing blockages on M1 to M5. The scheduler-to-slice buses pass it on M1
+  to M5 around the halo, or over it on M6 and M7.
 - Every other top channel is at most 10 um wide. The AXI4-Lite, ``axil_clken``,
   clock and reset pins sit on the south edge at the channel between the two
   columns, next to the clock unit. The test pins are on the east edge.
