@@ -173,6 +173,19 @@ signoff-design:
 	  signoff run signoff/$$level.toml --only lock,design --out build/signoff-$$level-design || exit 1; \
 	done
 
+# TOP TARGETS
+# The top is not built in CI, so its target check and the check's bad input
+# run here: the placed top must pass, and the damaged copy must fail on the
+# sensor's halo, blockages and place.
+.PHONY: targets-top
+targets-top: $(call results,fcs_top)/3_place.odb
+	$(PYTHON) checks/floorplan_targets.py fcs_top $< --stage placement
+	GOOD_ODB=$< BAD_ODB=$(WORK)/bad_top.odb openroad -no_init -no_splash -exit tests/cases/targets_bad_top.tcl
+	! $(PYTHON) checks/floorplan_targets.py fcs_top $(WORK)/bad_top.odb > $(WORK)/bad_top.txt
+	for item in sensor_place sensor_halo sensor_blockage; do \
+	  grep "^FAIL targets/fcs_top/$$item:" $(WORK)/bad_top.txt || exit 1; \
+	done
+
 # PICTURES
 # Small placement pictures for the run records, from the placed databases.
 runs/%_placed.png: $(call results,%)/3_place.odb flow/report/picture.tcl
@@ -200,7 +213,7 @@ ci: ci-signoff ci-flow ci-early ci-targets
 
 ci-signoff:
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench --out build/signoff-$$level-ci || exit 1; \
+	  signoff run signoff/$$level.toml --only lock,design,bench,mutants --out build/signoff-$$level-ci || exit 1; \
 	done
 
 ci-early: ci-flow $(call results,fcs_sched)/1_2_yosys.v $(early_top)

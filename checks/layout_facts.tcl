@@ -70,7 +70,7 @@ foreach bterm [$block getBTerms] {
 
 # BLOCKAGES
 foreach obstruction [$block getObstructions] {
-  puts "obstruction [[$obstruction getBBox] getTechLayer] [box [$obstruction getBBox]]"
+  puts "obstruction [[[$obstruction getBBox] getTechLayer] getName] [box [$obstruction getBBox]]"
 }
 foreach blockage [$block getBlockages] {
   puts "blockage [box [$blockage getBBox]]"

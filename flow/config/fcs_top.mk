@@ -28,6 +28,11 @@ export MACRO_SLOW_LIBS = $(SENSOR_DIR)/thermal_sensor_slow.lib $(call partition_
 export MACRO_FAST_LIBS = $(SENSOR_DIR)/thermal_sensor_fast.lib $(call partition_libs,fast)
 export MACRO_TYP_LIBS = $(SENSOR_DIR)/thermal_sensor_typical.lib $(call partition_libs,typ)
 
+# LAYERS
+# The top routes signals on M1 to M7; M8 and M9 carry supply only.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
 # The partitions and the sensor are placed by the floorplan script. The macro
 # placer still checks each against the core with its halo, and the stock 10 um
 # would not let the scheduler stand full height.
