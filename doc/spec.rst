@@ -547,7 +547,7 @@ platform of OpenROAD-flow-scripts.
      -
 
 That is about 118,000 cells and 26 SRAM macros. The trial synthesis gives the
-figures below (runs L3 and S3 of the run table). Cells are counted as the
+figures below (runs L4 and S3 of the run table). Cells are counted as the
 sign-off size check counts them, without buffers and ties, and the cell area
 is that of the standard cells after the scan swap, without memories and taps.
 The generator sizes each core from these areas at the target utilisation.
@@ -563,8 +563,8 @@ The generator sizes each core from these areas at the target utilisation.
    * - ``fcs_ledger`` (48 remotes)
      - 36,518
      - 5,440
-     - 53.2%
-     - 131.8 x 103.7
+     - 54.1%
+     - 136.1 x 99.4
    * - ``fcs_sched``
      - 70,509
      - 11,545

@@ -78,6 +78,50 @@ run has reached yet.
      - n/a
      - 16,295
      - `Scheduler size and timing`_
+   * - L4
+     - 81d2143
+     - ``fcs_ledger``
+     - scan stage after detailed placement
+     - +60.5
+     - 0.0
+     - -0.3
+     - n/a
+     - n/a
+     - 7,223
+     - `Reset registers and scan`_
+   * - S4
+     - 81d2143
+     - ``fcs_sched``
+     - scan stage after detailed placement
+     - +7.5
+     - 0.0
+     - -0.3
+     - n/a
+     - n/a
+     - 16,295
+     - `Reset registers and scan`_
+   * - T1
+     - 81d2143
+     - ``fcs_top``
+     - scan stage after detailed placement
+     - -2.3
+     - -0.002
+     - -156.2
+     - n/a
+     - n/a
+     - 90,198
+     - `First top placement`_
+   * - T2
+     - f0ad4ac
+     - ``fcs_top``
+     - scan stage after detailed placement
+     - -2.3
+     - -0.002
+     - -156.2
+     - n/a
+     - n/a
+     - 90,198
+     - `First top placement`_
 
 Ledger outline
 --------------
@@ -190,3 +234,71 @@ about 45,000 cells for the grant side alone, so we do not expect the size bar
 to be met without cutting function. The worst paths in S3 are bank
 initialisation to the event queue and the transmitter's frame register, with
 7.5 ps to 16 ps in hand.
+
+Reset registers and scan
+------------------------
+
+L4 and S4 are the first runs with the scan stage (``runs/scan_chains.rst``)
+and with a register on each partition's ``rst_n`` port. In L2 the worst
+paths ran from the ``rst_n`` port, whose input delay left 300 ps for the
+fan-out to every flop. With the register the slice gains 42 ps:
+
+::
+
+   L2  worst slack max 18.8    (rst_n to u_remotes.g_remote[29].sequence_register[9])
+   L4  worst slack max 60.5
+   L4  [INFO FLW-0907] Placed cells: 35210, SLVT 13.2%.
+
+The ledger's outline moved to 138.2 x 101.5 um in L4, because the generator
+solves the slice height together with the scheduler's, and the scheduler
+shrank in S3. The slice starts at 54.1% and places at 54.0%. S4 gives the
+same figures as S3 to the tenth of a picosecond, with the close-queue stall
+fix of F1 in its netlist (75,372 cells after synthesis against 75,551).
+
+First top placement
+-------------------
+
+The top was first placed in T1 on the generated floorplan, with the
+partitions as abstracts written from L4 and S4 one corner a session and the
+sensor with its halo and blockages. Three faults stopped the earlier
+attempts, each fixed in the flow:
+
+- The macro placer checks fixed macros against the core with its halo, and
+  the stock 10 um halo left no room for the full-height scheduler
+  (``MPL-0006``). The top now uses 1 um.
+- The grid check after the power grid required supply pins, which the top
+  does not have, since bumps over M9 feed it (``PSM-0025``).
+- The partitions' ``scan_out`` pins had no timing arc while the chains were
+  not stitched, so the top's ``scan_out`` ports were unconstrained. They are
+  timed since the scan stage.
+
+T2 repeats T1 with the top's routing layers named in its configuration, which
+changes nothing in placement. The worst setup path is the ``mac_rx_tvalid``
+pin into the scheduler:
+
+::
+
+   460.0  460.0 ^ input external delay
+    74.6  534.6 ^ mac_rx_tvalid (in)
+    81.5  669.7 ^ u_sched/rx_tvalid (fcs_sched)
+  -326.6  667.4   library setup time
+    -2.3   slack (VIOLATED)
+
+The scheduler's view asks 326.6 ps inside for this pin, because the valid
+fans out before its first register. The port budget inside the partition
+(300 ps in *Tsavorite-FCS partition port budgets*) is therefore exceeded by
+the pin, and the fix belongs in the scheduler's receive register. The hold
+figure of -156.2 ps is before any hold repair and with ideal clocks. The
+target check passes every item on T2:
+
+::
+
+   PASS targets/fcs_top/aspect: 1.596
+   PASS targets/fcs_top/sensor_place: centre (169.5, 146.1) against (169.6, 146.1)
+   PASS targets/fcs_top/sensor_halo: 0 cells within 4.0 um of the sensor []
+   PASS targets/fcs_top/sensor_blockage: layers without a routing blockage over the sensor: []
+   PASS targets/fcs_top/channels: widest plain channel 9.936000000000007 um over 3 channels
+   PASS targets/fcs_top/scan_chains: 4 chains start at a port, 0 scan inputs not stitched
+
+No clock tree, routing, flat timing, IR drop or sign-off run has been made on
+any level.

@@ -41,7 +41,7 @@ figures below were measured on the ledger's detailed placement.
 Results
 -------
 
-.. list-table:: ``make place-LEVEL``, scan stage
+.. list-table:: Scan stage of runs L4, S4 and T2
    :header-rows: 1
 
    * - level
@@ -49,33 +49,27 @@ Results
      - chain lengths
      - lockup latches
      - chain wire (mm)
-     - legalization
    * - ``fcs_ledger``
-     - 7,291
-     - 1,822 and 3 x 1,823
-     - 591
-     - 29.8
-     - 1.3 um at most, HPWL +1%
+     - 7,292
+     - 4 x 1,823
+     - 607
+     - 28.5
    * - ``fcs_sched``
-     - 16,400
-     - 4 x 4,100
-     - 663
-     - 80.0
-     - 1.5 um at most, HPWL +1%
+     - 13,717
+     - 3 x 3,429 and 3,430
+     - 738
+     - 41.8
    * - ``fcs_top`` (own flops)
      - 1,650
-     - 2 x 412, 2 x 413
-     - 65
-     - 3.9
-     - 1.5 um at most, HPWL +0%
+     - 2 x 412 and 2 x 413
+     - 35
+     - 4.5
 
-The top's own figures come from a scratch floorplan. The generated top
-outline is 281 um high inside, and the placed scheduler (299 um with its
-halo) does not fit it (MPL-0006), so for this run only we widened the die by
-11 um and raised it by 20 um, moved the east and north partitions to match,
-and skipped the supply check after the grid, which stops with PSM-0025 on the
-top. The top's chains cross from ``clk`` and ``clk_axil`` to the event
-counters' gated clocks and into ``clk_sensor``, each through a lockup latch.
+The first stitching runs, on the scheduler before its rebuild (16,400 flops),
+gave 4 x 4,100 flops with 663 latches and 80.0 mm of chain wire, and
+legalization after the stage moved cells by 1.5 um at most (HPWL +1%). The
+top's chains cross from ``clk`` and ``clk_axil`` to the event counters' gated
+clocks and into ``clk_sensor``, each through a lockup latch.
 
 The floorplan target check now reads, on both placed partitions::
 
@@ -117,11 +111,11 @@ Chain count and test time
 
 Four chains a level are fixed by the ports at RTL freeze (``SCAN_CHAINS``),
 24 in all, and every chain shifts at once from the top's pins. The longest
-chain sets the shift cycles of each pattern. The scheduler's 4,100 flops a
-chain take 4,100 x 5 ns = 20.5 us to load at 200 MHz, the ledger's 1,823
+chain sets the shift cycles of each pattern. The scheduler's 3,430 flops a
+chain take 3,430 x 5 ns = 17.2 us to load at 200 MHz, the ledger's 1,823
 take 9.1 us. With load and unload overlapped, 2,000 patterns take about
-2,000 x 20.5 us = 41 ms, which we accept. The 24 chains would hold about
-1,970 flops each if they were balanced across the levels, so eight scheduler
+2,000 x 17.2 us = 34 ms, which we accept. The 24 chains would hold about
+1,780 flops each if they were balanced across the levels, so eight scheduler
 chains would halve the test time at the cost of eight more test pins on
 the east edge.
 
@@ -133,5 +127,5 @@ Not checked
   corner is left to sign-off.
 - The simulation ran on the placed netlists, not on routed ones, since the flow
   ends at placement.
-- Sign-off's logic check will see the lockup latches in the final netlist until
-  they are listed under ``[[allow]]``.
+- The lockup latches are listed under ``[[allow]]`` in each level's sign-off
+  configuration, which no sign-off run has read yet.
