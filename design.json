@@ -19,6 +19,7 @@
     "rtl/ledger/fcs_ledger_remotes.sv",
     "rtl/ledger/fcs_ledger_timers.sv",
     "rtl/sched/fcs_drr_pick.sv",
+    "rtl/sched/fcs_prefix_or16.sv",
     "rtl/sched/fcs_flow_bank.sv",
     "rtl/sched/fcs_flow_port.sv",
     "rtl/sched/fcs_room_scan.sv",

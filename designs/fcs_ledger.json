@@ -37,6 +37,7 @@
       "rtl/common/fcs_ram_256x32.sv",
       "rtl/common/fcs_ram_64x256.sv",
       "rtl/sched/fcs_drr_pick.sv",
+      "rtl/sched/fcs_prefix_or16.sv",
       "rtl/sched/fcs_flow_bank.sv",
       "rtl/sched/fcs_flow_port.sv",
       "rtl/sched/fcs_room_scan.sv",
