@@ -282,6 +282,8 @@ package fcs_tb_pkg;
     longint audit_due = -1;
     int waiting;
     int delivered[int];                    // flow to records accepted
+    bit log_records;
+    int records[$];                        // new records in transmit order, while log_records is set
 
     // design side
     int last_sent;                         // last sequence transmitted
@@ -291,6 +293,8 @@ package fcs_tb_pkg;
     Bundle lost[$];
     int sent_new[int];                     // flow to new records transmitted
     longint timer_event;                   // last transmit or case 1/2 audit
+    longint restart_before[int];           // sequence to the timer_event before its bundle left
+    longint restart_before_audit;          // timer_event before the last case 1/2 audit
     longint sent_bundles;
     int audit_requests;
 
@@ -303,6 +307,14 @@ package fcs_tb_pkg;
     // copied over the queue, so a loop over remotes gave each one the drops of those before it.
     function void drop_ahead(int ahead);
       drop_sequences.push_back(wrap16(last_sent + ahead));
+    endfunction
+
+    function void note_send(int sequence_number);
+      restart_before[sequence_number] = timer_event;
+    endfunction
+
+    function void log_record(int flow);
+      records.push_back(flow);
     endfunction
   endclass
 
@@ -552,12 +564,14 @@ package fcs_tb_pkg;
           expect_event(EV_MISMATCH);
         end
         remote.audit_total = message.credits;
+        remote.restart_before_audit = remote.timer_event;
         remote.timer_event = cycle;
       end else if (distance == 0) begin
         if (message.credits != remote.audit_total) begin
           expect_event(EV_MISMATCH);
         end
         remote.audit_total = message.credits;
+        remote.restart_before_audit = remote.timer_event;
         remote.timer_event = cycle;
       end else begin
         expect_event(EV_STALE);
@@ -664,6 +678,9 @@ package fcs_tb_pkg;
           if (bundle.remote == record_log_remote) begin
             record_log.push_back(flow.id);
           end
+          if (remote.log_records) begin
+            remote.log_record(flow.id);
+          end
           if (flow.new_records > flow.requested) begin
             fail($sformatf("flow %0d has %0d records sent against %0d credits requested", flow.id, flow.new_records, flow.requested));
           end
@@ -694,6 +711,7 @@ package fcs_tb_pkg;
       end
       remote.in_flight.push_back(bundle);
       total_in_flight++;
+      remote.note_send(bundle.sequence_number);
       remote.timer_event = cycle;
       remote.sent_bundles++;
       outstanding[pair] = (outstanding[pair] + bundle.count) & 16'hFFFF;
@@ -709,6 +727,8 @@ package fcs_tb_pkg;
       int sequence_number = int'(first[95:80]);
       Remote remote;
       int behind;
+      longint restarted;
+      bit raised_early;
       if (beats != 1) begin
         fail($sformatf("audit request of %0d beats", beats));
         return;
@@ -722,14 +742,27 @@ package fcs_tb_pkg;
         fail($sformatf("audit request for remote %0d with sequence %0d; last transmitted %0d", remote_id, sequence_number, remote.last_sent));
       end
       // A timer that counts whole units of 16 cycles may expire up to 15 cycles early.
+      // A request that names a sequence behind the last one sent was raised before the later bundles left, and
+      // one that names the last audited sequence was raised before that audit was reconciled. Either is timed
+      // from the restarts seen before those events.
+      raised_early = wrap16(sequence_number - remote.audited) == 0;
+      restarted = remote.timer_event;
+      if (behind != 0 && remote.restart_before.exists(wrap16(sequence_number + 1))) begin
+        restarted = remote.restart_before[wrap16(sequence_number + 1)];
+      end
+      if (raised_early && remote.restart_before_audit < restarted) begin
+        restarted = remote.restart_before_audit;
+      end
       if (audit_timeout[remote_id % SLICES] == 0) begin
         fail($sformatf("audit request for remote %0d while AUDIT_TIMEOUT is 0", remote_id));
-      end else if (longint'(cycle) < remote.timer_event + 16 * longint'(audit_timeout[remote_id % SLICES] - 1)) begin
+      end else if (longint'(cycle) < restarted + 16 * longint'(audit_timeout[remote_id % SLICES] - 1)) begin
         fail($sformatf("audit request for remote %0d %0d cycles after its timer restarted, timeout %0d cycles", remote_id,
-                       longint'(cycle) - remote.timer_event, 16 * audit_timeout[remote_id % SLICES]));
+                       longint'(cycle) - restarted, 16 * audit_timeout[remote_id % SLICES]));
       end
       // The timer restarted when it raised this request, which may be long before the frame left.
-      remote.timer_event += 16 * longint'(audit_timeout[remote_id % SLICES] - 1);
+      if (behind == 0 && !raised_early) begin
+        remote.timer_event += 16 * longint'(audit_timeout[remote_id % SLICES] - 1);
+      end
       expect_event(EV_AUDIT_REQUEST);
       expect_event(EV_TIMEOUT);
       if (!remote.withhold) begin

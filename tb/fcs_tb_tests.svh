@@ -154,6 +154,11 @@
       end
       reg_expect(counter_low(EV_REQUEST), 32'd1, 32'hFFFF_FFFF, "request counter after rst_n");
       reg_expect(flow_register(early_flow), 32'd5, 32'hFFFF_FFFF, "flow written by the first beat after rst_n");
+
+      // flows that carried traffic before the reset read zero
+      for (int p = 0; p < 32; p++) begin
+        reg_expect(flow_register(p * FLOWS_PER_PORT + p % FLOWS_PER_PORT), 32'd0, 32'hFFFF_FFFF, "flow after rst_n");
+      end
       set_flow(early_flow, 1'b1, 40, 3, 2);
       light_traffic(32, 16, 60);
       cycles(400);
@@ -262,6 +267,11 @@
         reg_pattern(slice_register(k, SLICE_REMOTE_SELECT), 32'h0000_003F, 0, "REMOTE_SELECT");
         reg_write(slice_register(k, SLICE_LEDGER_SELECT), 32'hFFFF_FFFF);
         reg_expect(slice_register(k, SLICE_LEDGER_SELECT), 32'h0000_073F, 32'hFFFF_FFFF, "LEDGER_SELECT");
+        reg_write(slice_register(k, SLICE_REMOTE_SELECT), 32'h0000_0015);
+        reg_write(slice_register(k, SLICE_ECC_INVERT), 32'h0000_0000);
+        reg_expect(slice_register(k, SLICE_LEDGER_SELECT), 32'h0000_073F, 32'hFFFF_FFFF, "LEDGER_SELECT after other slice writes");
+        reg_expect(slice_register(k, SLICE_REMOTE_SELECT), 32'h0000_0015, 32'hFFFF_FFFF, "REMOTE_SELECT after other slice writes");
+        reg_write(slice_register(k, SLICE_REMOTE_SELECT), 32'h0000_0000);
         polls = 0;
         do begin
           reg_read(slice_register(k, SLICE_LEDGER_OUTSTANDING), data);
@@ -562,6 +572,7 @@
       int total;
       int latency;
       RxMessage audit;
+      RxMessage burst[8];
       int lone;
       int lone_flow;
       watchdog_cycles = 30000;
@@ -620,6 +631,15 @@
       void'(sb.push_audit(r, sequence_number, 4'hF, total));
       void'(sb.push_audit(r, sequence_number, 4'hF, total + 9));
       cycles(100);
+
+      // eight stale audits for one slice fill its empty audit queue without a stall
+      for (int i = 0; i < 8; i++) begin
+        burst[i] = sb.push_audit(r + 4 * i, sb.remotes[r + 4 * i].audited + 3, 4'h0, sb.remotes[r + 4 * i].audit_total);
+      end
+      cycles(100);
+      if (burst[7].accepted - burst[0].accepted != 7) begin
+        fail($sformatf("eight audits for an empty audit queue took %0d cycles", burst[7].accepted - burst[0].accepted + 1));
+      end
       set_sched_enable(1'b1);
 
       // the device's own count wrong once, then right again
@@ -669,6 +689,14 @@
     endtask
 
     // FLOWS
+    function automatic int pair_quantum(int port, int j);
+      return (j == 0) ? port % 3 : 2 + port % 2;
+    endfunction
+
+    function automatic int quantum_served(int quantum);
+      return (quantum == 0) ? 1 : quantum;
+    endfunction
+
     task automatic test_flows();
       int port = 9;
       int remote = 13;
@@ -726,6 +754,52 @@
         fail($sformatf("quantum order: %0d records in %0d runs, expected 60 in 30", sb.record_log.size(), runs));
       end
       sb.record_log_remote = -1;
+
+      // quantum order on every port at once, two flows of one remote and class each
+      // Each port has its own remote, so that remote's records are the port's grants in order.
+      wait_quiet("quantum order", 2000);
+      @(negedge clk);
+      tm_port_ready = '0;
+      for (int p = 0; p < PORTS; p++) begin
+        remote_policy(64 + p, 1, 8, 16);
+        sb.remotes[64 + p].log_records = 1'b1;
+        for (int j = 0; j < 2; j++) begin
+          int f = p * FLOWS_PER_PORT + 14 + j;
+          set_flow(f, 1'b1, 64 + p, 0, pair_quantum(p, j));
+          sb.flows[f].emptied = 1'b1;
+          sb.push_request(f, 3 * quantum_served(pair_quantum(p, j)));
+        end
+      end
+      wait_requests_taken();
+      cycles(10);
+      @(negedge clk);
+      tm_port_ready = '1;
+      wait_quiet("quantum order on every port", 4000);
+      for (int p = 0; p < PORTS; p++) begin
+        Remote remote = sb.remotes[64 + p];
+        int at = 0;
+        int last_index = -1;
+        runs = 0;
+        while (at < remote.records.size()) begin
+          int f = remote.records[at];
+          int length = 0;
+          int j = f - (p * FLOWS_PER_PORT + 14);
+          while (at < remote.records.size() && remote.records[at] == f) begin
+            at++;
+            length++;
+          end
+          if (j < 0 || j > 1 || j == last_index || length != quantum_served(pair_quantum(p, j))) begin
+            fail($sformatf("port %0d served flow %0d for %0d credits after flow index %0d, quantum %0d", p, f, length, 14 + last_index,
+                           (j == 0 || j == 1) ? pair_quantum(p, j) : -1));
+          end
+          last_index = j;
+          runs++;
+        end
+        if (runs != 6) begin
+          fail($sformatf("port %0d: %0d records in %0d runs, expected 6 runs", p, remote.records.size(), runs));
+        end
+        remote.log_records = 1'b0;
+      end
 
       // bundle age on an idle scheduler, 0 counting as 1
       wait_quiet("quantum order", 2000);
@@ -833,7 +907,7 @@
     endfunction
 
     function automatic int shaper_bucket(int port);
-      return (port == 20) ? 1 : 2 + port % 6;
+      return (port == 20) ? 1 : 2 + port % 14;
     endfunction
 
     function automatic bit shaped(int port);
@@ -899,12 +973,17 @@
       quiesce("shapers");
 
       // Each bucket covers the tokens that arrive while every other port takes its turn, so no token is lost.
+      // A port may lose one token before its first grant and hold one at the stop, so the floor is three short
+      // of a full bucket and the tokens of the window, except on port 22, whose bucket was clipped.
       for (int p = 0; p < PORTS; p++) begin
         if (shaped(p)) begin
           longint window = stop + 4 - start;
           int rate = shaper_rate(p);
           int most = shaper_bucket(p) + ceil_div(longint'(rate) * window, 65536) + ((p == 22) ? 2 : 0);
-          int least = (p == 20) ? 1 : int'((longint'(rate) * (stop - loaded - 100)) / 65536);
+          int least = (p == 20) ? 1 : shaper_bucket(p) + int'((longint'(rate) * (stop - loaded)) / 65536) - 3;
+          if (p == 22) begin
+            least = int'((longint'(rate) * (stop - loaded - 100)) / 65536);
+          end
           granted = sb.flows[p * FLOWS_PER_PORT + p % FLOWS_PER_PORT].new_records;
           if (granted > most || granted < least) begin
             fail($sformatf("port %0d with rate 0x%04h and bucket %0d granted %0d times in %0d cycles, expected %0d to %0d", p, rate,
@@ -1017,6 +1096,10 @@
     endtask
 
     // STRESS
+    function automatic int sweep_flow(int remote);
+      return (remote % PORTS) * FLOWS_PER_PORT + 12 + remote / PORTS;
+    endfunction
+
     task automatic test_stress();
       int dead = remote_of(0, 9);
       int rate;
@@ -1025,7 +1108,6 @@
       int lane[16];
       int racer = remote_of(3, 20);
       int racing[3];
-      int first_local = REMOTES_PER_SLICE - 12;
       int run_remote[11];
       int word_remote = remote_of(1, 0);
       longint reissues;
@@ -1114,40 +1196,32 @@
         fail("race: no grant was given back, so no port lost the race");
       end
 
-      // twelve four-bundle audits back to back for each slice, more than its audit queue holds
+      // every remote fills its window, then four-bundle audits back to back for each slice, more than its audit queue holds
       // Grants of one flow that fall within BUNDLE_AGE share a bundle, so each credit is requested in its own round.
-      for (int k = 0; k < SLICES; k++) begin
-        for (int l = 0; l < 12; l++) begin
-          int f = (k * 12 + l) * FLOWS_PER_PORT + 13;
-          sb.remotes[remote_of(k, first_local + l)].withhold = 1'b1;
-          set_flow(f, 1'b1, remote_of(k, first_local + l), l % CLASSES, 1);
-        end
+      for (int r = 0; r < REMOTES; r++) begin
+        sb.remotes[r].withhold = 1'b1;
+        set_flow(sweep_flow(r), 1'b1, r, (r / SLICES) % CLASSES, 1);
+        sb.flows[sweep_flow(r)].emptied = 1'b1;
       end
       for (int round = 0; round < WINDOW; round++) begin
-        for (int k = 0; k < SLICES; k++) begin
-          for (int l = 0; l < 12; l++) begin
-            sb.push_request((k * 12 + l) * FLOWS_PER_PORT + 13, 1);
-          end
+        for (int r = 0; r < REMOTES; r++) begin
+          sb.push_request(sweep_flow(r), 1);
         end
         wait_requests_taken();
         cycles(40);
       end
-      for (int k = 0; k < SLICES; k++) begin
-        for (int l = 0; l < 12; l++) begin
-          wait_in_flight(remote_of(k, first_local + l), WINDOW, 1000);
-        end
+      for (int r = 0; r < REMOTES; r++) begin
+        wait_in_flight(r, WINDOW, 1000);
       end
       cycles(20);
       for (int k = 0; k < SLICES; k++) begin
-        for (int l = 0; l < 12; l++) begin
-          void'(sb.send_device_audit(sb.remotes[remote_of(k, first_local + l)]));
+        for (int l = 0; l < REMOTES_PER_SLICE; l++) begin
+          void'(sb.send_device_audit(sb.remotes[remote_of(k, l)]));
         end
         cycles(80);
       end
-      for (int k = 0; k < SLICES; k++) begin
-        for (int l = 0; l < 12; l++) begin
-          sb.release_remote(remote_of(k, first_local + l));
-        end
+      for (int r = 0; r < REMOTES; r++) begin
+        sb.release_remote(r);
       end
       wait_quiet("full audit queues", 3000);
 
