@@ -862,12 +862,14 @@ records sent, and the event counters against its own counts. Each run prints
      - R1
    * - ``resets``
      - ``rst_n`` alone and ``s_axil_aresetn`` alone in mid-traffic, and an
-       access in the first cycle after each ends.
+       access in the first cycle after each ends. Every flow that carried
+       traffic reads zero after ``rst_n``.
      - resets
    * - ``axil``
      - The register map, and a master on its own phase that drops ready after
        each transfer, with the assertion that ``clk_axil`` rises on the
-       master's edges.
+       master's edges. Each select register keeps its value over writes to
+       the other slice registers.
      - R2
    * - ``window``
      - One remote's audits withheld beyond its window while the others keep
@@ -880,14 +882,18 @@ records sent, and the event counters against its own counts. Each run prints
      - R4, S2, S3, M1
    * - ``errors``
      - CRC, ``tuser``, format and stale audits, and a credit mismatch with
-       ``irq``.
+       ``irq``. Eight audits for one slice with an empty audit queue are taken
+       in eight consecutive cycles.
      - events
    * - ``flows``
-     - Requests for the served flow, one-credit quanta and requests with the
-       rate reported, flow-table writes while running, backlog saturation.
+     - Requests for the served flow, quantum order on one port with three
+       flows and on every port at once with two flows of one remote (quantum 0
+       included), one-credit quanta and requests with the rate reported,
+       flow-table writes while running, backlog saturation.
      - R5, R6
    * - ``shaper``
-     - One eligible port holding one token, and the shaper bounds.
+     - One eligible port holding one token, and the shaper bounds from both
+       sides, with buckets of 2 to 15 tokens.
      - R7
    * - ``ecc``
      - Single and double errors planted with ``ECC_INVERT``, and ledger reads
@@ -896,7 +902,8 @@ records sent, and the event counters against its own counts. Each run prints
    * - ``stress``
      - A dead remote at the head of every port, a lost four-flow bundle, all
        bundles on one ledger word (both lanes on one bank, reconciles while
-       flagged), and two ports taking one remote's last place.
+       flagged), two ports taking one remote's last place, and every remote
+       filling its window before four-bundle audits arrive back to back.
      - S1, S4, S5, S6, M2, M3
 
 The eleven runs must take under 40 seconds together, because the sign-off
