@@ -94,17 +94,18 @@ a zero-delay flop behind a deeper clock buffer chain would otherwise take its
 neighbour's new value. A copy with one chain cut
 (``tests/cases/scan_broken_chain.tcl``) must fail.
 
-::
+On L4 and S4 (``make scan-fcs_ledger``, ``make scan-fcs_sched``)::
 
-   PASS scan/fcs_ledger/chain0: 256 bits out of scan_out[0] after 1822 shift cycles
-   PASS scan/fcs_ledger/flops: all 7291 scan flops on 4 chains
-   FAIL scan/fcs_ledger/chain3: the pattern never reaches scan_out[3] intact   (cut copy)
-   PASS scan/fcs_sched/chain0: 256 bits out of scan_out[0] after 4100 shift cycles
-   PASS scan/fcs_sched/flops: all 16400 scan flops on 4 chains
+   PASS scan/fcs_ledger/chain3: 256 bits out of scan_out[3] after 1823 shift cycles
+   PASS scan/fcs_ledger/flops: all 7292 scan flops on 4 chains
+   FAIL scan/fcs_ledger/chain1: the pattern never reaches scan_out[1] intact   (cut copy)
+   PASS scan/fcs_sched/chain3: 256 bits out of scan_out[3] after 3430 shift cycles
+   PASS scan/fcs_sched/flops: all 13717 scan flops on 4 chains
 
-The ledger's run takes about 2 minutes for both copies, and the scheduler's
-good copy 15 minutes. The scheduler's cut copy was stopped before its verdict
-to free the machine for the top.
+Every chain of both partitions passes. The ledger's run takes about 4
+minutes for both copies, and the scheduler's good copy about 15 minutes.
+The shift through the whole top (``make scan-fcs_top``, 24 chains across
+the partitions' netlists) has not been run to its end.
 
 Chain count and test time
 -------------------------
