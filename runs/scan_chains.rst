@@ -101,9 +101,11 @@ On L4 and S4 (``make scan-fcs_ledger``, ``make scan-fcs_sched``)::
    FAIL scan/fcs_ledger/chain1: the pattern never reaches scan_out[1] intact   (cut copy)
    PASS scan/fcs_sched/chain3: 256 bits out of scan_out[3] after 3430 shift cycles
    PASS scan/fcs_sched/flops: all 13717 scan flops on 4 chains
+   FAIL scan/fcs_sched/chain0: the pattern never reaches scan_out[0] intact   (cut copy)
 
-Every chain of both partitions passes. The ledger's run takes about 4
-minutes for both copies, and the scheduler's good copy about 15 minutes.
+Every chain of both partitions passes, and each cut copy fails. The
+ledger's run takes about 4 minutes for both copies, and the scheduler's
+about 30 minutes.
 The shift through the whole top (``make scan-fcs_top``, 24 chains across
 the partitions' netlists) has not been run to its end.
 
