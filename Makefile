@@ -34,6 +34,7 @@ synth_config = flow/config/synth.mk flow/config/$(1).mk
 layout_config = flow/config/layout.mk flow/config/$(1).mk flow/constraints/$(1)_func.sdc
 floorplan_hooks := flow/hooks/macro_place.tcl flow/hooks/scan_swap.tcl flow/hooks/check_floorplan.tcl
 place_hooks := flow/hooks/check_constraints.tcl flow/hooks/post_place.tcl
+cts_hooks := flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl
 sensor_views := $(wildcard views/thermal_sensor/thermal_sensor*.lef views/thermal_sensor/thermal_sensor*.lib)
 
 # CONTENT STAMPS
@@ -52,7 +53,7 @@ $(STAMPS)/%.yosys: FORCE
 	$(call stamp,$(rtl_$*) $(call synth_config,$*))
 
 $(STAMPS)/%.constraints: FORCE
-	$(call stamp,flow/constraints/$*_func.sdc)
+	$(call stamp,flow/constraints/$*_func.sdc flow/constraints/flow_scan.sdc)
 
 $(STAMPS)/%.floorplan: FORCE
 	$(call stamp,$(call layout_config,$*) $(floorplan_hooks) $(if $(filter fcs_top,$*),$(sensor_views)))
@@ -62,6 +63,9 @@ $(STAMPS)/%.place: FORCE
 
 $(STAMPS)/%.scan: FORCE
 	$(call stamp,flow/hooks/scan_stitch.tcl)
+
+$(STAMPS)/%.cts: FORCE
+	$(call stamp,$(cts_hooks))
 
 # FLOORPLAN SCRIPTS
 # The generator runs every time; a script it writes is replaced only when its
@@ -80,11 +84,12 @@ $(FLOORPLANS)/%/pins.tcl $(FLOORPLANS)/%/macros.tcl $(FLOORPLANS)/%/pdn.tcl: $(F
 
 # SYNTHESIS
 # A change of constraints alone reloads the netlist without synthesising it again.
+# The flow's constraints are the functional ones with scan_en left free.
 $(call results,%)/1_2_yosys.v: $(STAMPS)/%.yosys | $(FLOORPLANS)/%/area.mk
 	$(call ORFS,$*) do-yosys-canonicalize do-yosys
 
 $(call results,%)/1_synth.odb: $(call results,%)/1_2_yosys.v $(STAMPS)/%.constraints
-	cp flow/constraints/$*_func.sdc $(call results,$*)/1_2_yosys.sdc
+	cat flow/constraints/$*_func.sdc flow/constraints/flow_scan.sdc > $(call results,$*)/1_2_yosys.sdc
 	$(call ORFS,$*) do-1_synth
 
 # The top reads the partitions as blocks. Yosys gives each black-box instance
@@ -115,21 +120,42 @@ $(call results,%)/3_place.odb: $(call results,%)/3_5_place_dp.odb $(STAMPS)/%.sc
 	cp $(call results,$*)/3_6_scan.odb $@
 	$(call ORFS,$*) do-3_place.sdc
 
+# CLOCK TREE, ROUTING, GDS
+# Routing runs on a fixed thread count a level, so that it repeats exactly.
+route_cores_fcs_ledger := 4
+route_cores_fcs_sched := 8
+route_cores_fcs_top := 8
+
+$(call results,%)/4_cts.odb: $(call results,%)/3_place.odb $(STAMPS)/%.cts
+	$(call ORFS,$*) do-cts
+
+$(call results,%)/5_1_grt.odb: $(call results,%)/4_cts.odb
+	$(call ORFS,$*) NUM_CORES=$(route_cores_$*) do-5_1_grt
+
+$(call results,%)/5_route.odb: $(call results,%)/5_1_grt.odb
+	$(call ORFS,$*) NUM_CORES=$(route_cores_$*) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(call results,%)/6_final.odb: $(call results,%)/5_route.odb
+	$(call ORFS,$*) NUM_CORES=$(route_cores_$*) do-finish
+
+$(call results,%)/6_final.gds: $(call results,%)/6_final.odb
+	$(call ORFS,$*) do-gds
+
 # SCAN SHIFT
-# A random pattern is shifted through every chain of the placed netlists, and
+# A random pattern is shifted through every chain of the final netlists, and
 # a copy with one chain cut must fail. The top's chains 4 to 23 run through
 # the partitions, so their netlists join the top's.
 scan_report = $(WORK)/reports/asap7/$(1)/$(VARIANT)/3_6_scan_chains.rpt
-scan_parts_fcs_top := $(call results,fcs_sched)/3_place.odb $(call results,fcs_ledger)/3_place.odb
+scan_parts_fcs_top := $(call results,fcs_sched)/6_final.odb $(call results,fcs_ledger)/6_final.odb
 scan_chains_fcs_top := --chains 4=$(call scan_report,fcs_sched) \
 	$(foreach offset,8 12 16 20,--chains $(offset)=$(call scan_report,fcs_ledger))
 
 define scan
 .PHONY: scan-$(1)
-scan-$(1): $(call results,$(1))/3_place.odb $(scan_parts_$(1))
+scan-$(1): $(call results,$(1))/6_final.odb $(scan_parts_$(1))
 	$(PYTHON) checks/scan_shift.py $(1) $$^ --chains 0=$(call scan_report,$(1)) \
 	  $(scan_chains_$(1)) --work $(WORK)/scan/$(1)
-	GOOD_ODB=$(call results,$(1))/3_place.odb BAD_ODB=$(WORK)/scan/$(1)_broken.odb \
+	GOOD_ODB=$(call results,$(1))/6_final.odb BAD_ODB=$(WORK)/scan/$(1)_broken.odb \
 	  openroad -no_init -no_splash -exit tests/cases/scan_broken_chain.tcl
 	! $(PYTHON) checks/scan_shift.py $(1) $(WORK)/scan/$(1)_broken.odb $(scan_parts_$(1)) \
 	  --chains 0=$(call scan_report,$(1)) $(scan_chains_$(1)) --work $(WORK)/scan/$(1)_broken
@@ -137,12 +163,14 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call scan,$(level))))
 
 # PARTITION VIEWS
-# One session a corner, so that each view keeps its own clock-to-output, and
+# From the routed and extracted partition, so that the top is balanced to the
+# clock latency that it will meet. One session a corner, so that each view
+# keeps its own clock-to-output, and
 # no driver on the clock port, which write_timing_model would add to every arc.
 define views
-$(call results,$(1))/$(1).lef: $(call results,$(1))/3_place.odb flow/hooks/abstract_load.tcl
+$(call results,$(1))/$(1).lef: $(call results,$(1))/6_final.odb flow/hooks/abstract_load.tcl
 	for corner in slow fast typ; do \
-	  $(call ORFS,$(1)) ABSTRACT_SOURCE=3_place CORNERS=$$$$corner \
+	  $(call ORFS,$(1)) ABSTRACT_SOURCE=6_final CORNERS=$$$$corner \
 	    PLATFORM_TCL=$(CURDIR)/flow/hooks/abstract_load.tcl do-generate_abstract || exit 1; \
 	done
 endef
@@ -155,10 +183,15 @@ views-sensor: views/thermal_sensor/generate_views.py
 	$(PYTHON) views/thermal_sensor/generate_views.py build/views/thermal_sensor
 
 # TARGETS
-.PHONY: $(addprefix synth-,$(LEVELS)) $(addprefix place-,$(LEVELS)) $(addprefix views-,$(PARTITIONS)) place ci-flow
+.PHONY: $(addprefix synth-,$(LEVELS)) $(addprefix place-,$(LEVELS)) \
+	$(foreach stage,cts grt route gds,$(addprefix $(stage)-,$(LEVELS))) $(addprefix views-,$(PARTITIONS)) place ci-flow
 $(foreach level,$(LEVELS),$(eval synth-$(level): $(call results,$(level))/1_synth.odb))
 $(foreach level,$(LEVELS),$(eval place-$(level): $(call results,$(level))/3_place.odb))
 $(foreach level,$(PARTITIONS),$(eval views-$(level): $(call results,$(level))/$(level).lef))
+$(foreach level,$(LEVELS),$(eval cts-$(level): $(call results,$(level))/4_cts.odb))
+$(foreach level,$(LEVELS),$(eval grt-$(level): $(call results,$(level))/5_1_grt.odb))
+$(foreach level,$(LEVELS),$(eval route-$(level): $(call results,$(level))/5_route.odb))
+$(foreach level,$(LEVELS),$(eval gds-$(level): $(call results,$(level))/6_final.gds))
 place: $(addprefix place-,$(LEVELS))
 
 # CI runs the main partition through global placement; the hooks stop the
@@ -172,6 +205,24 @@ signoff-design:
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --only lock,design --out build/signoff-$$level-design || exit 1; \
 	done
+
+# FULL SIGN-OFF
+# Every level to GDS, then the sign-off command at each level and the
+# project's own checks. Every step runs even after one fails, and the target
+# fails if any did.
+OWN_CHECKS = $(addprefix scan-,$(LEVELS)) four-state flat-timing targets-top
+
+.PHONY: signoff
+signoff: $(foreach level,$(LEVELS),$(call results,$(level))/6_final.gds)
+	status=0; \
+	$(MAKE) --no-print-directory views-sensor || status=1; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --out build/signoff-$$level || status=1; \
+	done; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
 
 # TOP TARGETS
 # The top is not built in CI, so its target check and the check's bad input
@@ -213,7 +264,7 @@ ci: ci-signoff ci-flow ci-early ci-targets
 
 ci-signoff:
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench,mutants --out build/signoff-$$level-ci || exit 1; \
+	  signoff run signoff/$$level.toml --only lock,design,bench,mutants,coverage --out build/signoff-$$level-ci || exit 1; \
 	done
 
 ci-early: ci-flow $(call results,fcs_sched)/1_2_yosys.v $(early_top)

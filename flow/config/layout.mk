@@ -21,9 +21,12 @@ export POST_DETAIL_PLACE_TCL = $(FCS_HOOKS)/post_place.tcl
 # Port budgets count from the built tree, so timing repair waits for the
 # constraints to be read again after the tree (POST_CTS_TCL).
 export SKIP_CTS_REPAIR_TIMING = 1
+# The tree is built of BUFx12 in the flops' Vt; its wires are estimated on M5.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL = $(FCS_HOOKS)/pre_cts.tcl
 export POST_CTS_TCL = $(FCS_HOOKS)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 20
+# Flat timing reads hold inside a block a few ps worse than the block alone.
+export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
 # REPORTS

@@ -13,7 +13,10 @@ foreach query $queries {
     return $found
   }]
 }
-set failed [catch {read_sdc $::env(FCS_SDC)} message]
+set failed [catch {
+  read_sdc $::env(FCS_SDC)
+  read_sdc $::env(FCS_ROOT)/flow/constraints/flow_scan.sdc
+} message]
 foreach query $queries {
   rename ::$query {}
   rename ::fcs_unchecked_$query ::$query

@@ -7,16 +7,51 @@ foreach inst [$block getInsts] {
     continue
   }
   foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lappend leaves [list $inst [$iterm getNet]]
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    # A leaf drives registers only, so that a memory meets the flops' latency.
+    set leaf 1
+    foreach load [[$iterm getNet] getITerms] {
+      if {[string match clkbuf_* [[$load getInst] getName]] && [$load isInputSignal]} {
+        set leaf 0
+      }
+    }
+    if {!$leaf} {
+      continue
+    }
+
+    # The memories were on an ungated net, so only a leaf that buffers back
+    # to that net without a clock gate on the way may take them.
+    set source $inst
+    set root ""
+    while {$source ne ""} {
+      set input [lindex [lmap pin [$source getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}] 0]
+      set net [$input getNet]
+      set driver [lindex [lmap pin [$net getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}] 0]
+      if {$driver eq ""} {
+        set root [$net getName]
+        set source ""
+      } elseif {[string match clkbuf_* [[$driver getInst] getName]]} {
+        set source [$driver getInst]
+      } else {
+        set source ""
+      }
+    }
+    if {$root ne ""} {
+      lappend leaves [list $inst [$iterm getNet] $root]
     }
   }
 }
-foreach iterm $fcs_memory_clock_pins {
+foreach held $fcs_memory_clock_pins {
+  lassign $held iterm clock_net
   lassign [$iterm getAvgXY] found x y
   set best {}
   set nearest 1e12
   foreach leaf $leaves {
+    if {[lindex $leaf 2] ne $clock_net} {
+      continue
+    }
     lassign [[lindex $leaf 0] getLocation] leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$distance < $nearest} {
@@ -30,9 +65,11 @@ utl::info FLW 906 "Clock tree: [llength $fcs_memory_clock_pins] memory clock pin
 
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the registers' mean clock arrival, which exists
-# only now, so the committed constraints are read again before repair.
+# only now, so the committed constraints are read again before repair, with
+# scan_en left free so that hold repair sees the shift paths too.
 set ::clock_tree_built 1
 read_sdc $::env(FCS_SDC)
+read_sdc $::env(FCS_ROOT)/flow/constraints/flow_scan.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing_helper

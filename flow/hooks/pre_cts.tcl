@@ -1,18 +1,20 @@
 # MEMORY CLOCK PINS
 # The tree builder would put the memories on a macro tree of their own,
 # clocked well before the flops. Their clock pins leave the net now and are
-# hung on the nearest register leaf after the tree (post_cts.tcl).
+# hung on the nearest register leaf after the tree (post_cts.tcl). The
+# partitions at the top stay on the tree, which counts their own insertion
+# delay from their views.
 global fcs_memory_clock_pins
 set fcs_memory_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+  if {![string match fake* [[$inst getMaster] getName]]} {
     continue
   }
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getName] ni {clk rclk wclk} || [$iterm getNet] eq "NULL"} {
       continue
     }
-    lappend fcs_memory_clock_pins $iterm
+    lappend fcs_memory_clock_pins [list $iterm [[$iterm getNet] getName]]
     $iterm disconnect
   }
 }

@@ -109,7 +109,11 @@ module fcs_rx_parser
         beat_user <= rx_tuser;
       end
     end
-    if (accept & ~beat_free) begin
+    // The skid register loads whenever it is empty and the receive register is held, whether a
+    // beat arrives or not: skid_valid says whether it holds one. rx_tvalid then reaches three
+    // flops only, and not the enables of the 131 skid bits (a full skid takes no beat, since
+    // ready fell the cycle it filled).
+    if (~beat_free & ~skid_valid) begin
       skid_data <= rx_tdata;
       skid_keep <= &rx_tkeep;
       skid_last <= rx_tlast;
