@@ -162,6 +162,27 @@ scan-$(1): $(call results,$(1))/6_final.odb $(scan_parts_$(1))
 endef
 $(foreach level,$(LEVELS),$(eval $(call scan,$(level))))
 
+# FOUR-STATE RESET
+# Each level's RTL is held idle through reset, and every control output must
+# be 0 or 1 once it ends. A copy with one control register's reset removed
+# must fail on the output behind it.
+four_state_work = $(WORK)/four_state/$(1)
+
+define four_state
+.PHONY: four-state-$(1)
+four-state-$(1):
+	$(PYTHON) checks/four_state.py $(1) $(rtl_$(1)) --work $(call four_state_work,$(1))/good
+	$(PYTHON) tests/cases/four_state_lost_reset.py $(1) $(call four_state_work,$(1))/lost_reset $(rtl_$(1))
+	! $(PYTHON) checks/four_state.py $(1) $(addprefix $(call four_state_work,$(1))/lost_reset/,$(rtl_$(1))) \
+	  --work $(call four_state_work,$(1))/lost_reset_run > $(call four_state_work,$(1))/lost_reset.txt
+	grep "^FAIL four_state/$(1)/$$$$(cat $(call four_state_work,$(1))/lost_reset/expected):" \
+	  $(call four_state_work,$(1))/lost_reset.txt
+endef
+$(foreach level,$(LEVELS),$(eval $(call four_state,$(level))))
+
+.PHONY: four-state
+four-state: $(addprefix four-state-,$(LEVELS))
+
 # PARTITION VIEWS
 # From the routed and extracted partition, so that the top is balanced to the
 # clock latency that it will meet. One session a corner, so that each view
@@ -260,7 +281,7 @@ $(early_top): $(STAMPS)/fcs_top.yosys | $(FLOORPLANS)/fcs_top/area.mk
 	$(call strip_box_parameters,$@)
 
 .PHONY: ci ci-signoff ci-early ci-targets
-ci: ci-signoff ci-flow ci-early ci-targets
+ci: ci-signoff ci-flow ci-early ci-targets four-state
 
 ci-signoff:
 	for level in $(LEVELS); do \
