@@ -141,6 +141,20 @@ $(call results,%)/6_final.odb: $(call results,%)/5_route.odb
 $(call results,%)/6_final.gds: $(call results,%)/6_final.odb
 	$(call ORFS,$*) do-gds
 
+# CLOCK TREE REPORT
+# Insertion delay and skew at every register and at the port registers, and
+# the arrival at each macro's clock pin, one corner a session.
+define clock_report
+.PHONY: clock-report-$(1)
+clock-report-$(1): $(call results,$(1))/6_final.odb
+	for corner in slow fast; do \
+	  $(call ORFS,$(1)) CORNERS=$$$$corner RUN_SCRIPT=$(CURDIR)/flow/report/clock_tree.tcl \
+	    RUN_LOG_NAME_STEM=6_clock_tree_$$$$corner run || exit 1; \
+	  cat $(WORK)/reports/asap7/$(1)/$(VARIANT)/6_clock_tree_$$$$corner.rpt; \
+	done
+endef
+$(foreach level,$(LEVELS),$(eval $(call clock_report,$(level))))
+
 # SCAN SHIFT
 # A random pattern is shifted through every chain of the final netlists, and
 # a copy with one chain cut must fail. The top's chains 4 to 23 run through
@@ -231,14 +245,14 @@ signoff-design:
 # Every level to GDS, then the sign-off command at each level and the
 # project's own checks. Every step runs even after one fails, and the target
 # fails if any did.
-OWN_CHECKS = $(addprefix scan-,$(LEVELS)) four-state flat-timing targets-top
+OWN_CHECKS = $(addprefix scan-,$(LEVELS)) four-state flat-timing targets-top $(addprefix clock-report-,$(LEVELS))
 
 .PHONY: signoff
 signoff: $(foreach level,$(LEVELS),$(call results,$(level))/6_final.gds)
 	status=0; \
 	$(MAKE) --no-print-directory views-sensor || status=1; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --out build/signoff-$$level || status=1; \
+	  signoff run signoff/$$level.toml || status=1; \
 	done; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || status=1; \

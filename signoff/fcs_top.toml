@@ -1,4 +1,4 @@
-include = "signoff/fcs_top.limits.toml"
+include = ["signoff/fcs_top.limits.toml", "signoff/fcs_top.power.toml"]
 design = "design.json"
 patience = 3
 
@@ -32,6 +32,11 @@ model = ["views/thermal_sensor/thermal_sensor.sv"]
 [[rebuilt]]
 committed = "views/thermal_sensor/thermal_sensor*.l*"
 built = "build/views/thermal_sensor/thermal_sensor*.l*"
+
+# The supply feed points are generated with the floorplan.
+[[rebuilt]]
+committed = "signoff/fcs_top.power.toml"
+built = "build/flow/floorplan/fcs_top/power.toml"
 
 # MEMORIES INSIDE THE PARTITIONS
 [[macro]]

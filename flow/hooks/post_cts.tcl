@@ -70,6 +70,10 @@ utl::info FLW 906 "Clock tree: [llength $fcs_memory_clock_pins] memory clock pin
 set ::clock_tree_built 1
 read_sdc $::env(FCS_SDC)
 read_sdc $::env(FCS_ROOT)/flow/constraints/flow_scan.sdc
+set level_constraints $::env(FCS_ROOT)/flow/constraints/$::env(DESIGN_NAME)_flow.sdc
+if {[file exists $level_constraints]} {
+  read_sdc $level_constraints
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing_helper
