@@ -554,7 +554,60 @@
         fail($sformatf("%0d bundles reissued for four lost windows, expected %0d", sb.reissues_seen - reissues - 5, SLICES * WINDOW));
       end
       sb.watched.delete();
+      held_walks();
       final_checks("loss", 8);
+    endtask
+
+    // Audits that find every bundle lost queue up behind the two reissue credits of slice 0. Each bundle
+    // holds its window entry while the walk waits for a credit, while its reissue is requested and once the
+    // reissue is sent, so the last remote's REMOTE_STATE count stays at its number of bundles throughout.
+    task automatic held_walks();
+      int held_remote[3];
+      int held_flow[3] = '{20 * FLOWS_PER_PORT + 5, 21 * FLOWS_PER_PORT + 5, 22 * FLOWS_PER_PORT + 5};
+      int lost[3] = '{WINDOW, WINDOW, WINDOW - 1};
+      int last;
+      int reads = 0;
+      logic [31:0] data;
+      for (int i = 0; i < 3; i++) begin
+        held_remote[i] = remote_of(0, 5 + i);
+      end
+      last = held_remote[2];
+      for (int i = 0; i < 3; i++) begin
+        sb.remotes[held_remote[i]].withhold = 1'b1;
+        for (int b = 1; b <= lost[i]; b++) begin
+          sb.remotes[held_remote[i]].drop_ahead(b);
+        end
+        set_flow(held_flow[i], 1'b1, held_remote[i], i + 2, 4);
+      end
+      for (int b = 0; b < WINDOW; b++) begin
+        for (int i = 0; i < 3; i++) begin
+          if (b < lost[i]) begin
+            sb.push_request(held_flow[i], 2);
+          end
+        end
+        cycles(16);
+      end
+      for (int i = 0; i < 3; i++) begin
+        wait_in_flight(held_remote[i], lost[i], 400);
+      end
+      cycles(20);
+      check_remote_state(last, lost[2]);
+      for (int i = 0; i < 3; i++) begin
+        Remote remote = sb.remotes[held_remote[i]];
+        void'(sb.push_audit(remote.id, remote.audited + lost[i], 0, remote.audit_total));
+      end
+      do begin
+        reg_read(slice_register(0, SLICE_REMOTE_STATE), data);
+        reads++;
+        if (int'(data[31:24]) != lost[2]) begin
+          fail($sformatf("remote %0d: REMOTE_STATE 0x%08h while its lost bundles are reconciled and reissued, expected %0d entries held", last,
+                         data, lost[2]));
+        end
+      end while ((sb.remotes[last].lost.size() != 0 || sb.remotes[last].in_flight.size() != lost[2]) && reads < 40);
+      for (int i = 0; i < 3; i++) begin
+        sb.release_remote(held_remote[i]);
+      end
+      wait_quiet("held walks", 3000);
     endtask
 
     // ERRORS
@@ -1033,40 +1086,66 @@
     endtask
 
     // ECC
-    task automatic ecc_case(input int remote, input int f, input int traffic_class, input int invert, input int counter);
+    // One bundle for each remote, written with the check bits inverted and audited once the inversion is off.
+    // The remotes share a slice, so one event is counted for each of them.
+    task automatic ecc_case(input int remotes[$], input int flows[$], input int traffic_class, input int invert, input int counter);
       longint count_before;
       longint count_after;
-      int slice = remote % SLICES;
+      int slice = remotes[0] % SLICES;
       reg_write(slice_register(slice, SLICE_ECC_INVERT), 32'(invert));
-      sb.remotes[remote].withhold = 1'b1;
-      sb.push_request(f, 3);
-      wait_in_flight(remote, 1, 400);
+      foreach (remotes[i]) begin
+        sb.remotes[remotes[i]].withhold = 1'b1;
+        sb.push_request(flows[i], 3);
+      end
+      foreach (remotes[i]) begin
+        wait_in_flight(remotes[i], 1, 400);
+      end
       cycles(20);
       reg_write(slice_register(slice, SLICE_ECC_INVERT), 0);
-      check_ledger(remote, traffic_class);
+      foreach (remotes[i]) begin
+        check_ledger(remotes[i], traffic_class);
+      end
       read_counter(counter, count_before);
       sb.expected[counter] = count_before;
-      sb.expect_event(counter);
-      sb.release_remote(remote);
+      foreach (remotes[i]) begin
+        sb.expect_event(counter);
+        sb.release_remote(remotes[i]);
+      end
       wait_quiet("ecc", 2000);
-      check_ledger(remote, traffic_class);
+      foreach (remotes[i]) begin
+        check_ledger(remotes[i], traffic_class);
+      end
       read_counter(counter, count_after);
-      if (count_after != count_before + 1) begin
-        fail($sformatf("ECC_INVERT 0x%02h: counter %0d went from %0d to %0d over one audit", invert, counter, count_before, count_after));
+      if (count_after != count_before + remotes.size()) begin
+        fail($sformatf("ECC_INVERT 0x%02h: counter %0d went from %0d to %0d over %0d audits", invert, counter, count_before, count_after,
+                       remotes.size()));
       end
     endtask
 
     task automatic test_ecc();
       int remote = remote_of(1, 3);
       int f = 12 * FLOWS_PER_PORT + 1;
+      int low_remotes[$];
+      int low_flows[$] = '{13 * FLOWS_PER_PORT + 1, 14 * FLOWS_PER_PORT + 1};
       watchdog_cycles = 30000;
+      low_remotes = '{remote_of(0, 12), remote_of(0, 24)};
       mac_tx.ready_percent = 70;
       remote_policy(remote, 1, 12, 20);
       set_flow(f, 1'b1, remote, 2, 8);
-      ecc_case(remote, f, 2, 32'h01, EV_ECC_CORRECTED);
-      ecc_case(remote, f, 2, 32'h40, EV_ECC_CORRECTED);
-      ecc_case(remote, f, 2, 32'h03, EV_ECC_UNCORRECTABLE);
-      ecc_case(remote, f, 2, 32'h41, EV_ECC_UNCORRECTABLE);
+      ecc_case('{remote}, '{f}, 2, 32'h01, EV_ECC_CORRECTED);
+      ecc_case('{remote}, '{f}, 2, 32'h40, EV_ECC_CORRECTED);
+      ecc_case('{remote}, '{f}, 2, 32'h03, EV_ECC_UNCORRECTABLE);
+      ecc_case('{remote}, '{f}, 2, 32'h41, EV_ECC_UNCORRECTABLE);
+
+      // two remotes of slice 0 in ledger bank 0 at once, through all four in-flight entries
+      foreach (low_remotes[i]) begin
+        remote_policy(low_remotes[i], 1, 12, 20);
+        set_flow(low_flows[i], 1'b1, low_remotes[i], 5, 8);
+      end
+      ecc_case(low_remotes, low_flows, 5, 32'h02, EV_ECC_CORRECTED);
+      ecc_case(low_remotes, low_flows, 5, 32'h20, EV_ECC_CORRECTED);
+      ecc_case(low_remotes, low_flows, 5, 32'h0C, EV_ECC_UNCORRECTABLE);
+      ecc_case(low_remotes, low_flows, 5, 32'h50, EV_ECC_UNCORRECTABLE);
       set_irq_enable((1 << IRQ_ECC_CORRECTED) | (1 << IRQ_ECC_UNCORRECTABLE));
       if (!irq) begin
         fail("irq low with ecc events enabled");
@@ -1075,16 +1154,35 @@
       set_irq_enable(0);
 
       // every remote: one bundle each, audited only when its timer asks
+      // The remotes go in rounds of one timer group in each slice, four remotes of consecutive
+      // numbers, so that each remote's timer is the only one running in its lane of the slice.
+      // A round's flows are written while the round before it runs.
       for (int k = 0; k < SLICES; k++) begin
         set_audit_timeout(k, 2);
       end
-      for (int r = 0; r < REMOTES; r++) begin
-        int sweep_flow = (r % PORTS) * FLOWS_PER_PORT + 8 + r / PORTS;
-        remote_policy(r, 1, 8, 12);
-        sb.remotes[r].silent = 1'b1;
-        set_flow(sweep_flow, 1'b1, r, r % CLASSES, 1);
-        sb.flows[sweep_flow].emptied = 1'b1;
-        sb.push_request(sweep_flow, 2);
+      for (int group = 0; group <= REMOTES_PER_SLICE / 4; group++) begin
+        if (group < REMOTES_PER_SLICE / 4) begin
+          for (int k = 0; k < SLICES; k++) begin
+            for (int l = 0; l < 4; l++) begin
+              int r = remote_of(k, 4 * group + l);
+              remote_policy(r, 1, 8, 12);
+              sb.remotes[r].silent = 1'b1;
+              set_flow(timer_flow(r), 1'b1, r, r % CLASSES, 1);
+              sb.flows[timer_flow(r)].emptied = 1'b1;
+            end
+          end
+        end
+        if (group > 0) begin
+          wait_timer_round(group - 1);
+        end
+        if (group < REMOTES_PER_SLICE / 4) begin
+          for (int k = 0; k < SLICES; k++) begin
+            for (int l = 0; l < 4; l++) begin
+              sb.watched[remote_of(k, 4 * group + l)] = 1;
+              sb.push_request(timer_flow(remote_of(k, 4 * group + l)), 1);
+            end
+          end
+        end
       end
       wait_quiet("every remote", 4000);
       for (int r = 0; r < REMOTES; r++) begin
@@ -1094,6 +1192,32 @@
       end
       final_checks("ecc", 16);
     endtask
+
+    // The round is over once each of its remotes has been asked, has answered and has been reconciled, and
+    // the timers have had a visit since.
+    task automatic wait_timer_round(input int group);
+      int waited = 0;
+      bit done;
+      do begin
+        @(posedge clk);
+        waited++;
+        done = 1'b1;
+        for (int k = 0; k < SLICES; k++) begin
+          for (int l = 0; l < 4; l++) begin
+            Remote round_remote = sb.remotes[remote_of(k, 4 * group + l)];
+            if (round_remote.audit_requests == 0 || round_remote.in_flight.size() != 0 || sb.scheduled.exists(round_remote.id)) begin
+              done = 1'b0;
+            end
+          end
+        end
+      end while (!done && waited < 800);
+      sb.watched.delete();
+      cycles(24);
+    endtask
+
+    function automatic int timer_flow(int remote);
+      return (remote % PORTS) * FLOWS_PER_PORT + 8 + remote / PORTS;
+    endfunction
 
     // STRESS
     function automatic int sweep_flow(int remote);
