@@ -750,6 +750,80 @@
       return (quantum == 0) ? 1 : quantum;
     endfunction
 
+    // Round robin by index on one port of each flow bank, with four flows a port at adjacent, spread
+    // and wrapping indexes. Each port has its own remote, so that remote's records are its grants in order.
+    function automatic int order_index(int bank, int i);
+      case (bank)
+        0: return (i == 0) ? 0 : (i == 1) ? 4 : (i == 2) ? 5 : 9;
+        1: return (i == 0) ? 2 : (i == 1) ? 3 : (i == 2) ? 8 : 13;
+        2: return (i == 0) ? 1 : (i == 1) ? 4 : (i == 2) ? 5 : 11;
+        default: return (i == 0) ? 6 : (i == 1) ? 7 : (i == 2) ? 10 : 11;
+      endcase
+    endfunction
+
+    task automatic index_order();
+      int left[int];
+      int quantum[int];
+      wait_quiet("index order", 2000);
+      @(negedge clk);
+      tm_port_ready = '0;
+      for (int bank = 0; bank < 4; bank++) begin
+        int p = 4 + bank;
+        remote_policy(140 + bank, 1, 8, 16);
+        sb.remotes[140 + bank].log_records = 1'b1;
+        for (int i = 0; i < 4; i++) begin
+          int f = p * FLOWS_PER_PORT + order_index(bank, i);
+          set_flow(f, 1'b1, 140 + bank, 1, 1 + i % 2);
+          sb.flows[f].emptied = 1'b1;
+          sb.push_request(f, 3 * (1 + i % 2));
+        end
+      end
+      wait_requests_taken();
+      cycles(10);
+      @(negedge clk);
+      tm_port_ready = '1;
+      wait_quiet("index order", 2000);
+      for (int bank = 0; bank < 4; bank++) begin
+        int p = 4 + bank;
+        Remote remote = sb.remotes[140 + bank];
+        int at = 0;
+        int last_index = -1;
+        left.delete();
+        quantum.delete();
+        for (int i = 0; i < 4; i++) begin
+          quantum[order_index(bank, i)] = 1 + i % 2;
+          left[order_index(bank, i)] = 3 * (1 + i % 2);
+        end
+        while (at < remote.records.size()) begin
+          int index = remote.records[at] - p * FLOWS_PER_PORT;
+          int expected_index = -1;
+          int length = 0;
+          // the next index after the last one served that still has credits
+          for (int step = 1; step <= FLOWS_PER_PORT && last_index >= 0 && expected_index < 0; step++) begin
+            int candidate = (last_index + step) % FLOWS_PER_PORT;
+            if (left.exists(candidate) && left[candidate] > 0) begin
+              expected_index = candidate;
+            end
+          end
+          while (at < remote.records.size() && remote.records[at] == p * FLOWS_PER_PORT + index) begin
+            at++;
+            length++;
+          end
+          if (!left.exists(index) || (last_index >= 0 && index != expected_index) || length != quantum[index]) begin
+            fail($sformatf("port %0d served flow index %0d for %0d credits after index %0d, expected index %0d", p, index, length, last_index,
+                           expected_index));
+            break;
+          end
+          left[index] -= length;
+          last_index = index;
+        end
+        if (remote.records.size() != 18) begin
+          fail($sformatf("port %0d: %0d records, expected 18", p, remote.records.size()));
+        end
+        remote.log_records = 1'b0;
+      end
+    endtask
+
     task automatic test_flows();
       int port = 9;
       int remote = 13;
@@ -853,6 +927,7 @@
         end
         remote.log_records = 1'b0;
       end
+      index_order();
 
       // bundle age on an idle scheduler, 0 counting as 1
       wait_quiet("quantum order", 2000);
@@ -977,6 +1052,8 @@
       int pulse_flow = 31 * FLOWS_PER_PORT + 2;
       int pair_flow[2] = '{32 * FLOWS_PER_PORT + 5, 33 * FLOWS_PER_PORT + 6};
       int pair_granted[2];
+      int burst_before[8];
+      localparam int BURST_CYCLES = 160;
       watchdog_cycles = 40000;
       for (int r = 0; r < 16; r++) begin
         remote_policy(r, 1, 8, 16);
@@ -1079,6 +1156,29 @@
       end
       if (pair_granted[0] - pair_granted[1] > 4 || pair_granted[1] - pair_granted[0] > 4 || pair_granted[0] + pair_granted[1] < 292) begin
         fail($sformatf("two ready ports granted %0d and %0d times in 300 cycles", pair_granted[0], pair_granted[1]));
+      end
+
+      // full buckets granted in one burst
+      // Turning a shaper off and on fills its bucket. Eight ports made ready together then each take
+      // their whole bucket, and at most the tokens of the window besides.
+      for (int p = 12; p < 20; p++) begin
+        set_shaper(p, 0, shaper_bucket(p));
+        set_shaper(p, shaper_rate(p), shaper_bucket(p));
+        burst_before[p - 12] = sb.flows[p * FLOWS_PER_PORT + p % FLOWS_PER_PORT].new_records;
+      end
+      @(negedge clk);
+      tm_port_ready[19:12] = 8'hFF;
+      cycles(BURST_CYCLES);
+      @(negedge clk);
+      tm_port_ready[19:12] = 8'h00;
+      cycles(sb.bundle_age + 60);
+      for (int p = 12; p < 20; p++) begin
+        int most = shaper_bucket(p) + ceil_div(longint'(shaper_rate(p)) * (BURST_CYCLES + 4), 65536);
+        granted = sb.flows[p * FLOWS_PER_PORT + p % FLOWS_PER_PORT].new_records - burst_before[p - 12];
+        if (granted < shaper_bucket(p) || granted > most) begin
+          fail($sformatf("port %0d with a full bucket of %0d granted %0d times in a burst of %0d cycles, expected %0d to %0d", p, shaper_bucket(p),
+                         granted, BURST_CYCLES, shaper_bucket(p), most));
+        end
       end
       @(negedge clk);
       tm_port_ready = '1;
