@@ -545,17 +545,30 @@ module fcs_tb;
       sb.end_epoch();
     endtask
 
-    task automatic final_checks(input string where, input int ledger_words);
+    task automatic final_checks(input string where, input int ledger_words, input bit every_bank = 1'b0);
       int checked = 0;
       int remotes_checked = 0;
+      bit word_checked[int];
+      int highest[int];                    // slice and ledger bank to a pair
       sb.stop_generating();
       quiesce(where);
       check_remotes(where);
       foreach (sb.pair_used[pair]) begin
         if (checked < ledger_words) begin
           check_ledger(pair / CLASSES, pair % CLASSES);
+          word_checked[pair] = 1'b1;
           checked++;
         end
+      end
+      // the highest remote and class of every slice and ledger bank as well
+      foreach (sb.pair_used[pair]) begin
+        int remote = pair / CLASSES;
+        if (every_bank && !word_checked.exists(pair)) begin
+          highest[(remote % SLICES) * 4 + (remote / SLICES) % 4] = pair;
+        end
+      end
+      foreach (highest[place]) begin
+        check_ledger(highest[place] / CLASSES, highest[place] % CLASSES);
       end
       foreach (sb.remotes[r]) begin
         if (sb.remotes[r].sent_bundles != 0 && remotes_checked < ledger_words) begin

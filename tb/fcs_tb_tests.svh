@@ -1324,6 +1324,51 @@
       return (remote % PORTS) * FLOWS_PER_PORT + 12 + remote / PORTS;
     endfunction
 
+    // Sixteen remotes at once, one for each value of the low four bits of the remote number, each with
+    // three bundles in flight and two ports racing for its last entry. The bench fails any bundle beyond
+    // the window, and the losers' grants come back to their flows.
+    task automatic races();
+      int racers[16];
+      longint returned_before;
+      longint returned;
+      for (int j = 0; j < 16; j++) begin
+        racers[j] = 160 + j;
+        remote_policy(racers[j], 2, 12, 24);
+        for (int i = 0; i < 3; i++) begin
+          set_flow((3 * j + i) * FLOWS_PER_PORT + 9, 1'b1, racers[j], i + 1, 4);
+        end
+      end
+      read_counter(EV_GRANT_RETURN, returned_before);
+      for (int offset = 0; offset < 3; offset++) begin
+        for (int j = 0; j < 16; j++) begin
+          sb.remotes[racers[j]].withhold = 1'b1;
+        end
+        for (int b = 0; b < 3; b++) begin
+          for (int j = 0; j < 16; j++) begin
+            sb.push_request((3 * j + 2) * FLOWS_PER_PORT + 9, 2);
+          end
+          cycles(30);
+        end
+        for (int j = 0; j < 16; j++) begin
+          wait_in_flight(racers[j], 3, 400);
+        end
+        cycles(20);
+        for (int j = 0; j < 16; j++) begin
+          sb.push_request((3 * j) * FLOWS_PER_PORT + 9, 2);
+          sb.push_request((3 * j + 1) * FLOWS_PER_PORT + 9, 2, longint'(cycle) + offset);
+        end
+        cycles(80);
+        for (int j = 0; j < 16; j++) begin
+          sb.release_remote(racers[j]);
+        end
+        wait_quiet("races", 3000);
+      end
+      read_counter(EV_GRANT_RETURN, returned);
+      if (returned - returned_before < 16) begin
+        fail($sformatf("races: %0d grants given back over 48 races for a last entry", returned - returned_before));
+      end
+    endtask
+
     task automatic test_stress();
       int dead = remote_of(0, 9);
       int rate;
@@ -1419,6 +1464,7 @@
       if (returned == returned_before) begin
         fail("race: no grant was given back, so no port lost the race");
       end
+      races();
 
       // every remote fills its window, then four-bundle audits back to back for each slice, more than its audit queue holds
       // Grants of one flow that fall within BUNDLE_AGE share a bundle, so each credit is requested in its own round.
@@ -1505,5 +1551,5 @@
       end
       sb.stop_generating();
       sb.release_remote(dead);
-      final_checks("stress", 8);
+      final_checks("stress", 8, 1'b1);
     endtask
