@@ -1379,6 +1379,9 @@
       int racing[3];
       int run_remote[11];
       int word_remote = remote_of(1, 0);
+      RxMessage slice_audit[REMOTES_PER_SLICE];
+      RxMessage first_audit[SLICES];
+      RxMessage last_audit[SLICES];
       longint reissues;
       longint returned_before;
       watchdog_cycles = 40000;
@@ -1486,14 +1489,25 @@
       cycles(20);
       for (int k = 0; k < SLICES; k++) begin
         for (int l = 0; l < REMOTES_PER_SLICE; l++) begin
-          void'(sb.send_device_audit(sb.remotes[remote_of(k, l)]));
+          slice_audit[l] = sb.send_device_audit(sb.remotes[remote_of(k, l)]);
         end
+        first_audit[k] = slice_audit[0];
+        last_audit[k] = slice_audit[REMOTES_PER_SLICE - 1];
         cycles(80);
       end
       for (int r = 0; r < REMOTES; r++) begin
         sb.release_remote(r);
       end
       wait_quiet("full audit queues", 3000);
+      // The audit lane reconciles one bundle a cycle, so beyond the queue's entries, and the audit in the
+      // engine and one on its way, each four-bundle audit waits four cycles for its credit.
+      for (int k = 0; k < SLICES; k++) begin
+        longint least = 4 * longint'(REMOTES_PER_SLICE - AUDIT_QUEUE_DEPTH - 4);
+        if (last_audit[k].accepted - first_audit[k].accepted < least) begin
+          fail($sformatf("slice %0d took %0d four-bundle audits in %0d cycles, faster than its audit lane reconciles them", k,
+                         REMOTES_PER_SLICE, last_audit[k].accepted - first_audit[k].accepted));
+        end
+      end
 
       // one ledger word under a run of audits on its bank
       // Every local remote of slice 1 that is a multiple of four uses ledger bank 0. Eleven of them are audited back to
