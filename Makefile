@@ -245,7 +245,8 @@ signoff-design:
 # Every level to GDS, then the sign-off command at each level and the
 # project's own checks. Every step runs even after one fails, and the target
 # fails if any did.
-OWN_CHECKS = $(addprefix scan-,$(LEVELS)) four-state flat-timing targets-top $(addprefix clock-report-,$(LEVELS))
+OWN_CHECKS = $(addprefix scan-,$(LEVELS)) four-state flat-timing targets-top targets-final \
+	$(addprefix clock-report-,$(LEVELS))
 
 .PHONY: signoff
 signoff: $(foreach level,$(LEVELS),$(call results,$(level))/6_final.gds)
@@ -272,14 +273,27 @@ targets-top: $(call results,fcs_top)/3_place.odb
 	  grep "^FAIL targets/fcs_top/$$item:" $(WORK)/bad_top.txt || exit 1; \
 	done
 
+# TARGETS ON THE FINAL LAYOUTS
+# SLVT share, pin sides, macro orientation, layers and the sensor's keep-outs
+# after the tree, repair and routing.
+.PHONY: targets-final
+targets-final: $(foreach level,$(LEVELS),$(call results,$(level))/6_final.odb)
+	for level in $(LEVELS); do \
+	  $(PYTHON) checks/floorplan_targets.py $$level $(call results,$$level)/6_final.odb --stage final || exit 1; \
+	done
+
 # PICTURES
-# Small placement pictures for the run records, from the placed databases.
+# Small pictures for the run records, from the placed and the final databases.
 runs/%_placed.png: $(call results,%)/3_place.odb flow/report/picture.tcl
 	PICTURE_DB=$< PICTURE_PNG=$@ PICTURE_WIDTH=320 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/report/picture.tcl
 
+runs/%_routed.png: $(call results,%)/6_final.odb flow/report/picture.tcl
+	PICTURE_DB=$< PICTURE_PNG=$@ PICTURE_WIDTH=320 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/report/picture.tcl
+
 .PHONY: pictures
-pictures: $(foreach level,$(LEVELS),runs/$(level)_placed.png)
+pictures: $(foreach level,$(LEVELS),runs/$(level)_placed.png runs/$(level)_routed.png)
 
 # CONTINUOUS INTEGRATION
 # The partitions' early checks read what CI built: the ledger's database after
@@ -295,12 +309,20 @@ $(early_top): $(STAMPS)/fcs_top.yosys | $(FLOORPLANS)/fcs_top/area.mk
 	$(call strip_box_parameters,$@)
 
 .PHONY: ci ci-signoff ci-early ci-targets
-ci: ci-signoff ci-flow ci-early ci-targets four-state
+# The parts run four at a time; each level's function checks stand alone.
+CI_PARTS := $(addprefix ci-signoff-,$(LEVELS)) ci-flow ci-early ci-targets four-state
 
-ci-signoff:
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench,mutants,coverage --out build/signoff-$$level-ci || exit 1; \
-	done
+ci:
+	$(MAKE) --no-print-directory -j4 $(CI_PARTS)
+
+ci-signoff: $(addprefix ci-signoff-,$(LEVELS))
+
+define ci_signoff
+.PHONY: ci-signoff-$(1)
+ci-signoff-$(1):
+	signoff run signoff/$(1).toml --only lock,design,bench,mutants,coverage --out build/signoff-$(1)-ci
+endef
+$(foreach level,$(LEVELS),$(eval $(call ci_signoff,$(level))))
 
 ci-early: ci-flow $(call results,fcs_sched)/1_2_yosys.v $(early_top)
 	signoff run signoff/fcs_ledger.toml --early $(call results,fcs_ledger)/3_3_place_gp.odb \

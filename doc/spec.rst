@@ -618,6 +618,19 @@ sensor's pins must see at most 1%, which is half the top's share. The VDD and
 VSS feed lattices on M9 (50 um pitch, each feed a pad's width of source points)
 are offset so that one feed of each lands on the straps over the sensor.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit fd1339b, together with the die outline above
+(423.92 x 265.68 um, 1.596:1) and the partition outlines (slice 138.24 x
+101.52 um, scheduler 123.12 x 261.36 um). The last change before the freeze
+came from the first placed top: the scheduler's ``rx_tvalid`` pin reached the
+enables of the 131 skid-register bits before any register, and the top missed
+setup by 2.3 ps at ``mac_rx_tvalid``. The skid register now loads whenever it
+is empty and the receive register is held, so ``rx_tvalid`` reaches three
+flops only. A later change of function goes in as an ECO on the frozen
+layouts.
+
 Partition timing budgets
 ------------------------
 

@@ -2,8 +2,15 @@
 global fcs_memory_clock_pins
 set block [ord::get_db_block]
 set leaves {}
+# The tree builder names its buffers clkbuf_* and its balancing delays
+# delaybuf_*.
+proc fcs_tree_buffer {inst} {
+  set name [$inst getName]
+  return [expr {[string match clkbuf_* $name] || [string match delaybuf_* $name]}]
+}
+
 foreach inst [$block getInsts] {
-  if {![string match clkbuf_* [$inst getName]]} {
+  if {![fcs_tree_buffer $inst]} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -13,7 +20,7 @@ foreach inst [$block getInsts] {
     # A leaf drives registers only, so that a memory meets the flops' latency.
     set leaf 1
     foreach load [[$iterm getNet] getITerms] {
-      if {[string match clkbuf_* [[$load getInst] getName]] && [$load isInputSignal]} {
+      if {[fcs_tree_buffer [$load getInst]] && [$load isInputSignal]} {
         set leaf 0
       }
     }
@@ -32,7 +39,7 @@ foreach inst [$block getInsts] {
       if {$driver eq ""} {
         set root [$net getName]
         set source ""
-      } elseif {[string match clkbuf_* [[$driver getInst] getName]]} {
+      } elseif {[fcs_tree_buffer [$driver getInst]]} {
         set source [$driver getInst]
       } else {
         set source ""
@@ -43,6 +50,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set farthest 0
 foreach held $fcs_memory_clock_pins {
   lassign $held iterm clock_net
   lassign [$iterm getAvgXY] found x y
@@ -60,8 +68,10 @@ foreach held $fcs_memory_clock_pins {
     }
   }
   $iterm connect $best
+  set farthest [expr {max($farthest, $nearest)}]
 }
-utl::info FLW 906 "Clock tree: [llength $fcs_memory_clock_pins] memory clock pins on register leaves."
+utl::info FLW 906 "Clock tree: [llength $fcs_memory_clock_pins] memory clock pins on register leaves,\
+  at most [format %.1f [expr {$farthest / 1000.0}]] um from the leaf buffer."
 
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the registers' mean clock arrival, which exists
