@@ -35,6 +35,7 @@ layout_config = flow/config/layout.mk flow/config/$(1).mk flow/constraints/$(1)_
 floorplan_hooks := flow/hooks/macro_place.tcl flow/hooks/scan_swap.tcl flow/hooks/check_floorplan.tcl
 place_hooks := flow/hooks/check_constraints.tcl flow/hooks/post_place.tcl
 cts_hooks := flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl
+cts_hooks_fcs_top := flow/hooks/pre_cts_top.tcl flow/hooks/post_cts_top.tcl flow/constraints/fcs_top_flow.sdc
 sensor_views := $(wildcard views/thermal_sensor/thermal_sensor*.lef views/thermal_sensor/thermal_sensor*.lib)
 
 # CONTENT STAMPS
@@ -65,7 +66,10 @@ $(STAMPS)/%.scan: FORCE
 	$(call stamp,flow/hooks/scan_stitch.tcl)
 
 $(STAMPS)/%.cts: FORCE
-	$(call stamp,$(cts_hooks))
+	$(call stamp,$(cts_hooks) $(cts_hooks_$*))
+
+$(STAMPS)/%.eco: FORCE
+	$(call stamp,flow/hooks/eco.tcl)
 
 # FLOORPLAN SCRIPTS
 # The generator runs every time; a script it writes is replaced only when its
@@ -123,7 +127,7 @@ $(call results,%)/3_place.odb: $(call results,%)/3_5_place_dp.odb $(STAMPS)/%.sc
 # CLOCK TREE, ROUTING, GDS
 # Routing runs on a fixed thread count a level, so that it repeats exactly.
 route_cores_fcs_ledger := 4
-route_cores_fcs_sched := 8
+route_cores_fcs_sched := 4
 route_cores_fcs_top := 8
 
 $(call results,%)/4_cts.odb: $(call results,%)/3_place.odb $(STAMPS)/%.cts
@@ -132,10 +136,21 @@ $(call results,%)/4_cts.odb: $(call results,%)/3_place.odb $(STAMPS)/%.cts
 $(call results,%)/5_1_grt.odb: $(call results,%)/4_cts.odb
 	$(call ORFS,$*) NUM_CORES=$(route_cores_$*) do-5_1_grt
 
-$(call results,%)/5_route.odb: $(call results,%)/5_1_grt.odb
+$(call results,%)/5_4_routed.odb: $(call results,%)/5_1_grt.odb
 	$(call ORFS,$*) NUM_CORES=$(route_cores_$*) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(call results,$*)/5_route.odb $@
 
-$(call results,%)/6_final.odb: $(call results,%)/5_route.odb
+# ECO
+# The last setup and hold misses are repaired on the routed database with its
+# own extraction, and only the changed nets are routed again. The result
+# stands in for 5_route.odb, which the final stages read.
+$(call results,%)/5_5_eco.odb: $(call results,%)/5_4_routed.odb $(STAMPS)/%.eco
+	$(call ORFS,$*) NUM_CORES=$(route_cores_$*) \
+	  RUN_SCRIPT=$(CURDIR)/flow/hooks/eco.tcl RUN_LOG_NAME_STEM=5_5_eco run
+	cp $@ $(call results,$*)/5_route.odb
+	cp $(call results,$*)/5_5_eco.sdc $(call results,$*)/5_route.sdc
+
+$(call results,%)/6_final.odb: $(call results,%)/5_5_eco.odb
 	$(call ORFS,$*) NUM_CORES=$(route_cores_$*) do-finish
 
 $(call results,%)/6_final.gds: $(call results,%)/6_final.odb
@@ -219,13 +234,14 @@ views-sensor: views/thermal_sensor/generate_views.py
 
 # TARGETS
 .PHONY: $(addprefix synth-,$(LEVELS)) $(addprefix place-,$(LEVELS)) \
-	$(foreach stage,cts grt route gds,$(addprefix $(stage)-,$(LEVELS))) $(addprefix views-,$(PARTITIONS)) place ci-flow
+	$(foreach stage,cts grt route eco gds,$(addprefix $(stage)-,$(LEVELS))) $(addprefix views-,$(PARTITIONS)) place ci-flow
 $(foreach level,$(LEVELS),$(eval synth-$(level): $(call results,$(level))/1_synth.odb))
 $(foreach level,$(LEVELS),$(eval place-$(level): $(call results,$(level))/3_place.odb))
 $(foreach level,$(PARTITIONS),$(eval views-$(level): $(call results,$(level))/$(level).lef))
 $(foreach level,$(LEVELS),$(eval cts-$(level): $(call results,$(level))/4_cts.odb))
 $(foreach level,$(LEVELS),$(eval grt-$(level): $(call results,$(level))/5_1_grt.odb))
-$(foreach level,$(LEVELS),$(eval route-$(level): $(call results,$(level))/5_route.odb))
+$(foreach level,$(LEVELS),$(eval route-$(level): $(call results,$(level))/5_4_routed.odb))
+$(foreach level,$(LEVELS),$(eval eco-$(level): $(call results,$(level))/5_5_eco.odb))
 $(foreach level,$(LEVELS),$(eval gds-$(level): $(call results,$(level))/6_final.gds))
 place: $(addprefix place-,$(LEVELS))
 

@@ -51,3 +51,15 @@ export ADDITIONAL_LIBS = $(SENSOR_DIR)/thermal_sensor_slow.lib \
 # axil_clken gates the clock ahead of the budgets' reference pins, where the
 # stock metrics' report_checks -from does not end.
 export SKIP_REPORT_METRICS = 1
+
+# CLOCK TREE
+# The partitions' clock pins are hung on buffers of their own after the tree,
+# and the top's tree is delayed to meet their flops.
+export PRE_CTS_TCL = $(FCS_HOOKS)/pre_cts_top.tcl
+export POST_CTS_TCL = $(FCS_HOOKS)/post_cts_top.tcl
+
+# PORTS
+# The scheduler's MAC and port-ready pins face the die's pins across a margin
+# without rows, so a port buffer would sit in the channel east of the
+# scheduler, 250 um of wire there and back. The ports join the pins directly.
+export DONT_BUFFER_PORTS = 1

@@ -15,3 +15,11 @@ proc ::set_driving_cell {args} {
     ::fcs_set_driving_cell {*}[lrange $args 0 end-1] $ports
   }
 }
+
+# LIBRARY NAMES
+# A top reads every corner's view in one session, where views that share a
+# library name clash (STA-1140), so each corner's library is named apart.
+rename ::write_timing_model ::fcs_write_timing_model
+proc ::write_timing_model {args} {
+  ::fcs_write_timing_model -library_name $::env(DESIGN_NAME)_[lindex $::env(CORNERS) 0] {*}$args
+}
