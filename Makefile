@@ -212,6 +212,42 @@ $(foreach level,$(LEVELS),$(eval $(call four_state,$(level))))
 .PHONY: four-state
 four-state: $(addprefix four-state-,$(LEVELS))
 
+# FLAT TIMING
+# The routed netlists and extracted parasitics of both levels in OpenSTA, one
+# session for each corner and mode, with the partitions' port budgets checked
+# in every placed instance. The Liberty lists are the flow's own. Damaged
+# copies run first and must fail on each item that they break.
+FLAT := $(CURDIR)/build/flat
+flat_inputs := $(foreach level,$(LEVELS),$(call results,$(level))/6_final.v $(call results,$(level))/6_final.spef)
+flat_views := --view slow=views/thermal_sensor/thermal_sensor_slow.lib \
+	--view fast=views/thermal_sensor/thermal_sensor_fast.lib
+flat_top := $(call results,fcs_top)/6_final.v
+flat_sched := --level fcs_sched $(call results,fcs_sched)/6_final.v $(call results,fcs_sched)/6_final.spef
+flat_ledger_netlist := $(call results,fcs_ledger)/6_final.v
+flat_check = $(PYTHON) checks/flat_timing.py fcs_top $(1) --libraries $(FLAT)/libraries.txt $(flat_views)
+
+.PHONY: flat-timing
+flat-timing: $(flat_inputs) $(foreach p,$(PARTITIONS),$(FLOORPLANS)/$(p)/area.mk)
+	mkdir -p $(FLAT)/bad
+	{ $(foreach p,$(PARTITIONS),$(call ORFS,$(p)) print-SLOW_LIB_FILES print-FAST_LIB_FILES;) } > $(FLAT)/libraries.txt
+	$(PYTHON) tests/cases/flat_timing_bad.py $(flat_top) $(call results,fcs_ledger)/6_final.spef $(FLAT)/bad
+	! $(call flat_check,--level fcs_top $(FLAT)/bad/unclocked.v $(call results,fcs_top)/6_final.spef $(flat_sched) \
+	  --level fcs_ledger $(flat_ledger_netlist) $(FLAT)/bad/slice.spef) \
+	  --sdc fcs_top/func=tests/cases/flat_timing_bad.sdc --session slow/func --out $(FLAT)/bad > $(FLAT)/bad/damaged.txt
+	! $(call flat_check,--level fcs_top $(FLAT)/bad/unlinked.v $(call results,fcs_top)/6_final.spef $(flat_sched) \
+	  --level fcs_ledger $(flat_ledger_netlist) $(call results,fcs_ledger)/6_final.spef) \
+	  --session slow/func --out $(FLAT)/bad/unlinked > $(FLAT)/bad/unlinked.txt
+	! $(call flat_check,--level fcs_top $(flat_top) $(FLAT)/bad/missing.spef $(flat_sched) \
+	  --level fcs_ledger $(flat_ledger_netlist) $(call results,fcs_ledger)/6_final.spef) \
+	  --session slow/func --out $(FLAT)/bad/missing > $(FLAT)/bad/missing.txt
+	for item in parasitics constraints setup "budget/u_ledger3/slice_* (out)"; do \
+	  grep -F "FAIL flat/slow/func/$$item:" $(FLAT)/bad/damaged.txt || exit 1; \
+	done
+	grep -F "FAIL flat/slow/func/link:" $(FLAT)/bad/unlinked.txt
+	grep -F "FAIL flat/slow/func/files:" $(FLAT)/bad/missing.txt
+	$(call flat_check,$(foreach level,$(LEVELS),--level $(level) $(call results,$(level))/6_final.v \
+	  $(call results,$(level))/6_final.spef)) --out $(FLAT) | tee $(FLAT)/verdicts.txt
+
 # PARTITION VIEWS
 # From the routed and extracted partition, so that the top is balanced to the
 # clock latency that it will meet. One session a corner, so that each view
