@@ -30,8 +30,17 @@ def main():
     if len(nets) < 2:
         sys.exit(f"{slice_spef}: fewer than two nets")
     first, second = nets[0], nets[1]
-    renamed = second.group(0).replace(second.group(1), second.group(1) + "_unmatched", 1)
-    (work / "slice.spef").write_text(spef[:first.start()] + renamed + spef[second.end():])
+    name = second.group(1)
+    if name.startswith("*"):
+        # Extracted SPEF names nets through its name map, so the map entry is renamed.
+        damaged, count = re.subn(rf"^(\{name} \S+)$", r"\1_unmatched", spef[:first.start()], count=1,
+                                 flags=re.MULTILINE)
+        if count != 1:
+            sys.exit(f"{slice_spef}: {name} is not in the name map")
+        damaged += spef[second.start():]
+    else:
+        damaged = spef[:first.start()] + second.group(0).replace(name, name + "_unmatched", 1) + spef[second.end():]
+    (work / "slice.spef").write_text(damaged)
 
 
 if __name__ == "__main__":
