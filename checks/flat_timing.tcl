@@ -48,6 +48,62 @@ proc excerpt {text {count 12}} {
   }
 }
 
+# The latest arrival at an input pin, or the earliest required time at a
+# driver, in ps; empty where no constrained path passes.
+proc pin_time {pin direction} {
+  set vertex [lindex [$pin vertices] 0]
+  if {$direction eq "input"} {
+    set path [sta::vertex_worst_arrival_path $vertex max]
+    if {$path eq "NULL"} {
+      return ""
+    }
+    return [sta::time_sta_ui [$path arrival]]
+  }
+  set path [sta::vertex_worst_slack_path $vertex max]
+  # An unconstrained path has an infinite required time.
+  if {$path eq "NULL" || [$path required] > 1e-6} {
+    return ""
+  }
+  return [sta::time_sta_ui [$path required]]
+}
+
+proc clock_arrival {vertex clock side} {
+  set found {}
+  set paths [$vertex path_iterator rise $side]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ \S+ \S+ (\S+) \^ \(clock} [$path tag] -> name] && $name eq $clock} {
+      lappend found [$path arrival]
+    }
+  }
+  $paths finish
+  return [expr {[llength $found] ? [tcl::mathfunc::$side {*}$found] : ""}]
+}
+
+# The register nearest the mean of the registers' clock arrivals, as
+# {pin late} with its late arrival in ps, which is what a -reference_pin adds
+# to a setup budget. An ideal clock arrives at 0 whatever the search holds
+# on its network.
+proc reference {pins clock} {
+  if {![[sta::find_clock $clock] is_propagated]} {
+    return [list [get_full_name [lindex $pins 0]] 0.0]
+  }
+  set times {}
+  foreach pin $pins {
+    set vertex [lindex [$pin vertices] 0]
+    set late [clock_arrival $vertex $clock max]
+    set early [clock_arrival $vertex $clock min]
+    if {$late ne "" && $early ne ""} {
+      lappend times [list [expr {($late + $early) / 2}] $late [get_full_name $pin]]
+    }
+  }
+  set middle [expr {[tcl::mathop::+ {*}[lmap time $times {lindex $time 0}]] / [llength $times]}]
+  set nearest [lindex [lsort -real -index 0 [lmap time $times {
+    list [expr {abs([lindex $time 0] - $middle)}] [lindex $time 1] [lindex $time 2]
+  }]] 0]
+  return [list [lindex $nearest 2] [sta::time_sta_ui [lindex $nearest 1]]]
+}
+
 # LIBRARIES AND NETLISTS
 foreach library $::env(FLAT_LIBERTY) {
   read_liberty $library
@@ -56,32 +112,50 @@ foreach library $::env(FLAT_LIBERTY) {
 set partitions $::env(FLAT_PARTITIONS)
 
 # PARTITION BUDGETS
-# Each partition alone, with its own constraints for this mode and an ideal
-# clock, so the arrival at an input port is its input delay and the required
-# time at an output port is what the partition was built to, both counted from
-# its mean clock arrival. A link takes the netlists read before it, and
-# linking the top afterwards clears these constraints.
+# Each partition alone, with its own parasitics and its constraints for this
+# mode, gives the arrival at each input port's first cells and the required
+# time at each output port's driver, counted from its reference register.
+# That is what it was built to. Reading them at those pins rather than at the
+# port counts the wire inside the partition the same way alone and in place,
+# and keeping the register makes the comparison exact whichever register the
+# constraints chose. A link takes the netlists read before it, and linking the
+# top afterwards clears these constraints.
+set ideal [expr {[info exists ::env(FLAT_CLOCKS)] && $::env(FLAT_CLOCKS) eq "ideal"}]
+if {!$ideal} {
+  set ::clock_tree_built 1
+}
 set budgets {}
 set clocks {}
+set registers {}
 foreach partition $partitions {
   lassign $partition module netlist spef sdc
   read_verilog $netlist
   link_design $module
+  if {!$ideal} {
+    read_spef $spef
+  }
   source $sdc
-  dict set clocks $module [get_full_name [lindex [all_clocks] 0]]
+  set clock [get_full_name [lindex [all_clocks] 0]]
+  dict set clocks $module $clock
+  lassign [reference [all_registers -clock_pins -rise_clock [all_clocks]] $clock] register late
+  dict set registers $module $register
+  dict set budgets $module {}
   sta::worst_slack_cmd max
+  sta::find_requireds
   foreach port [get_ports *] {
-    set pin [sta::get_port_pin $port]
-    set vertex [lindex [$pin vertices] 0]
-    if {[get_property $port direction] eq "input"} {
-      set path [sta::vertex_worst_arrival_path $vertex max]
-      if {$path ne "NULL" && ![sta::is_clock_src $pin]} {
-        dict set budgets $module [get_full_name $port] [list input [sta::time_sta_ui [$path arrival]]]
+    set name [get_full_name $port]
+    set direction [get_property $port direction]
+    set net [get_nets -quiet $name]
+    if {$net eq "" || [sta::is_clock_src [sta::get_port_pin $port]]} {
+      continue
+    }
+    foreach pin [get_pins -quiet -of_objects $net] {
+      if {[get_property $pin direction] ne $direction} {
+        continue
       }
-    } else {
-      set path [sta::vertex_worst_slack_path $vertex max]
-      if {$path ne "NULL"} {
-        dict set budgets $module [get_full_name $port] [list output [sta::time_sta_ui [$path required]]]
+      set time [pin_time $pin $direction]
+      if {$time ne ""} {
+        dict lappend budgets $module [list $name [get_full_name $pin] $direction [expr {$time - $late}]]
       }
     }
   }
@@ -93,11 +167,17 @@ foreach partition $partitions {
 }
 read_verilog $::env(FLAT_TOP_NETLIST)
 link_design $::env(FLAT_TOP)
+
+# The constraint helper remembers which ports it gave a reference pin, and
+# those pins went with the partition's link.
+if {[info exists ::clock_arrival::referenced]} {
+  set ::clock_arrival::referenced {}
+}
 set unlinked {}
 set instances {}
 foreach cell [get_cells -hierarchical *] {
   if {[get_property $cell is_hierarchical]} {
-    if {[get_property $cell ref_name] in [dict keys $budgets]} {
+    if {[dict exists $budgets [get_property $cell ref_name]]} {
       lappend instances [get_full_name $cell] [get_property $cell ref_name]
     }
   } elseif {[get_property $cell liberty_cell] eq "NULL" && [llength [get_pins -of_objects $cell]] > 0} {
@@ -164,13 +244,10 @@ excerpt [join $missing \n]
 # The routed levels carry their clock trees, so the budgets in the SDC count
 # from the propagated mean arrival. FLAT_CLOCKS=ideal is only for trying the
 # script on placed netlists, which have no tree.
-if {[info exists ::env(FLAT_CLOCKS)] && $::env(FLAT_CLOCKS) eq "ideal"} {
+source $::env(FLAT_TOP_SDC)
+if {$ideal} {
   puts "NOTE $label: ideal clocks, placed netlists"
 } else {
-  set ::clock_tree_built 1
-}
-source $::env(FLAT_TOP_SDC)
-if {[info exists ::clock_tree_built]} {
   set_propagated_clock [all_clocks]
 }
 
@@ -211,95 +288,50 @@ foreach {check side} {setup max hold min} {
 }
 
 # PORT BUDGETS IN PLACE
-# An input must arrive no later than its budget after the mean clock arrival
-# at the partition's own registers, and an output must be needed no earlier
-# than the partition was built for. Both are read at the partition's port
-# buffer, so the short wire from the pin counts against the partition.
+# An input must arrive no later than its budget after the clock arrival at
+# the partition's reference register, and an output must be needed no
+# earlier than the partition was built for.
 sta::find_requireds
-proc clock_arrival {vertex clock side} {
-  set found {}
-  set paths [$vertex path_iterator rise $side]
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {[regexp {^\S+ \S+ \S+ (\S+) \^ \(clock} [$path tag] -> name] && $name eq $clock} {
-      lappend found [$path arrival]
-    }
-  }
-  $paths finish
-  return [expr {[llength $found] ? [tcl::mathfunc::$side {*}$found] : ""}]
-}
-
-set arrivals {}
-foreach pin [all_registers -clock_pins -rise_clock [all_clocks]] {
-  set instance [lindex [split [get_full_name $pin] /] 0]
-  if {![dict exists $instances $instance]} {
-    continue
-  }
-  set clock [dict get $clocks [dict get $instances $instance]]
-  set vertex [lindex [$pin vertices] 0]
-  set late [clock_arrival $vertex $clock max]
-  set early [clock_arrival $vertex $clock min]
-  if {$late eq "" || $early eq ""} {
-    continue
-  }
-  # An ideal clock arrives at 0 whatever the search holds on its network.
-  if {[[sta::find_clock $clock] is_propagated]} {
-    dict lappend arrivals $instance [expr {($late + $early) / 2}]
-  } else {
-    dict lappend arrivals $instance 0.0
-  }
+set references {}
+dict for {instance module} $instances {
+  set pin [get_pins $instance/[dict get $registers $module]]
+  lassign [reference $pin [dict get $clocks $module]] register late
+  dict set references $instance $late
 }
 
 set table {}
 dict for {instance module} $instances {
-  set registers [llength [dict get $arrivals $instance]]
-  set mean [sta::time_sta_ui [expr {[tcl::mathop::+ {*}[dict get $arrivals $instance]] / $registers}]]
+  set arrival [dict get $references $instance]
   set groups {}
-  dict for {port budget} [dict get $budgets $module] {
-    lassign $budget direction limit
+  foreach entry [dict get $budgets $module] {
+    lassign $entry port name direction limit
     regsub {_.*|\[.*} $port {} prefix
     set group "$prefix[expr {[string match *_* $port] ? "_*" : ""}] ([string range $direction 0 end-3])"
-    set net [get_nets -quiet $instance/$port]
-    if {$net eq ""} {
+    set pin [get_pins -quiet $instance/$name]
+    if {$pin eq ""} {
       continue
     }
-    foreach pin [get_pins -quiet -of_objects $net] {
-      if {[get_property $pin is_hierarchical] || [get_property $pin direction] ne $direction} {
-        continue
-      }
-      set vertex [lindex [$pin vertices] 0]
-      if {$direction eq "input"} {
-        set path [sta::vertex_worst_arrival_path $vertex max]
-        if {$path eq "NULL"} {
-          continue
-        }
-        set seen [expr {[sta::time_sta_ui [$path arrival]] - $mean}]
-        set margin [expr {$limit - $seen}]
-      } else {
-        set path [sta::vertex_worst_slack_path $vertex max]
-        # An unconstrained path has an infinite required time.
-        if {$path eq "NULL" || [$path required] > 1e-6} {
-          continue
-        }
-        set seen [expr {[sta::time_sta_ui [$path required]] - $mean}]
-        set margin [expr {$seen - $limit}]
-      }
-      if {![dict exists $groups $group] || $margin < [lindex [dict get $groups $group] 0]} {
-        dict set groups $group [list $margin $seen $limit $port]
-      }
+    set time [pin_time $pin $direction]
+    if {$time eq ""} {
+      continue
+    }
+    set seen [expr {$time - $arrival}]
+    set margin [expr {$direction eq "input" ? $limit - $seen : $seen - $limit}]
+    if {![dict exists $groups $group] || $margin < [lindex [dict get $groups $group] 0]} {
+      dict set groups $group [list $margin $seen $limit $port]
     }
   }
   dict for {group worst} [lsort -stride 2 -index 0 $groups] {
     lassign $worst margin seen limit port
     if {[string match *(in) $group]} {
-      set text "[ps $seen] ps after the mean clock arrival at $port, budget [ps $limit] ps"
+      set text "[ps $seen] ps after the clock arrival at $port, built for [ps $limit] ps"
     } else {
-      set text "needed [ps $seen] ps after the mean clock arrival at $port, built for [ps $limit] ps"
+      set text "needed [ps $seen] ps after the clock arrival at $port, built for [ps $limit] ps"
     }
     verdict [expr {$margin >= 0}] "budget/$instance/$group" $text
     lappend table [format "%-10s %-24s %-36s %9.1f %9.1f %9.1f" $instance $group $port $seen $limit $margin]
   }
-  puts "NOTE $label: $instance mean clock arrival [ps $mean] ps over $registers registers"
+  puts "NOTE $label: $instance clock arrival [ps $arrival] ps at [dict get $registers $module]"
 }
 
 # REPORT
