@@ -48,6 +48,7 @@ proc excerpt {text {count 12}} {
   }
 }
 
+# TIMING QUERIES
 # The latest arrival at an input pin, or the earliest required time at a
 # driver, in ps; empty where no constrained path passes.
 proc pin_time {pin direction} {
@@ -67,6 +68,7 @@ proc pin_time {pin direction} {
   return [sta::time_sta_ui [$path required]]
 }
 
+# The latest or earliest arrival of the clock's rising edge at a pin.
 proc clock_arrival {vertex clock side} {
   set found {}
   set paths [$vertex path_iterator rise $side]
@@ -117,9 +119,8 @@ set partitions $::env(FLAT_PARTITIONS)
 # time at each output port's driver, counted from its reference register.
 # That is what it was built to. Reading them at those pins rather than at the
 # port counts the wire inside the partition the same way alone and in place,
-# and keeping the register makes the comparison exact whichever register the
-# constraints chose. A link takes the netlists read before it, and linking the
-# top afterwards clears these constraints.
+# and the same register is used in place. A link takes the netlists read
+# before it, and linking the top afterwards clears these constraints.
 set ideal [expr {[info exists ::env(FLAT_CLOCKS)] && $::env(FLAT_CLOCKS) eq "ideal"}]
 if {!$ideal} {
   set ::clock_tree_built 1
