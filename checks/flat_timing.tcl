@@ -106,6 +106,15 @@ proc reference {pins clock} {
   return [list [lindex $nearest 2] [sta::time_sta_ui [lindex $nearest 1]]]
 }
 
+# The constraint helper remembers which ports it gave a reference pin, and
+# those pins go with the previous link, so a new link starts it afresh.
+proc relink {module} {
+  link_design $module
+  if {[info exists ::clock_arrival::referenced]} {
+    set ::clock_arrival::referenced {}
+  }
+}
+
 # LIBRARIES AND NETLISTS
 foreach library $::env(FLAT_LIBERTY) {
   read_liberty $library
@@ -131,7 +140,7 @@ set registers {}
 foreach partition $partitions {
   lassign $partition module netlist spef sdc
   read_verilog $netlist
-  link_design $module
+  relink $module
   if {!$ideal} {
     read_spef $spef
   }
@@ -167,13 +176,7 @@ foreach partition $partitions {
   read_verilog [lindex $partition 1]
 }
 read_verilog $::env(FLAT_TOP_NETLIST)
-link_design $::env(FLAT_TOP)
-
-# The constraint helper remembers which ports it gave a reference pin, and
-# those pins went with the partition's link.
-if {[info exists ::clock_arrival::referenced]} {
-  set ::clock_arrival::referenced {}
-}
+relink $::env(FLAT_TOP)
 set unlinked {}
 set instances {}
 foreach cell [get_cells -hierarchical *] {
