@@ -53,8 +53,9 @@ export ADDITIONAL_LIBS = $(SENSOR_DIR)/thermal_sensor_slow.lib \
 export SKIP_REPORT_METRICS = 1
 
 # CLOCK TREE
-# The partitions' clock pins are hung on buffers of their own after the tree,
-# and the top's tree is delayed to meet their flops.
+# The partitions are plain sinks of the tree, and each partition's pin and
+# each divided clock's gate move up their branches after it.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -no_insertion_delay
 export PRE_CTS_TCL = $(FCS_HOOKS)/pre_cts_top.tcl
 export POST_CTS_TCL = $(FCS_HOOKS)/post_cts_top.tcl
 

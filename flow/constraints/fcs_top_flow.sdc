@@ -16,3 +16,11 @@ foreach launch $clock_names {
     }
   }
 }
+
+# SCAN ENABLE SETUP
+# scan_en is held at 0 in functional use and has 2.75 ns in the shift mode,
+# where sign-off times it. In the flow its fan-out to 1,650 flops and into
+# the five partitions' own enable trees read 120 ps short of a core cycle in
+# the trial top, which would only add buffers, so its setup is left out here
+# and its hold is still repaired.
+set_false_path -setup -from [get_ports scan_en]

@@ -1,24 +1,4 @@
-# PARTITION CLOCK PINS
-global fcs_partition_clock_pins
 set block [ord::get_db_block]
-set buffer_cell BUFx12_ASAP7_75t_L
-set buffer_master [[ord::get_db] findMaster $buffer_cell]
-set partition_pins {}
-foreach held $fcs_partition_clock_pins {
-  lassign $held iterm clock_net
-  set name [[$iterm getInst] getName]
-  lassign [$iterm getAvgXY] found x y
-  set buffer [odb::dbInst_create $block $buffer_master partition_clock_$name]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block partition_clock_$name]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [$block findNet $clock_net]
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  lappend partition_pins $name/clk
-}
-detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source /opt/signoff/sdc.tcl
@@ -43,41 +23,18 @@ proc fcs_view_insertion {master} {
   error "no slow view of $master"
 }
 
-proc fcs_latencies {pins} {
-  set top [dict get [lindex [::clock_arrival::measure clk] 2] slow]
-  set partitions {}
-  foreach pin $pins {
-    set vertex [lindex [[lindex [get_pins $pin] 0] vertices] 0]
-    set arrival [dict get [::clock_arrival::at_vertex $vertex rise] clk slow]
-    set master [get_property [get_cells [file dirname $pin]] ref_name]
-    lappend partitions [expr {$arrival + [fcs_view_insertion $master]}]
-  }
-  return [list $top [expr {[tcl::mathop::+ {*}$partitions] / [llength $partitions]}]]
-}
-
-# DIVIDED CLOCKS
-# The tree builder strings delay buffers ahead of each divided clock's gate,
-# which left those registers 180 to 430 ps after the core clock's in a trial
-# tree. Each gate is moved up its own branch to the net whose arrival puts
-# its registers nearest the core registers' mean, and the buffers left
-# without loads are removed.
 proc fcs_slow_arrival {pin} {
+  sta::worst_slack_cmd max
   set vertex [lindex [[lindex [get_pins $pin] 0] vertices] 0]
   return [dict get [::clock_arrival::at_vertex $vertex rise] clk slow]
 }
 
-set core [dict get [lindex [::clock_arrival::measure clk] 2] slow]
-foreach clock [all_clocks] {
-  set name [get_name $clock]
-  if {$name eq "clk"} {
-    continue
-  }
-  set gate [get_cells -of_objects [get_property $clock sources]]
-  set gate_inst [$block findInst [get_full_name $gate]]
-  set gate_pin [$gate_inst findITerm CLK]
-  set offset [expr {[dict get [lindex [::clock_arrival::measure $name] 2] slow] \
-    - [fcs_slow_arrival [get_full_name $gate]/CLK]}]
-  set best [$gate_pin getNet]
+# MOVING UP A BRANCH
+# A pin whose registers lie offset after it is moved to the net on its own
+# branch, up to the clock port, whose arrival puts them nearest the core
+# registers' mean.
+proc fcs_move_up {iterm offset core} {
+  set best [$iterm getNet]
   set best_error 1
   set net $best
   while {$net ne "NULL"} {
@@ -96,56 +53,125 @@ foreach clock [all_clocks] {
     }
     set net [[[$driver getInst] findITerm A] getNet]
   }
-  $gate_pin connect $best
+  $iterm disconnect
+  $iterm connect $best
+  return [list [$best getName] $best_error]
+}
+
+# DIVIDED CLOCKS AND PARTITIONS
+# The tree builder strings delay buffers ahead of each divided clock's gate,
+# which left those registers 180 to 430 ps after the core clock's in a trial
+# tree, and it clocks each partition's pin with the core registers, so that
+# the partition's flops follow by its insertion delay.
+set core [dict get [lindex [::clock_arrival::measure clk] 2] slow]
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  if {$name eq "clk"} {
+    continue
+  }
+  set gate [get_full_name [get_cells -of_objects [get_property $clock sources]]]
+  set offset [expr {[dict get [lindex [::clock_arrival::measure $name] 2] slow] \
+    - [fcs_slow_arrival $gate/CLK]}]
+  lassign [fcs_move_up [[$block findInst $gate] findITerm CLK] $offset $core] net error
   utl::info FLW 914 [format "Clock tree: %s gate on %s, registers %.1f ps from the core mean." \
-    $name [$best getName] [expr {$best_error * 1e12}]]
+    $name $net [expr {$error * 1e12}]]
+}
+set partitions {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ni {fcs_sched fcs_ledger}} {
+    continue
+  }
+  set driver [[[$inst findITerm clk] getNet] getFirstOutput]
+  set wire [expr {[fcs_slow_arrival [$inst getName]/clk] \
+    - [fcs_slow_arrival [[$driver getInst] getName]/[[$driver getMTerm] getName]]}]
+  set offset [expr {[fcs_view_insertion $master] + $wire}]
+  lassign [fcs_move_up [$inst findITerm clk] $offset $core] net error
+  lappend partitions $inst
 }
 
-set removed 1
-while {$removed} {
-  set removed 0
-  foreach inst [$block getInsts] {
-    if {![string match delaybuf_* [$inst getName]]} {
-      continue
-    }
-    set output [[$inst findITerm Y] getNet]
-    if {$output eq "NULL" || [llength [$output getITerms]] == 1} {
-      odb::dbInst_destroy $inst
-      if {$output ne "NULL"} {
-        odb::dbNet_destroy $output
+# DELAY AHEAD OF A LOAD
+# Buffers go in ahead of the given loads of a net, one at a time, while
+# the given test of the latencies holds.
+proc fcs_delay_loads {net_name keep name test} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  set count 0
+  while {[uplevel 1 [list expr $test]] && $count < 40} {
+    set net [$block findNet $net_name]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      if {[$iterm isInputSignal] && [lsearch -exact $keep $pin] < 0} {
+        lappend loads $iterm
       }
-      set removed 1
     }
+    lassign [[lindex $loads 0] getAvgXY] found x y
+    set buffer [odb::dbInst_create $block $master ${name}_$count]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set delayed [odb::dbNet_create $block ${name}_$count]
+    $delayed setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $delayed
+    }
+    [$buffer findITerm Y] connect $delayed
+    set net_name ${name}_$count
+    incr count
+    detailed_placement -max_displacement {150 50}
+    estimate_parasitics -placement
   }
+  return $count
 }
-estimate_parasitics -placement
 
-# TOP TREE DELAY
-# Buffers go in ahead of the top's own tree until its registers meet the
-# partitions' flops within half a buffer.
-lassign [fcs_latencies $partition_pins] top partitions
-utl::info FLW 912 [format "Clock tree: top registers %.1f ps, partition flops %.1f ps." \
-  [expr {$top * 1e12}] [expr {$partitions * 1e12}]]
-set root [$block findNet [lindex [lindex $fcs_partition_clock_pins 0] 1]]
-set count 0
-while {$partitions - $top > 12e-12 && $count < 40} {
-  set loads {}
-  foreach pin [get_pins -of_objects [get_nets [$root getName]] -filter "direction == input"] {
-    if {![string match partition_clock_* [get_full_name $pin]]} {
-      lappend loads $pin
+proc fcs_partition_flops {inst} {
+  return [expr {[fcs_slow_arrival [$inst getName]/clk] \
+    + [fcs_view_insertion [[$inst getMaster] getName]]}]
+}
+
+proc fcs_core_mean {} {
+  return [dict get [lindex [::clock_arrival::measure clk] 2] slow]
+}
+
+# The latest partition sets the time. Every other partition, and then the
+# top's own registers, are delayed to it. Each buffer loads the nets above
+# it, so the balance is made three times over.
+foreach round {0 1 2} {
+  set latest 0
+  foreach inst $partitions {
+    set latest [expr {max($latest, [fcs_partition_flops $inst])}]
+  }
+  foreach inst $partitions {
+    set pin [$inst getName]/clk
+    set net [[[$inst findITerm clk] getNet] getName]
+    set loads [lmap load [get_pins -of_objects [get_nets $net] -filter "direction == input"] {get_full_name $load}]
+    set others [lsearch -all -inline -not -exact $loads $pin]
+    fcs_delay_loads $net $others partition_delay_${round}_[$inst getName] \
+      {$latest - [fcs_partition_flops $inst] > 12e-12}
+  }
+
+  # The top's own tree is delayed where the partitions leave it.
+  set net [[[lindex $partitions 0] findITerm clk] getNet]
+  while {[string match partition_delay_* [[[$net getFirstOutput] getInst] getName]]} {
+    set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+  }
+  set root [$net getName]
+  set keep {}
+  foreach pin [get_pins -of_objects [get_nets $root] -filter "direction == input"] {
+    set owner [get_full_name [get_cells -of_objects $pin]]
+    if {[string match partition_delay_* $owner] || [lsearch -exact [lmap inst $partitions {$inst getName}] $owner] >= 0} {
+      lappend keep [get_full_name $pin]
     }
   }
-  lassign [[$block findInst [get_full_name [get_cells -of_objects [lindex $loads 0]]]] getLocation] x y
-  insert_buffer -buffer_cell $buffer_cell -net [get_nets [$root getName]] -load_pins $loads \
-    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-    -buffer_name clock_delay_$count -net_name clock_delay_$count
-  incr count
-  detailed_placement
-  estimate_parasitics -placement
-  lassign [fcs_latencies $partition_pins] top partitions
+  fcs_delay_loads $root $keep top_delay_$round {$latest - [fcs_core_mean] > 12e-12}
 }
-utl::info FLW 913 [format "Clock tree: %d delay buffers, top registers %.1f ps, partition flops %.1f ps." \
-  $count [expr {$top * 1e12}] [expr {$partitions * 1e12}]]
+foreach inst $partitions {
+  utl::info FLW 915 [format "Clock tree: %s flops at %.1f ps." [$inst getName] \
+    [expr {[fcs_partition_flops $inst] * 1e12}]]
+}
+utl::info FLW 913 [format "Clock tree: top registers at %.1f ps." [expr {[fcs_core_mean] * 1e12}]]
 
 # CONSTRAINTS AFTER THE TREE
 # As at the partitions (post_cts.tcl), with the top's own flow constraints.
