@@ -35,7 +35,8 @@ layout_config = flow/config/layout.mk flow/config/$(1).mk flow/constraints/$(1)_
 floorplan_hooks := flow/hooks/macro_place.tcl flow/hooks/scan_swap.tcl flow/hooks/check_floorplan.tcl
 place_hooks := flow/hooks/check_constraints.tcl flow/hooks/post_place.tcl
 cts_hooks := flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl
-cts_hooks_fcs_top := flow/hooks/pre_cts_top.tcl flow/hooks/post_cts_top.tcl flow/constraints/fcs_top_flow.sdc
+cts_hooks_fcs_top := flow/hooks/pre_cts_top.tcl flow/hooks/post_cts_top.tcl flow/hooks/pre_grt_top.tcl \
+	flow/constraints/fcs_top_flow.sdc
 sensor_views := $(wildcard views/thermal_sensor/thermal_sensor*.lef views/thermal_sensor/thermal_sensor*.lib)
 
 # CONTENT STAMPS

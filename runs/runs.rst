@@ -1,13 +1,12 @@
 Runs
 ====
 
-Every figure below is from the slow corner (SS, 0.63 V, 100 C) with ideal
-clocks, 5% derate, 30 ps setup uncertainty and the memories' typical-only
-views with a 10% derate, so every timing figure is an estimate until the
-clock tree is built and the memories have corner views. Hold is shown before
-hold repair, which waits for the clock tree. Area is the placed cells and
-macros. Overflow and DRC counts need global and detailed routing, which no
-run has reached yet.
+Every figure below is from the slow corner (SS, 0.63 V, 100 C) with 5%
+derate, 30 ps setup uncertainty and the memories' typical-only views with a
+10% derate, so every timing figure is an estimate. Runs up to L4, S4 and T2
+use ideal clocks and show hold before repair. From L5, S5 and T3 on the clock
+tree is built and hold is repaired with a 10 ps margin. Area is the placed
+cells and macros.
 
 .. list-table::
    :header-rows: 1
@@ -122,6 +121,39 @@ run has reached yet.
      - n/a
      - 90,198
      - `First top placement`_
+   * - L5
+     - 7962cd8
+     - ``fcs_ledger``
+     - global route; detailed route running
+     - -11.6 after the tree
+     - -0.03
+     - +10.0
+     - 0
+     - 26,098 after the first pass
+     - n/a
+     - `Clock trees and routing`_
+   * - S5
+     - 7962cd8
+     - ``fcs_sched``
+     - global route; detailed route stopped
+     - -9.9 after global route
+     - -0.09
+     - -1.3
+     - 0
+     - 39,286 after the first pass
+     - n/a
+     - `Clock trees and routing`_
+   * - T3 to T6
+     - b5e9770, 8bff84d
+     - ``fcs_top`` on trial views
+     - clock tree, then global route
+     - -120.8 after the tree (T6)
+     - -2.05
+     - +4.3 (T6)
+     - 0
+     - n/a
+     - n/a
+     - `Top clock tree`_
 
 Ledger outline
 --------------
@@ -300,5 +332,123 @@ target check passes every item on T2:
    PASS targets/fcs_top/channels: widest plain channel 9.936000000000007 um over 3 channels
    PASS targets/fcs_top/scan_chains: 4 chains start at a port, 0 scan inputs not stitched
 
-No clock tree, routing, flat timing, IR drop or sign-off run has been made on
-any level.
+Clock trees and routing
+-----------------------
+
+L5 and S5 take each partition from the RTL freeze through the clock tree and
+global routing. Three faults came up on the way, each fixed before these runs:
+
+- The functional constraints hold ``scan_en`` at 0, so the flow never
+  buffered it (7,292 loads in a slice, 21 ns of setup miss at the first
+  tree) and never saw the shift paths for hold. The flow now reads
+  ``flow/constraints/flow_scan.sdc`` after them, which leaves ``scan_en``
+  free with the whole cycle for setup.
+- The memory clock hook took only ``clkbuf_*`` leaves, missed the tree
+  builder's ``delaybuf_*`` stages, and hung all four of the scheduler's flow
+  banks on one leaf with 508 ps of wire to them (hold -418.6 ps, setup
+  -377.7 ps).
+  Every memory now sits on the nearest leaf of its own ungated tree.
+- A hold margin of 20 ps took 5,726 buffers in a slice. It is 10 ps now.
+
+::
+
+   L5  [INFO FLW-0906] Clock tree: 9 memory clock pins on register leaves, at most 23.7 um from the leaf buffer.
+   L5  final |  0 |  15 |  3 |  0 |  0 |  +0.0% |  -11.623 | ... |  3 | u_audit_queue.g_entry[2].u_entry_gate.u_gate/ENA
+   L5  [INFO RSZ-0032] Inserted 365 hold buffers.
+   S5  [INFO FLW-0906] Clock tree: 6 memory clock pins on register leaves, at most 36.9 um from the leaf buffer.
+   S5  final |  1 | 400 | 68 |  2 | 21 |  +0.1% |   -3.874 | ... |  1 | u_tx.u_notices.g_lane[1].u_reissue_queue...
+   S5  [INFO RSZ-0032] Inserted 135 hold buffers.
+
+Both partitions route globally on M2 to M5 without overflow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - L5 usage
+     - S5 usage
+   * - M2
+     - 55.7%
+     - 45.6%
+   * - M3
+     - 52.4%
+     - 56.3%
+   * - M4
+     - 38.1%
+     - 29.7%
+   * - M5
+     - 16.5%
+     - 27.7%
+
+The slice's global route took 98 minutes against the scheduler's 20, nearly
+all of it in the repair steps, because every incremental route ran up to 30
+extra passes around one hotspot among the remotes' gated audit and entry
+clocks near (56, 48) um. The flow's repair at global route reported -193.1 ps
+on ``u_pipeline.data_word`` (memory read, then the SEC-DED decode), where the
+same database with its route guides read back (``read_guides``,
+``estimate_parasitics -global_routing``) gives -3.5 ps on a ``scan_out`` port
+and the memory paths in hand. We take the second figure, and the routed
+extraction will settle it.
+
+Detailed routing has not finished at either level. The slice's first pass
+left 26,098 violations on four threads after 50 minutes. The scheduler's
+first pass on eight threads left 39,286 after 34 minutes (most of them M2
+end-of-line keep-outs and M3 spacing), and its second pass was stopped by the
+kernel at 32 GB beside the slice's. The scheduler now routes on four threads,
+which pins its count. GDS, the ECO stage and the sign-off runs follow.
+
+Top clock tree
+--------------
+
+The top was taken through its clock tree on trial views, written from the
+partitions' clock-tree databases one corner a session, so that its clocking
+could be settled before the partitions are routed. The stock tree builder
+balances a hardened block by the insertion delay in its view, and at this top
+it strung 13 to 30 delay buffers ahead of the two divided clocks' gates (T3):
+
+::
+
+   T3  clk_axil  registers about 180 ps after clk's, clk_sensor about 430 ps after
+   T3  worst hold -653.7 ps at u_axil_slave.write_abort (clk to clk_axil)
+
+Three more trials settled the scheme that ``flow/hooks/post_cts_top.tcl``
+now applies. The partitions are plain sinks of the tree
+(``-no_insertion_delay``); each divided clock's gate and each partition's pin
+moves up its own branch to the net that brings its registers nearest the core
+registers; delay buffers go ahead of every partition that is early, and then
+ahead of the top's own tree, until all meet the latest partition. With the
+partitions fed from the clock port instead (T4), the port's net took 428 ps
+(fast corner) to the scheduler's buffer, and hold at the scheduler's inputs
+stayed at -55.5 ps after 2,413 buffers.
+
+::
+
+   T6  [INFO FLW-0915] Clock tree: u_ledger0 flops at 604.7 ps.
+   T6  [INFO FLW-0915] Clock tree: u_ledger1 flops at 605.1 ps.
+   T6  [INFO FLW-0915] Clock tree: u_ledger2 flops at 598.9 ps.
+   T6  [INFO FLW-0915] Clock tree: u_ledger3 flops at 608.2 ps.
+   T6  [INFO FLW-0915] Clock tree: u_sched flops at 598.4 ps.
+   T6  [INFO FLW-0913] Clock tree: top registers at 617.1 ps.
+   T6  final | 0 | 429 | 0 | +0.0% | 4.344 | 0.000 | u_sched/tx_tready
+
+Two more changes came from these trials. The top joins the MAC and
+port-ready pins to the scheduler without port buffers (``DONT_BUFFER_PORTS``),
+since the scheduler faces the die edge across a margin without rows and every
+port buffer sat in the channel east of it. With both corners loaded, OpenSTA
+gave the divided clocks the slow latency at the fast corner too (591 ps
+against 377 ps for ``clk`` in T4), so the flow leaves hold between the top's
+clocks to sign-off, which loads one corner at a time
+(``flow/constraints/fcs_top_flow.sdc``). The partitions' views now carry a
+library name per corner, after ``STA-1140`` showed that same-named views
+clash when the top loads both corners.
+
+The top's worst setup after the tree is -120.8 ps. On ``scan_en`` it is a
+flow artefact, since ``scan_en`` is static in functional use and has 2.75 ns
+in shift, so the flow now leaves its setup to sign-off. On ``mac_rx_tready``
+it is real: the top's reset gate on that output must sit in the channel
+about 120 um from both pins, where the budget gives the top 30 ps. The gate
+belongs inside the scheduler, next to its ready register, which is a change
+to the frozen RTL and is listed as open.
+
+Flat timing, IR drop and sign-off have not been run on any routed level.
+

@@ -59,6 +59,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_AS
 export PRE_CTS_TCL = $(FCS_HOOKS)/pre_cts_top.tcl
 export POST_CTS_TCL = $(FCS_HOOKS)/post_cts_top.tcl
 
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(FCS_HOOKS)/pre_grt_top.tcl
+
 # PORTS
 # The scheduler's MAC and port-ready pins face the die's pins across a margin
 # without rows, so a port buffer would sit in the channel east of the
