@@ -143,13 +143,13 @@ cells and macros.
      - 39,286 after the first pass
      - n/a
      - `Clock trees and routing`_
-   * - T3 to T6
-     - b5e9770, 8bff84d
+   * - T3 to T7
+     - b5e9770 to f8b1709
      - ``fcs_top`` on trial views
-     - clock tree, then global route
-     - -120.8 after the tree (T6)
-     - -2.05
-     - +4.3 (T6)
+     - global route (T7)
+     - -344.4 after global route (T7)
+     - -6.25
+     - +10.1 (T7)
      - 0
      - n/a
      - n/a
@@ -449,6 +449,21 @@ it is real: the top's reset gate on that output must sit in the channel
 about 120 um from both pins, where the budget gives the top 30 ps. The gate
 belongs inside the scheduler, next to its ready register, which is a change
 to the frozen RTL and is listed as open.
+
+T7 takes T6 through global routing (commit f8b1709), without overflow and
+with at most 17.3% of any layer in use (M4). Its worst setup after repair is
+-344.4 ps at ``u_sched/rx_tkeep[5]``, and the route guide shows why: the net
+leaves the die pin at (0, 210.3) um, climbs the west margin on M3 and runs
+along the north margin on M2 before it reaches the scheduler's pin, 2.2 um
+from where it started. The scheduler's abstract does not let the router in
+from its west edge, so every MAC pin detours. The abstract's pin access is
+the next thing to trace. Hold is met after 19 more buffers.
+
+::
+
+   T7  final | 31 | 638 | 40 | 7 | 8 | +0.0% | -344.355 | ... | 154 | u_sched/rx_tkeep[5]
+   T7  final |  0 |  19 |  0 | +0.0% | 10.072 | 0.000 | u_axil_slave.write_address[7]$_DFFE_PP_/D
+   T7  mac_rx_tkeep[5]: (0 210330 1140 210900 M4) (570 210330 1140 263340 M3) ... (79800 263910 80370 264480 M4)
 
 Flat timing, IR drop and sign-off have not been run on any routed level.
 
