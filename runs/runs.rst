@@ -129,7 +129,7 @@ cells and macros.
      - -0.03
      - +10.0
      - 0
-     - 26,098 after the first pass
+     - 8,350 after the second pass
      - n/a
      - `Clock trees and routing`_
    * - S5
@@ -391,7 +391,8 @@ and the memory paths in hand. We take the second figure, and the routed
 extraction will settle it.
 
 Detailed routing has not finished at either level. The slice's first pass
-left 26,098 violations on four threads after 50 minutes. The scheduler's
+left 26,098 violations on four threads after 50 minutes, and its second
+8,350. The scheduler's
 first pass on eight threads left 39,286 after 34 minutes (most of them M2
 end-of-line keep-outs and M3 spacing), and its second pass was stopped by the
 kernel at 32 GB beside the slice's. The scheduler now routes on four threads,
