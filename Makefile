@@ -19,7 +19,9 @@ results = $(WORK)/results/asap7/$(1)/$(VARIANT)
 # line. DFFHQx4 has no scan twin.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's stage targets name no order among themselves, so each call runs
+# its stages one after another, even under make -j.
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT) \
 	FCS_ROOT=$(CURDIR) FLOORPLAN_DIR=$(FLOORPLANS)/$(1) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config/$(1).mk DONT_USE_CELLS='$(DONT_USE)'
@@ -127,8 +129,8 @@ $(call results,%)/3_place.odb: $(call results,%)/3_5_place_dp.odb $(STAMPS)/%.sc
 
 # CLOCK TREE, ROUTING, GDS
 # Routing runs on a fixed thread count a level, so that it repeats exactly.
-route_cores_fcs_ledger := 4
-route_cores_fcs_sched := 4
+route_cores_fcs_ledger := 8
+route_cores_fcs_sched := 6
 route_cores_fcs_top := 8
 
 $(call results,%)/4_cts.odb: $(call results,%)/3_place.odb $(STAMPS)/%.cts
