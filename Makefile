@@ -72,7 +72,7 @@ $(STAMPS)/%.cts: FORCE
 	$(call stamp,$(cts_hooks) $(cts_hooks_$*))
 
 $(STAMPS)/%.eco: FORCE
-	$(call stamp,flow/hooks/eco.tcl)
+	$(call stamp,flow/hooks/eco.tcl flow/constraints/flow_port_hold.sdc)
 
 # FLOORPLAN SCRIPTS
 # The generator runs every time; a script it writes is replaced only when its

@@ -3,6 +3,15 @@ load_design 5_4_routed.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+# The stage's constraints are the routed stage's. A partition's inputs then
+# carry extra hold margin in this session only (the file gives the reason);
+# the top's die ports keep their budgets.
+orfs_write_sdc $::env(RESULTS_DIR)/5_5_eco.sdc
+if {$::env(DESIGN_NAME) ne "fcs_top"} {
+  read_sdc $::env(FCS_ROOT)/flow/constraints/flow_port_hold.sdc
+  set_propagated_clock [all_clocks]
+}
+
 # PARASITICS
 # Repair reads the routed database's own extraction. A net that repair
 # changes has none until it is routed again, so the margins below cover it.
@@ -29,7 +38,22 @@ remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 5
+
+# Cells that repair left as they were stay where they are, so that only new
+# and resized cells move and few routed nets are touched.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed $name] && [$inst getPlacementStatus] eq "PLACED"
+      && [lindex [dict get $placed $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # NETS TO ROUTE AGAIN
@@ -67,10 +91,21 @@ utl::info FLW 910 "ECO: [dict size $changed] nets routed again."
 
 # ROUTING
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt -verbose 1
+# The router can stop on a pin without an access point (DRT-1231) on a net
+# that the ECO did not touch. Then every signal net loses its wires and is
+# routed again from the guides.
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt -verbose 1]
+if {[catch {detailed_route {*}$route_args} message]} {
+  utl::warn FLW 911 "ECO: detailed route stopped ($message); every signal net is routed again."
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route {*}$route_args
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
 orfs_write_db $::env(RESULTS_DIR)/5_5_eco.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_5_eco.sdc
