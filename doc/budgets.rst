@@ -56,6 +56,11 @@ about 325 um, for which we allow 250 ps.
      - 512
      - 250
      - 762
+   * - ``rst_n``
+     - scheduler
+     - (none)
+     - 300
+     - 300 (input)
    * - every other port
      - both
      - (none)
@@ -64,6 +69,14 @@ about 325 um, for which we allow 250 ps.
 
 The last row follows from 1,024 - 30 - 300 = 694 ps, which is both the input
 delay that a partition sees and the output delay that it must meet.
+
+The scheduler's ``rst_n`` closes ``rx_tready`` and ``tx_tvalid`` on their
+way to the MAC pins, one edge before its registered reset takes its logic, so
+a path runs from the top's reset register through the scheduler to the die.
+The top brings ``rst_n`` in 300 ps, which leaves the scheduler 1,024 - 30 -
+300 - 490 = 204 ps from that pin to its MAC outputs. In the shift mode the
+port has 1,200 ps. A slice's ``rst_n`` only feeds its reset register and
+keeps the last row.
 
 Shift mode
 ----------

@@ -143,15 +143,18 @@ module fcs_sched
   logic [OPEN_SLOTS-1:0]         slot_room;
 
   // RESET
-  // The port comes from the top's reset register late in the cycle, so it is registered here
-  // before it fans out to every flop. The handshake outputs follow the registered reset at once,
-  // which keeps them low in every cycle in which the logic behind them is in reset.
+  // The port comes from the top's first reset register, and it is registered here before it
+  // fans out to every flop, so the logic is reset at the second edge after the first that
+  // samples the chip's rst_n low. The handshake outputs close on the port itself, one edge
+  // earlier, so that no beat passes at an edge that resets the scheduler; they stay closed on
+  // the registered reset while the logic behind them is in reset. The port has its own budget
+  // for this path to the MAC pins (partition port budgets).
   always_ff @(posedge clk) begin
     reset_n <= rst_n;
   end
 
-  assign rx_tready = rx_ready & reset_n;
-  assign tx_tvalid = tx_valid & reset_n;
+  assign rx_tready = rx_ready & reset_n & rst_n;
+  assign tx_tvalid = tx_valid & reset_n & rst_n;
 
   // RECEIVE
   fcs_rx_parser u_rx (

@@ -303,16 +303,14 @@ module fcs_top
   logic [SLICES-1:0]               slice_hold;
 
   // MAC HANDSHAKES IN RESET
-  // The scheduler is reset at the second edge after the first that samples rst_n
-  // low. Its ready and valid registers would still be high at that edge, so both
-  // are closed here one edge earlier and no beat passes at an edge that resets
-  // the scheduler. The scheduler may count a handshake at that one edge, which
-  // its reset then discards.
+  // The scheduler closes mac_rx_tready and mac_tx_tvalid on its rst_n port (the
+  // partition reset), one edge before its registered reset takes its logic, so
+  // they join the die pins directly across the 2 um margin.
   logic sched_rx_tready;
   logic sched_tx_tvalid;
 
-  assign mac_rx_tready = sched_rx_tready & partition_reset_n;
-  assign mac_tx_tvalid = sched_tx_tvalid & partition_reset_n;
+  assign mac_rx_tready = sched_rx_tready;
+  assign mac_tx_tvalid = sched_tx_tvalid;
 
   // SCHEDULER
   fcs_sched u_sched (

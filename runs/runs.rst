@@ -456,15 +456,113 @@ with at most 17.3% of any layer in use (M4). Its worst setup after repair is
 -344.4 ps at ``u_sched/rx_tkeep[5]``, and the route guide shows why: the net
 leaves the die pin at (0, 210.3) um, climbs the west margin on M3 and runs
 along the north margin on M2 before it reaches the scheduler's pin, 2.2 um
-from where it started. The scheduler's abstract does not let the router in
-from its west edge, so every MAC pin detours. The abstract's pin access is
-the next thing to trace. Hold is met after 19 more buffers.
+from where it started. Hold is met after 19 more buffers. (The cause given
+here at first, the abstract's pin access, was wrong; see `The top's port
+hold`_.)
 
 ::
 
    T7  final | 31 | 638 | 40 | 7 | 8 | +0.0% | -344.355 | ... | 154 | u_sched/rx_tkeep[5]
    T7  final |  0 |  19 |  0 | +0.0% | 10.072 | 0.000 | u_axil_slave.write_address[7]$_DFFE_PP_/D
    T7  mac_rx_tkeep[5]: (0 210330 1140 210900 M4) (570 210330 1140 263340 M3) ... (79800 263910 80370 264480 M4)
+
+The top's port hold
+-------------------
+
+The net of T7's worst path runs from the die pin to ``wire4063``, a
+repeater at (127.4, 264.1) um, and from there back to the scheduler's pin.
+On T6's clock-tree database the same net already ends at ``hold3877``, a
+hold buffer at (127.5, 210.5) um in the channel east of the scheduler, the
+nearest rows to a pin that faces the die edge across a margin without rows.
+Of T6's 429 hold buffers, 246 sit directly on die ports, 203 of them on the
+MAC receive inputs (139) and ``tm_port_ready`` (64). With those removed
+(``remove_buffers`` in a probe session on T6, fast corner alone) the
+scheduler's inputs keep their hold, but by little:
+
+::
+
+   T6 probe  u_sched/port_ready[11] (fcs_sched)    411.6  411.7    0.1 (MET)
+   T6 probe  u_sched/port_ready[2]  (fcs_sched)    408.1  411.7    3.5 (MET)
+   T6 probe  mac_rx_tdata[7] -> u_sched/rx_tdata[7]: 16.4 ps (MET), 156.3 ps with T6's two buffers
+
+The budgets are met, but the top's 10 ps hold margin asks for delay, and
+the only place the top has for it is 125 um from the pin, which is what the
+setup miss of T7 costs. The delay belongs inside the partition, beside the
+pin. The partitions' ECO stage (``flow/hooks/eco.tcl``) now reads
+``flow/constraints/flow_port_hold.sdc``, which makes every data input of a
+partition arrive 15 ps earlier than its budget in that session only, so hold
+repair on the routed partition puts the buffers there. Sign-off reads the
+budgets unchanged, and the stage's written constraints are those of the
+routed stage. The top on the routed views will show whether the top's
+buffers on these ports are gone.
+
+Detailed routing
+----------------
+
+The partitions route on M2 to M5 only, as the specification's layers say,
+and the router is slow and large at both. The scheduler's route was stopped
+twice by the kernel beside the slice's: once at 21.6 GB in its first pass
+(six threads, beside a CI run), once at 28.8 GB in its second. The slice
+alone on eight threads holds 16 to 17 GB. The two cannot route side by side
+on this 47 GB machine, so they route one after the other.
+
+Both databases carry the kit's M1 and M2 rails joined along their whole
+length (``add_pdn_connect -layers {M1 M2}``, as in the platform's own grid):
+the router's region query counts 1.26 million V1 shapes in the slice and 2.84
+million in the scheduler, against 41,785 and 88,370 instances. Sparser V1
+cuts would shrink the router's data; that is untried.
+
+The slice's passes, on eight threads (the counts equal those of the earlier
+run on four threads, so the count does not change the result):
+
+::
+
+   L5  iteration 0 26,098   1 8,350   2 7,583   3 3,657
+
+The top on trial views (T8, from T7's global route) routes to no violation
+in 27 minutes on six threads, at 10 GB:
+
+::
+
+   T8  iteration 0 4,929   1 502   2 340   3 6   4 1   5 1   6 0
+
+T8 goes on through fill and the final report, and its extracted timing
+(one corner a session) shows what the top still owes on trial views:
+
+::
+
+   T8  slow  u_sched/rx_tkeep[5] (fcs_sched)   1245.4 1382.7 -137.3 (VIOLATED)
+   T8  slow  mac_rx_tready (output)            1113.1 1236.2 -123.1 (VIOLATED)
+   T8  slow   854.6 1020.2 ^ u_sched/rx_tready (fcs_sched)
+   T8  slow    74.7 1094.8 ^ wire4057/Y (BUFx12f_ASAP7_75t_SL)
+   T8  slow    22.4 1117.2 ^ wire4056/Y (BUFx16f_ASAP7_75t_SL)
+   T8  slow    43.4 1160.6 ^ _15884_/Y (AND2x6_ASAP7_75t_SL)
+   T8  slow    75.5 1236.2 ^ mac_rx_tready (out)
+   T8  fast  u_ledger0/reg_wdata[3] (fcs_ledger) 328.6 320.4 -8.2 (VIOLATED)
+
+The MAC inputs still carry T6's hold buffers (`The top's port hold`_). The
+``mac_rx_tready`` miss is the top's reset gate: 216 ps of the top's path lie
+between the scheduler's pin and the die pin 2.2 um away, since the gate can
+only stand in the channel. This is the reason for the last RTL change of the
+pass: the scheduler now closes ``rx_tready`` and ``tx_tvalid`` on its own
+``rst_n`` port, as the top's gate did, and the top joins both pins directly.
+The port then has a path to the MAC pins, so its budget is 300 ps in from the
+top's reset register (partition port budgets), with 204 ps left inside the
+scheduler. The bench, the four-state check, mutants and coverage were run
+again at the scheduler and the top. The hold miss at ``u_ledger0`` is a
+partition input, which the ECO stage's extra input margin covers.
+
+A trial on the slice (L6) moved each of the 354 clock gates to the centre of
+the pins it clocks before the tree, to undo the cluster of the 48 audit
+gates within 8 um of each other near (42, 83) um. Global routing then ended
+with 39 overflows (M4 18, M5 11), the cluster's congestion gone and the one
+beside the first memory bank's read pins near (56 to 61, 43 to 53) um
+unchanged; the slice's own run had none. The move is not taken.
+
+::
+
+   L6  Total  1302955  560481  43.02%  4 / 9 / 39
+   L5  Total  1302952  541584  41.57%  0 / 0 / 0
 
 Flat timing, IR drop and sign-off have not been run on any routed level.
 

@@ -45,7 +45,8 @@ sdc = ["flow/constraints/fcs_sched_shift.sdc"]
 # PORT BUDGETS
 # Derived in the budget note: MAC and port-ready ports take the top's budget
 # plus its port buffer, test ports the top's budget plus the wire across the
-# die, and every other port leaves the scheduler 300 ps inside.
+# die, rst_n the top's reset register and wire only, since it closes the MAC
+# handshakes, and every other port leaves the scheduler 300 ps inside.
 [[timing.port]]
 name = "rx_*"
 modes = ["func"]
@@ -81,6 +82,13 @@ load_ff = 5
 name = "test_mode"
 modes = ["func"]
 input_ns = [0.0, 0.762]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.3]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
@@ -127,6 +135,13 @@ load_ff = 5
 name = "test_mode"
 modes = ["shift"]
 input_ns = [0.0, 2.75]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.0, 1.2]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 

@@ -43,12 +43,17 @@ set_input_delay {*}$core -min 0 [get_ports port_ready*]
 
 # Slice answers and register requests leave the scheduler 300 ps to reach its
 # input registers; notices, audits and events get 300 ps to the pin.
-set from_top [get_ports {slice_* reg_valid reg_write reg_address* reg_wdata* rst_n}]
+set from_top [get_ports {slice_* reg_valid reg_write reg_address* reg_wdata*}]
 set to_top [get_ports {bundle_* sent_* audit_* reg_done reg_rdata* event_*}]
 set_input_delay {*}$core -max 694 $from_top
 set_input_delay {*}$core -min 0 $from_top
 set_output_delay {*}$core -max 694 $to_top
 set_output_delay {*}$core -min 0 $to_top
+
+# rst_n closes rx_tready and tx_tvalid on its way to the MAC pins, so the top
+# brings it from its reset register in 300 ps.
+set_input_delay {*}$core -max 300 [get_ports rst_n]
+set_input_delay {*}$core -min 0 [get_ports rst_n]
 
 # Test ports run to the top's east edge.
 set test_inputs [get_ports {scan_en test_mode scan_in*}]

@@ -37,9 +37,13 @@ set_output_delay {*}$core -max 2750 $outside_outputs
 set_output_delay {*}$core -min 0 $outside_outputs
 
 # Ports between the partitions and the top's logic leave the scheduler 1 ns.
-set from_top [get_ports {slice_* reg_valid reg_write reg_address* reg_wdata* rst_n}]
+set from_top [get_ports {slice_* reg_valid reg_write reg_address* reg_wdata*}]
 set to_top [get_ports {bundle_* sent_* audit_* reg_done reg_rdata* event_*}]
 set_input_delay {*}$core -max 3970 $from_top
 set_input_delay {*}$core -min 0 $from_top
 set_output_delay {*}$core -max 3970 $to_top
 set_output_delay {*}$core -min 0 $to_top
+# rst_n reaches the MAC pins through the scheduler, so the top brings it in
+# 1.2 ns.
+set_input_delay {*}$core -max 1200 [get_ports rst_n]
+set_input_delay {*}$core -min 0 [get_ports rst_n]
