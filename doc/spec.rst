@@ -628,8 +628,16 @@ came from the first placed top: the scheduler's ``rx_tvalid`` pin reached the
 enables of the 131 skid-register bits before any register, and the top missed
 setup by 2.3 ps at ``mac_rx_tvalid``. The skid register now loads whenever it
 is empty and the receive register is held, so ``rx_tvalid`` reaches three
-flops only. A later change of function goes in as an ECO on the frozen
-layouts.
+flops only.
+
+One change followed the freeze, from the first routed top (on trial views):
+the top's gates that closed ``mac_rx_tready`` and ``mac_tx_tvalid`` in reset
+could only stand in the channel east of the scheduler, 216 ps of path between
+two pins 2.2 um apart. The scheduler now closes both on its ``rst_n`` port,
+with the same timing at the die pins (commit 48efb84), and its ``rst_n`` has
+a budget of its own. The scheduler's layout was redone from synthesis; the
+slices' RTL is unchanged. A later change of function goes in as an ECO on the
+frozen layouts.
 
 Partition timing budgets
 ------------------------
