@@ -24,3 +24,49 @@ utl::info FLW 905 "Clock tree: [llength $fcs_memory_clock_pins] memory clock pin
 # The platform's clock wire estimate is the average of all layers; the tree
 # is routed on M5 and above.
 set_wire_rc -clock -layer M5
+
+# CLOCK GATES NEAR THEIR REGISTERS
+# Global placement draws each clock gate towards the logic that drives its
+# enable. In a slice the 48 remotes' audit gates stood within 8 um of one
+# another, a median 42 um from the registers each one clocks, and their gated
+# trees, radiating from there, left 2,519 of the 2,983 violations of the
+# detailed router's fifth pass within 30 um of them. A gate more than 30 um
+# (x plus y) from the centre of the pins it clocks moves to that centre, and
+# detailed placement legalises it.
+set fcs_moved 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [$inst findITerm GCLK]
+  set net [$output getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $output} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] == 0} {
+    continue
+  }
+  set master [$inst getMaster]
+  set x [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs] - [$master getWidth] / 2)}]
+  set y [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys] - [$master getHeight] / 2)}]
+  lassign [$inst getLocation] x0 y0
+  if {abs($x - $x0) + abs($y - $y0) <= 30000} {
+    continue
+  }
+  $inst setLocation $x $y
+  incr fcs_moved
+}
+detailed_placement
+utl::info FLW 916 "Clock tree: $fcs_moved clock gates moved to the centre of their registers."
