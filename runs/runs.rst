@@ -124,14 +124,14 @@ cells and macros.
    * - L5
      - 7962cd8
      - ``fcs_ledger``
-     - global route; detailed route running
+     - detailed route, stopped in pass 7
      - -11.6 after the tree
      - -0.03
      - +10.0
      - 0
-     - 8,350 after the second pass
+     - 2,983 after pass 5
      - n/a
-     - `Clock trees and routing`_
+     - `Detailed routing`_
    * - S5
      - 7962cd8
      - ``fcs_sched``
@@ -143,6 +143,28 @@ cells and macros.
      - 39,286 after the first pass
      - n/a
      - `Clock trees and routing`_
+   * - S6
+     - 48efb84
+     - ``fcs_sched``
+     - global route
+     - +0.3 after global route
+     - 0.0
+     - +2.5
+     - 0
+     - n/a
+     - n/a
+     - `Scheduler with its own reset gates`_
+   * - L6, L7
+     - adaed9f (trials)
+     - ``fcs_ledger``
+     - global route
+     - n/a
+     - n/a
+     - n/a
+     - 39 (L6), 0 (L7)
+     - n/a
+     - n/a
+     - `Detailed routing`_
    * - T3 to T7
      - b5e9770 to f8b1709
      - ``fcs_top`` on trial views
@@ -154,6 +176,17 @@ cells and macros.
      - n/a
      - n/a
      - `Top clock tree`_
+   * - T8
+     - 48efb84 (trial views of L5, S5)
+     - ``fcs_top`` on trial views
+     - detailed route, final report
+     - -137.3 (extracted)
+     - -0.45
+     - -8.2 (fast)
+     - 0
+     - 0
+     - n/a
+     - `Detailed routing`_
 
 Ledger outline
 --------------
@@ -517,7 +550,25 @@ run on four threads, so the count does not change the result):
 
 ::
 
-   L5  iteration 0 26,098   1 8,350   2 7,583   3 3,657
+   L5  iteration 0 26,098   1 8,350   2 7,583   3 3,657   4 3,221   5 2,983   6 2,676 at 90%
+
+Each pass took 20 to 25 minutes and removed under a tenth of what was left,
+so the run was stopped in its seventh pass. The router's report after the
+fifth pass (``5_route_drc.rpt-5.rpt``) puts the violations in one place:
+
+::
+
+   L5  2983 violations
+   L5    491 Metal Spacing M3     390 Lef58EolKeepOut M2     327 Lef58EolKeepOut M4     307 Short M2
+   L5  by 10 um cell:  1406 (40,80)   616 (50,80)   497 (30,80)   158 (50,40)   106 (50,50)   94 (50,60)
+
+2,519 of them lie in x 30 to 60 um, y 80 to 90 um, where global placement had
+drawn the 48 remotes' audit clock gates within 8 um of one another, towards
+the logic of their enables. Each gate stood a median 42 um from the
+registers it clocks (50.8 at most), and its gated tree radiated from there.
+No other kind of gate stood so far: the sequence gates a median 23 um, the
+entry gates 8 to 17 um. The rest lie beside the first memory bank's read
+pins near (50, 40 to 60) um.
 
 The top on trial views (T8, from T7's global route) routes to no violation
 in 27 minutes on six threads, at 10 GB:
@@ -552,17 +603,52 @@ scheduler. The bench, the four-state check, mutants and coverage were run
 again at the scheduler and the top. The hold miss at ``u_ledger0`` is a
 partition input, which the ECO stage's extra input margin covers.
 
-A trial on the slice (L6) moved each of the 354 clock gates to the centre of
-the pins it clocks before the tree, to undo the cluster of the 48 audit
-gates within 8 um of each other near (42, 83) um. Global routing then ended
-with 39 overflows (M4 18, M5 11), the cluster's congestion gone and the one
-beside the first memory bank's read pins near (56 to 61, 43 to 53) um
-unchanged; the slice's own run had none. The move is not taken.
+A first trial on the slice (L6) moved each of the 354 clock gates to the
+centre of the pins it clocks before the tree. Global routing then ended with
+39 overflows (M4 18, M5 11), the cluster's congestion gone and the one beside
+the first memory bank's read pins near (56 to 61, 43 to 53) um worse, where
+the entry gates had moved in; the slice's own run had none.
 
 ::
 
+   L6  [INFO FLW-0906] Clock tree: 354 clock gates moved to the centre of their registers.
    L6  Total  1302955  560481  43.02%  4 / 9 / 39
    L5  Total  1302952  541584  41.57%  0 / 0 / 0
+
+A second trial (L7) moves only a gate that stands more than 30 um (x plus y)
+from the centre of its registers: the 48 audit gates and two others. Its
+first global route ends without overflow, at 42.0% against L5's 41.6%:
+
+::
+
+   L7  [INFO FLW-0916] Clock tree: 50 clock gates moved to the centre of their registers.
+   L7  Total  1302952  547343  42.01%  0 / 0 / 0
+
+That rule is now in ``flow/hooks/pre_cts.tcl`` for both partitions, and both
+are being taken through the tree and global routing again with it (L8, S7);
+their detailed routes come next, one after the other.
+
+Scheduler with its own reset gates
+----------------------------------
+
+S6 takes the scheduler from synthesis again after the reset-gate change
+(commit 48efb84), with the clock-gate rule not yet in place. The new path
+from ``rst_n`` to ``rx_tready`` is the worst at placement, and met:
+
+::
+
+   S6  final |  0 |  2 |  0 |  0 |  0 | +0.0% |    0.187 | -5198.0 |  0.0 | 0 | rx_tready
+   S6  [INFO FLW-0907] Placed cells: 76525, SLVT 13.3%.
+   S6  [INFO FLW-0908] Scan chains: 4 stitched through 13717 flops with 709 lockup latches.
+   S6  final |  1 | 298 | 78 |  2 | 20 | +0.1% |   -7.295 | -3470.6 | -7.6 | 2 | u_tx.u_notices.g_lane\[1\].u_reissue_queue.g_entry\[0\].u_gate.u_gate/ENA
+   S6  [INFO RSZ-0032] Inserted 66 hold buffers.
+   S6  final |  1 | 367 | 41 |  2 | 29 | +0.0% |    0.276 | -3524.7 |  0.0 | 0 | u_flows.g_bank\[1\].u_bank.u_ram.u_macro/wd_in[15]
+   S6  final |  0 |   2 |  0 | +0.1% |  2.500 |  0.000 | u_flows.g_bank[0].u_bank.u_ram.u_macro/wd_in[25]
+
+Global routing ends without overflow (M2 45.2%, M3 55.9%, M4 30.7%, M5
+29.1%) in 16 minutes. Hold is met with 2.5 ps, short of the flow's 10 ps
+margin, at a memory's write-data pin; the ECO stage repairs with the routed
+extraction.
 
 Flat timing, IR drop and sign-off have not been run on any routed level.
 
