@@ -154,6 +154,28 @@ cells and macros.
      - n/a
      - n/a
      - `Scheduler with its own reset gates`_
+   * - S7
+     - adaed9f
+     - ``fcs_sched``
+     - global route; detailed route started
+     - +0.03 after global route
+     - 0.0
+     - +10.0
+     - 0
+     - 17,097 at 70% of the first pass
+     - n/a
+     - `Detailed routing`_
+   * - L8
+     - adaed9f
+     - ``fcs_ledger``
+     - global route
+     - -13.9 after global route (``scan_out[2]``)
+     - -0.01
+     - +10.0
+     - 0
+     - n/a
+     - n/a
+     - `Detailed routing`_
    * - L6, L7
      - adaed9f (trials)
      - ``fcs_ledger``
@@ -624,9 +646,27 @@ first global route ends without overflow, at 42.0% against L5's 41.6%:
    L7  [INFO FLW-0916] Clock tree: 50 clock gates moved to the centre of their registers.
    L7  Total  1302952  547343  42.01%  0 / 0 / 0
 
-That rule is now in ``flow/hooks/pre_cts.tcl`` for both partitions, and both
-are being taken through the tree and global routing again with it (L8, S7);
-their detailed routes come next, one after the other.
+That rule is now in ``flow/hooks/pre_cts.tcl`` for both partitions (commit
+adaed9f), and both have been taken through the tree and global routing again
+with it (L8, S7). L8's first global route equals L7's, and its global-route
+stage took 55 minutes against L5's 98:
+
+::
+
+   L8  [INFO FLW-0916] Clock tree: 50 clock gates moved to the centre of their registers.
+   L8  final |  0 |  15 |  3 |  0 |  0 | +0.0% | -11.623 | -19193.8 | -26.8 |  3 | u_audit_queue.g_entry\[2\].u_entry_gate.u_gate/ENA
+   L8  Total  1302952  547343  42.01%  0 / 0 / 0
+   L8  final |  0 | 106 | 32 |  2 | 14 | +0.1% | -13.872 | -19415.4 | -13.9 |  1 | scan_out[2]
+   L8  final |  0 | 135 |  0 | +0.2% | 10.005 |  0.000 | u_pipeline.retired_word[59]$_DFF_P_/SI
+   S7  [INFO FLW-0916] Clock tree: 21 clock gates moved to the centre of their registers.
+   S7  final |  1 | 358 | 50 |  3 | 28 | +0.0% |   0.034 | -3524.3 |   0.0 |  0 | u_flows.g_bank\[3\].u_bank.u_ram.u_macro/addr_in[1]
+   S7  final |  0 |  66 |  0 | +0.1% | 10.003 |  0.000 | u_flows.g_bank[0].u_bank.fetch_read_index[0]$_DFFE_PP_/SI
+
+S7's global route has no overflow (M2 45.2%, M3 55.8%, M4 30.7%, M5 29.2%).
+Its detailed route started alone; its first pass stood at 17,097 violations
+at 70%, close to S5's 16,277 at the same point, so the scheduler's count
+does not come from gate clusters. The slices' detailed route (L8) waits for
+it, since the two do not fit in memory together.
 
 Scheduler with its own reset gates
 ----------------------------------
