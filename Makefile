@@ -71,8 +71,11 @@ $(STAMPS)/%.scan: FORCE
 $(STAMPS)/%.cts: FORCE
 	$(call stamp,$(cts_hooks) $(cts_hooks_$*))
 
+$(STAMPS)/%.grt: FORCE
+	$(call stamp,$(grt_hooks_$*))
+
 $(STAMPS)/%.eco: FORCE
-	$(call stamp,flow/hooks/eco.tcl flow/constraints/flow_port_hold.sdc)
+	$(call stamp,flow/hooks/eco.tcl)
 
 # FLOORPLAN SCRIPTS
 # The generator runs every time; a script it writes is replaced only when its
@@ -129,15 +132,28 @@ $(call results,%)/3_place.odb: $(call results,%)/3_5_place_dp.odb $(STAMPS)/%.sc
 
 # CLOCK TREE, ROUTING, GDS
 # Routing runs on a fixed thread count a level, so that it repeats exactly.
+# The partitions' routers need about 17 GB (slice) and 30 GB (scheduler), so
+# on a machine of 48 GB they run one after the other: run make signoff
+# without -j.
 route_cores_fcs_ledger := 8
-route_cores_fcs_sched := 6
+route_cores_fcs_sched := 12
 route_cores_fcs_top := 8
 
 $(call results,%)/4_cts.odb: $(call results,%)/3_place.odb $(STAMPS)/%.cts
 	$(call ORFS,$*) do-cts
 
+# The scheduler's MAC and port-ready pins face the die's pins across a margin
+# without rows, so the top's hold buffers for them would stand in a channel
+# far away. Its global-route repair gives its inputs extra hold, so that the
+# delay stands inside it beside the pins (flow/constraints/flow_port_hold.sdc).
+grt_hooks_fcs_sched := flow/hooks/pre_grt_port_hold.tcl flow/hooks/post_grt_port_hold.tcl \
+	flow/constraints/flow_port_hold.sdc
+grt_args_fcs_sched := PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/hooks/pre_grt_port_hold.tcl \
+	POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/hooks/post_grt_port_hold.tcl
+$(call results,fcs_sched)/5_1_grt.odb: $(STAMPS)/fcs_sched.grt
+
 $(call results,%)/5_1_grt.odb: $(call results,%)/4_cts.odb
-	$(call ORFS,$*) NUM_CORES=$(route_cores_$*) do-5_1_grt
+	$(call ORFS,$*) NUM_CORES=$(route_cores_$*) $(grt_args_$*) do-5_1_grt
 
 $(call results,%)/5_4_routed.odb: $(call results,%)/5_1_grt.odb
 	$(call ORFS,$*) NUM_CORES=$(route_cores_$*) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
@@ -145,8 +161,9 @@ $(call results,%)/5_4_routed.odb: $(call results,%)/5_1_grt.odb
 
 # ECO
 # The last setup and hold misses are repaired on the routed database with its
-# own extraction, and only the changed nets are routed again. The result
-# stands in for 5_route.odb, which the final stages read.
+# own extraction; the router then routes every signal net again, so a
+# database that meets setup and hold goes on unchanged. The result stands in
+# for 5_route.odb, which the final stages read.
 $(call results,%)/5_5_eco.odb: $(call results,%)/5_4_routed.odb $(STAMPS)/%.eco
 	$(call ORFS,$*) NUM_CORES=$(route_cores_$*) \
 	  RUN_SCRIPT=$(CURDIR)/flow/hooks/eco.tcl RUN_LOG_NAME_STEM=5_5_eco run
@@ -301,7 +318,7 @@ signoff-design:
 # project's own checks. Every step runs even after one fails, and the target
 # fails if any did.
 OWN_CHECKS = $(addprefix scan-,$(LEVELS)) four-state flat-timing targets-top targets-final \
-	$(addprefix clock-report-,$(LEVELS))
+	sensor-drop $(addprefix clock-report-,$(LEVELS))
 
 .PHONY: signoff
 signoff: $(foreach level,$(LEVELS),$(call results,$(level))/6_final.gds)
@@ -336,6 +353,19 @@ targets-final: $(foreach level,$(LEVELS),$(call results,$(level))/6_final.odb)
 	for level in $(LEVELS); do \
 	  $(PYTHON) checks/floorplan_targets.py $$level $(call results,$$level)/6_final.odb --stage final || exit 1; \
 	done
+
+# SENSOR PIN DROP
+# Reads the voltage files of the top's sign-off run (make signoff runs it
+# first). The bad input must fail on both rails.
+.PHONY: sensor-drop
+sensor-drop:
+	! $(PYTHON) checks/sensor_drop.py tests/cases/sensor_drop_bad \
+	  --liberty views/thermal_sensor/thermal_sensor_typical.lib > $(WORK)/sensor_drop_bad.txt
+	for net in VDD VSS; do \
+	  grep "^FAIL targets/fcs_top/sensor_pin_drop/$$net:" $(WORK)/sensor_drop_bad.txt || exit 1; \
+	done
+	$(PYTHON) checks/sensor_drop.py build/signoff/fcs_top/ir \
+	  --liberty views/thermal_sensor/thermal_sensor_typical.lib
 
 # PICTURES
 # Small pictures for the run records, from the placed and the final databases.

@@ -3,14 +3,8 @@ load_design 5_4_routed.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# The stage's constraints are the routed stage's. A partition's inputs then
-# carry extra hold margin in this session only (the file gives the reason);
-# the top's die ports keep their budgets.
+# The stage's constraints are the routed stage's.
 orfs_write_sdc $::env(RESULTS_DIR)/5_5_eco.sdc
-if {$::env(DESIGN_NAME) ne "fcs_top"} {
-  read_sdc $::env(FCS_ROOT)/flow/constraints/flow_port_hold.sdc
-  set_propagated_clock [all_clocks]
-}
 
 # PARASITICS
 # Repair reads the routed database's own extraction. A net that repair
@@ -23,14 +17,23 @@ report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
 
+# The router cannot route a few nets alone: on a routed database it routes
+# every net again from its guide, and with the old wires left in place the
+# routed trial top (T8) stood at 294,167 markers at 60% of the first pass. A
+# repair therefore costs a full detailed route, and a database that meets
+# setup and hold on its own extraction goes on unchanged.
+set setup_wns [sta::worst_slack_cmd max]
+set hold_wns [sta::worst_slack_cmd min]
+if {$setup_wns >= 0 && $hold_wns >= 0} {
+  utl::info FLW 912 "ECO: setup and hold are met on the routed extraction; the database goes on unchanged."
+  orfs_write_db $::env(RESULTS_DIR)/5_5_eco.odb
+  return
+}
+
 # CELLS AND NETS BEFORE
 set placed {}
 foreach inst [$block getInsts] {
   dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-set terminals {}
-foreach net [$block getNets] {
-  dict set terminals [$net getName] [llength [$net getITerms]]
 }
 
 # REPAIR
@@ -57,53 +60,26 @@ foreach inst $locked {
 check_placement -verbose
 
 # NETS TO ROUTE AGAIN
-# Every net on a new, resized or moved cell, and every net that gained or
-# lost a terminal, loses its wires and is routed again.
-set changed {}
+# Every signal net loses its wires and is routed again from the guides, which
+# global route brings up to date for the nets that repair changed.
+set changed 0
 foreach inst [$block getInsts] {
   set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   set name [$inst getName]
-  if {[dict exists $placed $name] && [dict get $placed $name] eq $now} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set changed [$net getName] $net
-    }
+  if {![dict exists $placed $name] || [dict get $placed $name] ne $now} {
+    incr changed
   }
 }
+utl::info FLW 910 "ECO: $changed cells new, resized or moved; every signal net is routed again."
+global_route -end_incremental
 foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net isSpecial] || ([dict exists $terminals $name]
-      && [dict get $terminals $name] == [llength [$net getITerms]])} {
-    continue
-  }
-  dict set changed $name $net
-}
-dict for {name net} $changed {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
 }
-utl::info FLW 910 "ECO: [dict size $changed] nets routed again."
 
 # ROUTING
-global_route -end_incremental
-# The router can stop on a pin without an access point (DRT-1231) on a net
-# that the ECO did not touch. Then every signal net loses its wires and is
-# routed again from the guides.
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt -verbose 1]
-if {[catch {detailed_route {*}$route_args} message]} {
-  utl::warn FLW 911 "ECO: detailed route stopped ($message); every signal net is routed again."
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  detailed_route {*}$route_args
-}
+detailed_route -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
