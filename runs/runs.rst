@@ -168,14 +168,25 @@ cells and macros.
    * - L8
      - adaed9f
      - ``fcs_ledger``
-     - global route
+     - detailed route, stopped in its seventh pass
      - -13.9 after global route (``scan_out[2]``)
      - -0.01
      - +10.0
      - 0
+     - 3,087 after six passes
      - n/a
+     - `Second detailed route`_
+   * - S8
+     - d416f43
+     - ``fcs_sched``
+     - global route with 15 ps of extra input hold; detailed route started
+     - -7.4 after global route, extra hold loaded
+     - -0.03
+     - +8.5 on the budgets
+     - 0
+     - see `Second detailed route`_
      - n/a
-     - `Detailed routing`_
+     - `Second detailed route`_
    * - L6, L7
      - adaed9f (trials)
      - ``fcs_ledger``
@@ -209,6 +220,28 @@ cells and macros.
      - 0
      - n/a
      - `Detailed routing`_
+   * - T8e
+     - d416f43
+     - ``fcs_top`` on trial views
+     - ECO stage on T8's routed database: repair, every signal net routed again
+     - -248.0 (extracted)
+     - -1.03
+     - -4.4 (fast)
+     - n/a
+     - 0
+     - n/a
+     - `Second detailed route`_
+   * - T9
+     - d416f43 (views of L8, S8 at global route)
+     - ``fcs_top`` on trial views
+     - global route
+     - -174.2 after global route (``u_sched/tx_tready``)
+     - -1.13
+     - +10.3
+     - 0
+     - n/a
+     - n/a
+     - `Second detailed route`_
 
 Ledger outline
 --------------
@@ -543,13 +576,14 @@ scheduler's inputs keep their hold, but by little:
 The budgets are met, but the top's 10 ps hold margin asks for delay, and
 the only place the top has for it is 125 um from the pin, which is what the
 setup miss of T7 costs. The delay belongs inside the partition, beside the
-pin. The partitions' ECO stage (``flow/hooks/eco.tcl``) now reads
-``flow/constraints/flow_port_hold.sdc``, which makes every data input of a
-partition arrive 15 ps earlier than its budget in that session only, so hold
-repair on the routed partition puts the buffers there. Sign-off reads the
-budgets unchanged, and the stage's written constraints are those of the
-routed stage. The top on the routed views will show whether the top's
-buffers on these ports are gone.
+pin. ``flow/constraints/flow_port_hold.sdc`` makes every data input arrive
+15 ps earlier than its budget, in one stage's session only, so that hold
+repair puts the buffers there. It was first read in the ECO stage; since a
+repair there costs a full detailed route (`Second detailed route`_), the
+scheduler's global-route stage now reads it (``flow/hooks/pre_grt_port_hold.tcl``)
+and reads the budgets again before it writes its constraints
+(``post_grt_port_hold.tcl``). Sign-off reads the budgets unchanged. T9 shows
+that this alone does not free the top of its buffers on these ports.
 
 Detailed routing
 ----------------
@@ -690,5 +724,97 @@ Global routing ends without overflow (M2 45.2%, M3 55.9%, M4 30.7%, M5
 margin, at a memory's write-data pin; the ECO stage repairs with the routed
 extraction.
 
-Flat timing, IR drop and sign-off have not been run on any routed level.
+Second detailed route
+---------------------
 
+L8, the slice with the clock-gate rule, routed on eight threads for over three
+hours and ended its sixth pass where L5 had:
+
+::
+
+   L8  iteration 0 26,443   1 8,724   2 7,423   3 3,605   4 3,218   5 3,087
+   L5  iteration 0 26,098   1 8,350   2 7,583   3 3,657   4 3,221   5 2,983
+
+The router's report after the sixth pass puts the violations where L5's
+were: 2,492 of 3,087 in x 30 to 60 um, y 80 to 90 um (1,456 in the cell at
+(40, 80), 519 at (30, 80), 517 at (50, 80)), mostly M3 spacing (501), M2
+shorts (342) and end-of-line keep-outs on M2 and M4 (339, 283). The run was
+stopped in its seventh pass, with no routed database. Moving the gates did
+not move the place, so the earlier diagnosis was incomplete. What a probe
+of L8's databases found there:
+
+::
+
+   L8  box x 30-60, y 80-90: 1429 cells, 240 SDFHx1, 215 NAND2x1, 215 OA211x2, 138 BUFx12, 114 OR3x1, 45 ICGx2
+   L8  45 of the 48 audit gates stand in the box; each drives 35 to 38 registers through 5 BUFx12
+   L8  remote 0 audit registers: x 20.8 to 67.9 um, y 65.1 to 99.4 um (remotes 1, 17, 40 alike)
+   L8  clock gates and tree buffers a 10 um cell: 81 at (20, 40), 73 at (110, 40), 64 at (40, 80)
+   L8  instance pins a 10 um cell: 2,766 at (80, 40), 2,718 at (110, 40), 2,658 at (40, 80)
+
+Each remote's audit registers are spread over the same 50 x 35 um region,
+interleaved with every other remote's, so all 48 centres, and with the rule
+all 48 gates, fall at one spot near (40, 80) um. But neither the clock
+cells nor the pins are denser there than in cells that route clean, so the
+cause is not yet found; the wiring between the interleaved audit registers
+and their shared logic is the next thing to measure (the router's own
+congestion map was not readable in a batch session). The slice needs a
+placement change before its next detailed route.
+
+S8 takes the scheduler through global route again with the port hold of
+`The top's port hold`_ (commit d416f43). Its hold repair with the extra 15 ps
+ends at -5.5 ps, +0.6% area; with the budgets read again hold is met with
+8.5 ps; setup at the stage's report is -7.4 ps, no overflow, 18 minutes:
+
+::
+
+   S8  [INFO FLW-0920] Global route: inputs carry 15 ps of extra hold for this stage's repair.
+   S8  [INFO RSZ-0046] Found 1357 endpoints with hold violations.
+   S8  final |  0 |  0 |  0 | +0.6% | -5.523 | -28.491 | u_tx.u_window.g_remote[59].count[2]$_DFF_P_/SI
+   S8  Total  2979153  1232913  41.38%  0 / 0 / 0
+   S8  [INFO FLW-0009] Clock clk slack -7.399
+   S8  worst slack min 8.5
+   S8  [INFO FLW-0921] Global route: the input budgets are read again.
+
+The ECO stage was first run on T8's routed database (T8e). Repair changed
+30 cells (24 hold buffers, 15 resized, 3 clones) and 62 nets. The router,
+given those nets' wires removed, routed every net again from its guide with
+the old wires still in place, and stood at 294,167 markers at 60% of its
+first pass; it was stopped. The stage now goes on unchanged when the routed
+extraction meets setup and hold, and otherwise removes every signal wire
+before routing. So run, T8e routed to no violation in 35 minutes on four
+threads:
+
+::
+
+   T8e [INFO FLW-0910] ECO: 30 cells new, resized or moved; every signal net is routed again.
+   T8e iteration 0 4,905   1 565   2 347   3 13   4 0
+   T8e slow  u_sched/rx_tkeep[12] (fcs_sched)   1251.7 1499.7 -248.0 (VIOLATED)
+   T8e slow  tns max -1031.9      fast  worst slack min -4.4
+
+The slow corner got worse: the hold buffers that repair added on the MAC
+inputs stand in the channel (displacement up to 126.3 um), which is the
+failure of `The top's port hold`_ again. Hold repair on these ports belongs
+before the top is routed, and inside the scheduler.
+
+T9 builds the top to global route on views written from L8's and S8's
+global-route databases (one corner a session). The top's tree again puts the
+partitions' flops with its registers (599.0 to 608.3 ps against 612.6), but
+its repair still inserts hold buffers on the MAC and port-ready inputs, and
+setup misses behind them:
+
+::
+
+   T9  u_sched/tx_tready (fcs_sched)  1151.1 1325.3 -174.2 (VIOLATED)
+   T9    1250.9 v mac_tx_tready (in)   1306.0 v hold3821/Y (BUFx12f_ASAP7_75t_SL)   1325.3 v u_sched/tx_tready
+   T9  fast, 252 hold buffers on mac_* and tm_port_ready* removed:
+   T9  u_sched/port_ready[38] (fcs_sched)    397.5  397.6    0.0 (MET)
+   T9  u_sched/port_ready[21] (fcs_sched)    397.4  397.6    0.2 (MET)
+
+Without its buffers the top meets hold at these pins with nothing to
+spare, as on T6, so the 15 ps inside the scheduler did not reach the top's
+view: the hold arcs that a probe read for one ``port_ready`` pin in the fast view moved
+by 4 to 20 ps between the trial views of T6 and T9. The buffers come from
+the top's own 10 ps hold margin. Which of the two (the margin at die ports,
+or the view's arcs) to change is open.
+
+Flat timing, IR drop and sign-off have not been run on any routed level.

@@ -28,11 +28,12 @@ set_wire_rc -clock -layer M5
 # CLOCK GATES NEAR THEIR REGISTERS
 # Global placement draws each clock gate towards the logic that drives its
 # enable. In a slice the 48 remotes' audit gates stood within 8 um of one
-# another, a median 42 um from the registers each one clocks, and their gated
-# trees, radiating from there, left 2,519 of the 2,983 violations of the
-# detailed router's fifth pass within 30 um of them. A gate more than 30 um
+# another, a median 42 um from the registers each one clocks, beside the
+# place of most of the detailed router's violations. A gate more than 30 um
 # (x plus y) from the centre of the pins it clocks moves to that centre, and
-# detailed placement legalises it.
+# detailed placement legalises it. This shortens the gated trees, but did not
+# move the router's violations: each remote's audit registers spread over
+# one shared region, so their centres, and the moved gates, coincide there.
 set fcs_moved 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
