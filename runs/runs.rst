@@ -179,12 +179,12 @@ cells and macros.
    * - S8
      - d416f43
      - ``fcs_sched``
-     - global route with 15 ps of extra input hold; detailed route started
-     - -7.4 after global route, extra hold loaded
-     - -0.03
-     - +8.5 on the budgets
+     - detailed route and fill (``5_4_routed.odb``)
+     - -42.8 extracted (-7.4 after global route, extra hold loaded)
+     - -1.91
+     - +4.4 extracted, fast
      - 0
-     - see `Second detailed route`_
+     - 0 after 27 passes
      - n/a
      - `Second detailed route`_
    * - L6, L7
@@ -795,6 +795,28 @@ The slow corner got worse: the hold buffers that repair added on the MAC
 inputs stand in the channel (displacement up to 126.3 um), which is the
 failure of `The top's port hold`_ again. Hold repair on these ports belongs
 before the top is routed, and inside the scheduler.
+
+S8's detailed route then ran alone on 12 threads, to no violation in
+27 passes and 1 h 46 min, at a peak of 34.0 GB:
+
+::
+
+   S8  iteration 0 42,793   1 8,570   2 7,147   3 493   4 43   5 18   6 18   7 to 20 2   21 to 25 3   26 0
+   S8  [INFO DRT-0267] cpu time = 18:13:44, elapsed time = 01:45:50, memory = 28196.16 (MB), peak = 34020.54 (MB)
+
+Its extraction in a probe session (``5_4_routed.odb``, one corner a
+session, the routed stage's constraints) misses setup at the slow corner and
+meets hold at the fast one:
+
+::
+
+   S8  slow  worst slack max -42.8   tns max -1905.2
+   S8  slow  u_flows.g_port[50].u_port.u_quantum_gate.u_gate/ENA (ICGx2_ASAP7_75t_R) 1263.7 1306.6 -42.8 (VIOLATED)
+   S8  slow  u_flows.u_room_scan.g_unit[1].lookup_remote[1]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1356.4 1388.7 -32.3 (VIOLATED)
+   S8  fast  worst slack min 4.4     u_pick.above[50]$_SDFFE_PN0P_/SI
+
+So the ECO stage will repair and route every net again (about as long as
+this route); it has not been run on S8.
 
 T9 builds the top to global route on views written from L8's and S8's
 global-route databases (one corner a session). The top's tree again puts the
