@@ -1,14 +1,21 @@
-# SHIFT PATHS IN THE FLOW
+# SHIFT PATHS AND TEST ENABLES IN THE FLOW
 # Read by the flow only, after the level's functional constraints, from
-# synthesis on. The functional constraints hold scan_en at 0, which leaves
-# every shift path (a flop's output to the next flop's scan input) untimed,
-# so hold repair would not see them, and leaves the scan_en net itself
-# unbuffered (7,292 loads in a slice). Here scan_en is free, so that it is
-# buffered with the rest, and repair mends hold on the functional and the
-# shift paths alike at the core clock. scan_en is static in functional use
-# and has 2.75 ns in the shift mode, so its own setup budget in the flow is
+# synthesis on. The functional constraints hold scan_en and test_mode at 0.
+# - scan_en: held, it leaves every shift path (a flop's output to the next
+#   flop's scan input) untimed, so hold repair would not see them, and leaves
+#   the scan_en net itself unbuffered (7,292 loads in a slice). Here it is
+#   free, so that it is buffered with the rest, and repair mends hold on the
+#   functional and the shift paths alike at the core clock.
+# - test_mode: held, it left the net to every clock gate's test enable
+#   unbuffered, since repair skips a net under case analysis: 4,626.7 ps of
+#   slew in the slice (L9) and 4,300.6 ps at the routed scheduler's gates
+#   (S8e), against the cells' limit of 320 ps. Here it is free, so that it
+#   is buffered, and the gates' enable checks see it.
+# Both are static in functional use, and sign-off holds them by case
+# analysis in each mode, so neither is timed as data there; scan_en has
+# 2.75 ns in the shift mode. Their own setup budget in the flow is therefore
 # the whole cycle.
 # Sign-off judges each mode on its own constraints; this file adds no
 # exception and is read by no sign-off mode.
-unset_case_analysis [get_ports scan_en]
-set_input_delay {*}[at_mean_arrival clk] -max 0 [get_ports scan_en]
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_input_delay {*}[at_mean_arrival clk] -max 0 [get_ports {scan_en test_mode}]
