@@ -46,7 +46,7 @@ sensor_views := $(wildcard views/thermal_sensor/thermal_sensor*.lef views/therma
 # is redone after a real edit and left alone after a touch or a fresh checkout.
 define stamp
 	@mkdir -p $(@D)
-	@{ echo '$(DONT_USE) $(VARIANT)'; sha256sum $(1); } > $@.new
+	@{ echo '$(DONT_USE) $(VARIANT)$(if $(2), $(2))'; sha256sum $(1); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $@"; fi
 endef
 
@@ -75,7 +75,7 @@ $(STAMPS)/%.grt: FORCE
 	$(call stamp,$(grt_hooks_$*))
 
 $(STAMPS)/%.eco: FORCE
-	$(call stamp,flow/hooks/eco.tcl $(eco_hooks_$*))
+	$(call stamp,flow/hooks/eco.tcl $(eco_hooks_$*),ECO_REPAIR=$(ECO_REPAIR))
 
 # FLOORPLAN SCRIPTS
 # The generator runs every time; a script it writes is replaced only when its
@@ -173,8 +173,11 @@ $(call results,%)/5_4_routed.odb: $(call results,%)/5_1_grt.odb
 # (flow/constraints/eco_port_hold.sdc).
 eco_hooks_fcs_sched := flow/constraints/eco_port_hold.sdc
 eco_args_fcs_sched := FCS_ECO_HOLD_SDC=$(CURDIR)/flow/constraints/eco_port_hold.sdc
+# ECO_REPAIR=0 leaves the repair out, so that a run short of time goes on to
+# GDS and sign-off with its misses (FLW-0925 in the stage's log).
+ECO_REPAIR ?= 1
 $(call results,%)/5_5_eco.odb: $(call results,%)/5_4_routed.odb $(STAMPS)/%.eco
-	$(call ORFS,$*) NUM_CORES=$(route_cores_$*) $(eco_args_$*) \
+	$(call ORFS,$*) NUM_CORES=$(route_cores_$*) $(eco_args_$*) FCS_ECO_REPAIR=$(ECO_REPAIR) \
 	  RUN_SCRIPT=$(CURDIR)/flow/hooks/eco.tcl RUN_LOG_NAME_STEM=5_5_eco run
 	cp $@ $(call results,$*)/5_route.odb
 	cp $(call results,$*)/5_5_eco.sdc $(call results,$*)/5_route.sdc

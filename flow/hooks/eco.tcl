@@ -29,6 +29,16 @@ if {$setup_wns >= 0 && $hold_wns >= 0} {
   orfs_write_db $::env(RESULTS_DIR)/5_5_eco.odb
   return
 }
+# A run may leave the repair out (FCS_ECO_REPAIR = 0, from make's ECO_REPAIR),
+# when the full detailed route that it costs does not fit the time at hand:
+# the database then goes on with its misses, which the final report and the
+# sign-off run show.
+if {[env_var_equals FCS_ECO_REPAIR 0]} {
+  utl::warn FLW 925 [format "ECO: repair left out (FCS_ECO_REPAIR = 0) with setup %.1f ps and hold %.1f ps\
+    on the routed extraction; the database goes on unchanged." [expr {$setup_wns * 1e12}] [expr {$hold_wns * 1e12}]]
+  orfs_write_db $::env(RESULTS_DIR)/5_5_eco.odb
+  return
+}
 
 # CELLS AND NETS BEFORE
 set placed {}
