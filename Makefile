@@ -57,7 +57,7 @@ $(STAMPS)/%.yosys: FORCE
 	$(call stamp,$(rtl_$*) $(call synth_config,$*))
 
 $(STAMPS)/%.constraints: FORCE
-	$(call stamp,flow/constraints/$*_func.sdc flow/constraints/flow_scan.sdc)
+	$(call stamp,flow/constraints/$*_func.sdc flow/constraints/flow_scan.sdc flow/constraints/flow_place.sdc)
 
 $(STAMPS)/%.floorplan: FORCE
 	$(call stamp,$(call layout_config,$*) $(floorplan_hooks) $(if $(filter fcs_top,$*),$(sensor_views)))
@@ -94,12 +94,14 @@ $(FLOORPLANS)/%/pins.tcl $(FLOORPLANS)/%/macros.tcl $(FLOORPLANS)/%/pdn.tcl: $(F
 
 # SYNTHESIS
 # A change of constraints alone reloads the netlist without synthesising it again.
-# The flow's constraints are the functional ones with scan_en left free.
+# The flow's constraints are the functional ones with scan_en left free, and
+# test_mode held until the tree (flow/constraints/flow_place.sdc).
 $(call results,%)/1_2_yosys.v: $(STAMPS)/%.yosys | $(FLOORPLANS)/%/area.mk
 	$(call ORFS,$*) do-yosys-canonicalize do-yosys
 
 $(call results,%)/1_synth.odb: $(call results,%)/1_2_yosys.v $(STAMPS)/%.constraints
-	cat flow/constraints/$*_func.sdc flow/constraints/flow_scan.sdc > $(call results,$*)/1_2_yosys.sdc
+	cat flow/constraints/$*_func.sdc flow/constraints/flow_scan.sdc flow/constraints/flow_place.sdc \
+	  > $(call results,$*)/1_2_yosys.sdc
 	$(call ORFS,$*) do-1_synth
 
 # The top reads the partitions as blocks. Yosys gives each black-box instance

@@ -10,7 +10,9 @@
 #   unbuffered, since repair skips a net under case analysis: 4,626.7 ps of
 #   slew in the slice (L9) and 4,300.6 ps at the routed scheduler's gates
 #   (S8e), against the cells' limit of 320 ps. Here it is free, so that it
-#   is buffered, and the gates' enable checks see it.
+#   is buffered, and the gates' enable checks see it. Through placement it
+#   is held again (flow/constraints/flow_place.sdc), and the tree stage
+#   buffers it where the gates stand.
 # Both are static in functional use, and sign-off holds them by case
 # analysis in each mode, so neither is timed as data there; scan_en has
 # 2.75 ns in the shift mode. Their own setup budget in the flow is therefore

@@ -16,6 +16,7 @@ foreach query $queries {
 set failed [catch {
   read_sdc $::env(FCS_SDC)
   read_sdc $::env(FCS_ROOT)/flow/constraints/flow_scan.sdc
+  read_sdc $::env(FCS_ROOT)/flow/constraints/flow_place.sdc
 } message]
 foreach query $queries {
   rename ::$query {}

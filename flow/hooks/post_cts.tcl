@@ -86,6 +86,9 @@ if {[file exists $level_constraints]} {
 }
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+# The constraints free test_mode here, so its net is buffered now, where the
+# clock gates stand (flow/constraints/flow_place.sdc).
+repair_design
 repair_timing_helper
 detailed_placement
 check_placement -verbose

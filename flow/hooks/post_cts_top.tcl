@@ -183,6 +183,9 @@ read_sdc $::env(FCS_ROOT)/flow/constraints/flow_scan.sdc
 read_sdc $::env(FCS_ROOT)/flow/constraints/fcs_top_flow.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+# The constraints free test_mode here, so its net is buffered now, where the
+# clock gates stand (flow/constraints/flow_place.sdc).
+repair_design
 repair_timing_helper
 detailed_placement -max_displacement {150 50}
 check_placement -verbose
