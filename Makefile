@@ -134,15 +134,16 @@ $(call results,%)/3_place.odb: $(call results,%)/3_5_place_dp.odb $(STAMPS)/%.sc
 
 # CLOCK TREE, ROUTING, GDS
 # Routing runs on a fixed thread count a level, so that it repeats exactly.
-# The partitions' routers need about 17 GB (slice) and 36 GB (scheduler, 12 threads), so
+# The partitions' routers need about 17 GB (slice) and 36 GB (scheduler), so
 # on a machine of 48 GB they run one after the other: run make signoff
 # without -j.
-route_cores_fcs_ledger := 8
+route_cores_fcs_ledger := 12
 route_cores_fcs_sched := 12
 route_cores_fcs_top := 8
 
 # The slice's clock gates whose registers lie far apart are split by
-# location before its tree (flow/hooks/pre_cts_slice.tcl).
+# location before its tree, and small gated nets get none
+# (flow/hooks/pre_cts_slice.tcl).
 cts_hooks_fcs_ledger := flow/hooks/pre_cts_slice.tcl
 cts_args_fcs_ledger := PRE_CTS_TCL=$(CURDIR)/flow/hooks/pre_cts_slice.tcl
 

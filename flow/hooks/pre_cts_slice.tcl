@@ -1,5 +1,5 @@
 # Clock-tree preparation of the slice: the partitions' common steps, then
-# clock gates split by location.
+# clock gates split by location, and small gated nets left without a tree.
 source $::env(FCS_HOOKS)/pre_cts.tcl
 
 # CLOCK GATES SPLIT BY LOCATION
@@ -159,3 +159,61 @@ foreach inst [$block getInsts] {
 global_connect
 detailed_placement
 utl::info FLW 917 "Clock tree: $fcs_split_count clock gates split by location into $fcs_clone_count more copies."
+
+# SMALL GATED NETS WITHOUT A TREE
+# With a tree under every gate (L11), the slice had 2,498 clock nets, 1,068
+# of them with the double-spacing rule, and the detailed router's first pass
+# left 26,320 violations, mostly on M2 and M3 among those nets. A gate that
+# clocks at most 16 registers within 40 um (x plus y) now drives them itself
+# as ICGx5, and the tree is built on the clock port and the larger gated nets
+# only (clock_tree_synthesis -clk_nets). In the trial (L13) this left 1,317
+# clock nets, 287 with the rule, and the first pass 18,609 violations in
+# under half the processor time; the registers' clock-pin slew by placement
+# estimate was 54.2 ps at the typical corner. The tree builder does not
+# balance gated branches that it is given this way, so hold repair after the
+# tree inserted more buffers (916 against 632).
+set fcs_small_sinks 16
+set fcs_small_span 40000
+set fcs_small_master ICGx5_ASAP7_75t_R
+set fcs_tree_nets [list [[[$block findBTerm clk] getNet] getName]]
+set fcs_small_count 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [$inst findITerm GCLK]
+  set net [$output getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $output} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] == 0} {
+    continue
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set span [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+  if {[llength $xs] <= $fcs_small_sinks && $span <= $fcs_small_span} {
+    $inst swapMaster [[ord::get_db] findMaster $fcs_small_master]
+    incr fcs_small_count
+  } else {
+    lappend fcs_tree_nets [$net getName]
+  }
+}
+detailed_placement
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUF_LIST) \
+  -clk_nets [join $fcs_tree_nets " "]]
+utl::info FLW 926 "Clock tree: [llength $fcs_tree_nets] clock nets get a tree,\
+  $fcs_small_count small gated nets none ($fcs_small_master)."
