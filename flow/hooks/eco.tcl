@@ -29,13 +29,17 @@ set hold_wns [sta::worst_slack_cmd min]
 # the database then goes on with its misses, which the final report and the
 # sign-off run show. The stage runs as a script of its own, not inside a
 # procedure, so each case is a branch rather than a return.
+# Extraction rebuilds each net's wire in order and drops the router's
+# min-area patches: S9h's database written after it lost all 153,902 and its
+# GDS broke V1.M2.EN.2 at nearly every stacked via. A database that goes on
+# unchanged is therefore the routed stage's file.
 if {$setup_wns >= 0 && $hold_wns >= 0} {
   utl::info FLW 912 "ECO: setup and hold are met on the routed extraction; the database goes on unchanged."
-  orfs_write_db $::env(RESULTS_DIR)/5_5_eco.odb
+  file copy -force $::env(RESULTS_DIR)/5_4_routed.odb $::env(RESULTS_DIR)/5_5_eco.odb
 } elseif {[env_var_equals FCS_ECO_REPAIR 0]} {
   utl::warn FLW 925 [format "ECO: repair left out (FCS_ECO_REPAIR = 0) with setup %.1f ps and hold %.1f ps\
     on the routed extraction; the database goes on unchanged." [expr {$setup_wns * 1e12}] [expr {$hold_wns * 1e12}]]
-  orfs_write_db $::env(RESULTS_DIR)/5_5_eco.odb
+  file copy -force $::env(RESULTS_DIR)/5_4_routed.odb $::env(RESULTS_DIR)/5_5_eco.odb
 } else {
   # CELLS AND NETS BEFORE
   set placed {}
