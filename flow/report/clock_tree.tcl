@@ -8,14 +8,20 @@ source /opt/signoff/sdc.tcl
 # Registers that capture from an input port or launch to an output port,
 # through logic only.
 set port_registers {}
-foreach pin [all_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] {
-  dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
-}
-foreach pin [all_fanin -to [all_outputs] -startpoints_only -flat] {
-  if {[get_property $pin direction] ne "input"} {
-    continue
+# Resets and test ports reach nearly every register and are left out, as
+# are the ports themselves among the end and start points.
+set data_inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs -no_clocks] {get_name $port}] \
+  {^(rst_n|s_axil_aresetn|scan_en|test_mode|scan_in.*)$}]
+set data_outputs [lsearch -all -inline -not -regexp [lmap port [all_outputs] {get_name $port}] {^scan_out.*$}]
+foreach pin [get_fanout -from [get_ports $data_inputs] -endpoints_only -flat] {
+  if {![sta::Pin_is_top_level_port $pin]} {
+    dict set port_registers [get_full_name [$pin instance]] 1
   }
-  dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+}
+foreach pin [get_fanin -to [get_ports $data_outputs] -startpoints_only -flat] {
+  if {![sta::Pin_is_top_level_port $pin] && [get_property $pin direction] eq "input"} {
+    dict set port_registers [get_full_name [$pin instance]] 1
+  }
 }
 
 proc summary {times} {
