@@ -183,6 +183,19 @@ module fcs_tb;
     sb = new(64'(seed));
   end
 
+  // DESIGN ASSERTIONS
+  // The reset registers of the top and of each partition power up at random,
+  // so a partition can see rst_n high over random state at its first edges.
+  // Assertions are held off until the ninth edge, well inside the first
+  // reset, and stay on through every later one. Verilator 5.046 rejects
+  // assertion control inside a class and ignores a scope argument.
+  initial begin
+    $assertoff;
+    repeat (9) @(posedge clk);
+    @(negedge clk);
+    $asserton;
+  end
+
   always @(posedge clk) begin
     cycle <= cycle + 1;
     sb.tick();
