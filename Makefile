@@ -188,8 +188,15 @@ $(call results,%)/5_5_eco.odb: $(call results,%)/5_4_routed.odb $(STAMPS)/%.eco
 $(call results,%)/6_final.odb: $(call results,%)/5_5_eco.odb
 	$(call ORFS,$*) NUM_CORES=$(route_cores_$*) do-finish
 
+# The kit's memories have no layout; the platform lets only its fakeram
+# cells stand empty, and the slice's register file is a fakeregfile. The
+# top's stream takes in the partitions' own, and the sensor is a black box.
+gds_args_fcs_top := ADDITIONAL_GDS='$(call results,fcs_sched)/6_final.gds $(call results,fcs_ledger)/6_final.gds' \
+	GDS_ALLOW_EMPTY='fake(ram|regfile).*|thermal_sensor'
+$(call results,fcs_top)/6_final.gds: $(foreach p,$(PARTITIONS),$(call results,$(p))/6_final.gds)
+
 $(call results,%)/6_final.gds: $(call results,%)/6_final.odb
-	$(call ORFS,$*) do-gds
+	$(call ORFS,$*) GDS_ALLOW_EMPTY='fake(ram|regfile).*' $(gds_args_$*) do-gds
 
 # CLOCK TREE REPORT
 # Insertion delay and skew at every register and at the port registers, and
