@@ -1,0 +1,19 @@
+name,figure,value
+fcs_sched,bench_audit_latency_cycles,9
+fcs_sched,bench_dead_remote_grants_per_kcycle,1000
+fcs_sched,bench_grants_per_kcycle,1000
+fcs_sched,bench_one_credit_grants_per_kcycle,1000
+fcs_sched,bench_one_slice_grants_per_kcycle,1000
+fcs_sched,bench_window_grants_per_kcycle,1000
+fcs_sched,cell_area_um2,12988.5
+fcs_sched,core_area_um2,31352.8
+fcs_sched,die_area_um2,32178.6
+fcs_sched,excepted_endpoints,0
+fcs_sched,exceptions,4
+fcs_sched,hold_slack_ns,0.004044
+fcs_sched,period_ns,1.024
+fcs_sched,power_mw,49.8357
+fcs_sched,setup_slack_ns,-0.024267
+fcs_sched,synth_cells,76061
+fcs_sched,timed_endpoints,59404
+fcs_sched,wire_length_um,720223
