@@ -109,3 +109,14 @@ reason = "lockup latches where a scan chain moves to another clock net, open whi
 what = "unread_input"
 names = ["reg_address[0]", "reg_address[1]"]
 reason = "the register bus carries byte addresses of 32-bit registers, whose bits [1:0] are ignored (interface, Top ports: s_axil_awaddr)"
+
+# SLICE REGISTER WIDTHS
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no slice register field reaches above bit 15 of the write data: AUDIT_TIMEOUT [15:0], ECC_INVERT [6:0], LEDGER_SELECT [10:0], REMOTE_SELECT [5:0] (interface, Registers: slice registers)"
+
+[[allow]]
+what = "constant_output"
+names = ["reg_rdata[29]", "reg_rdata[30]"]
+reason = "REMOTE_STATE [31:24] counts window entries held, at most 7 in flight, 7 waiting and 2 reissue slots, so its bits 5 and 6 stay 0, and no other slice register drives bits 29 and 30 (interface, Registers: slice registers)"

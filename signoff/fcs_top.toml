@@ -84,3 +84,9 @@ reason = "every flop becomes a scan flop after the floorplan and the chains are 
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain moves to another clock net, open while the launching clock is low"
+
+# WORD ADDRESSES
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "the register bus carries byte addresses of 32-bit registers, whose bits [1:0] are ignored (interface, Top ports: s_axil_awaddr)"

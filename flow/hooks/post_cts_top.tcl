@@ -110,7 +110,9 @@ proc fcs_delay_loads {net_name keep name test} {
     set buffer [odb::dbInst_create $block $master ${name}_$count]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    set delayed [odb::dbNet_create $block ${name}_$count]
+    # A module's cells and nets share one name space in Verilog: the net
+    # takes its own suffix, or the written netlist names each twice.
+    set delayed [odb::dbNet_create $block ${name}_${count}_net]
     $delayed setSigType CLOCK
     [$buffer findITerm A] connect $net
     foreach iterm $loads {
@@ -118,7 +120,7 @@ proc fcs_delay_loads {net_name keep name test} {
       $iterm connect $delayed
     }
     [$buffer findITerm Y] connect $delayed
-    set net_name ${name}_$count
+    set net_name ${name}_${count}_net
     incr count
     detailed_placement -max_displacement {150 50}
     estimate_parasitics -placement
