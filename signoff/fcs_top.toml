@@ -90,3 +90,13 @@ reason = "lockup latches where a scan chain moves to another clock net, open whi
 what = "unread_input"
 names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
 reason = "the register bus carries byte addresses of 32-bit registers, whose bits [1:0] are ignored (interface, Top ports: s_axil_awaddr)"
+
+# CONSTANT SLICE READ-DATA BITS
+# Bits 29 and 30 of each slice's read data are constant 0 (the slice's
+# constant_output entry), so its view has no clock arc for them and they
+# read as asynchronous here.
+[[crossing]]
+scheme = "static"
+from = ["u_ledger*.reg_rdata[29]", "u_ledger*.reg_rdata[30]"]
+to = ["u_register_file.response_rdata[29]", "u_register_file.response_rdata[30]"]
+reason = "constant 0 in every slice: REMOTE_STATE [31:24] counts at most 16 held entries, so its bits 5 and 6 never rise, and no other slice register drives bits 29 and 30 (interface, Registers: slice registers)"

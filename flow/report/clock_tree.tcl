@@ -64,7 +64,8 @@ foreach inst [[ord::get_db_block] getInsts] {
     continue
   }
   foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getName] ni {clk clock}} {
+    # The register files clock their write and read ports apart.
+    if {[[$iterm getMTerm] getName] ni {clk clock wclk rclk}} {
       continue
     }
     set pin [lindex [get_pins [$inst getName]/[[$iterm getMTerm] getName]] 0]
