@@ -587,25 +587,28 @@ all of this, which the stated function cannot meet. We neither pad nor cut
 function to reach either figure.
 
 The floorplan generator (``flow/floorplan/generate.py``) derives the outlines
-from the cell areas above. The die is 423.9 x 265.7 um (1.6:1, 112,600 um2),
-with a 2.16 um margin inside the die edge. The plan's die of 325 x 203 um came
-from the estimates and is replaced.
+from the cell areas above. The partitions are sized for a 1.6:1 die with a
+2.16 um margin inside the die edge. Around them the top keeps a band of rows
+4.32 um wide for the port buffers, because every port that switches needs
+one and no row fits in the 2.16 um margin alone. The die is therefore 432.6
+x 274.3 um (1.58:1, 118,660 um2). The plan's die of 325 x 203 um came from
+the estimates and is replaced.
 
 - ``u_sched`` (123.1 x 261.4 um) stands along the west edge at full height
-  (x 2.2 to 125.3), so its receive and transmit pins face the MAC pins and
+  (x 6.5 to 129.6), so its receive and transmit pins face the MAC pins and
   its north edge meets the port-ready pins.
 - A 10 um channel, then the slices (138.2 x 101.5 um each) in two columns
-  (x 135.2 to 273.5 and 283.4 to 421.6) with a 10 um channel between them:
+  (x 139.5 to 277.8 and 287.7 to 426.0) with a 10 um channel between them:
   ``u_ledger0`` south-west, ``u_ledger1`` north-west, ``u_ledger2``
   south-east, ``u_ledger3`` north-east. The north pair is mirrored about the
   x axis, so that every slice's pins face the band.
-- The central band runs from y 103.7 to 162.0 across both columns. It holds
+- The central band runs from y 108.0 to 166.3 across both columns. It holds
   the top's own logic (router, registers, counters, sensor interface) and the
   sensor. It is lightly used, because it must be tall enough for the sensor
   and its halo at the sensor's given height.
 - ``thermal_sensor`` is centred at 40% of the width and 55% of the height
-  (169.5, 146.1 um). With its 4 um halo it covers x 155.5 to 183.5 and y 132.1
-  to 160.1, so the halo stays 1.9 um inside the band's north edge. It has
+  (173.0, 150.9 um). With its 4 um halo it covers x 159.0 to 187.0 and y 136.9
+  to 164.9, so the halo stays 1.4 um inside the band's north edge. It has
   routing blockages on M1 to M5. The scheduler-to-slice buses pass it on M1
   to M5 around the halo, or over it on M6 and M7.
 - Every other top channel is at most 10 um wide. The AXI4-Lite, ``axil_clken``,
@@ -621,7 +624,7 @@ are offset so that one feed of each lands on the straps over the sensor.
 RTL freeze
 ----------
 
-The RTL is frozen at commit fd1339b, together with the die outline above
+The RTL is frozen at commit fd1339b, together with the die outline of that time
 (423.92 x 265.68 um, 1.596:1) and the partition outlines (slice 138.24 x
 101.52 um, scheduler 123.12 x 261.36 um). The last change before the freeze
 came from the first placed top: the scheduler's ``rx_tvalid`` pin reached the
@@ -638,6 +641,12 @@ with the same timing at the die pins (commit 48efb84), and its ``rst_n`` has
 a budget of its own. The scheduler's layout was redone from synthesis; the
 slices' RTL is unchanged. A later change of function goes in as an ECO on the
 frozen layouts.
+
+The die outline changed once after the freeze, from the first sign-off run
+at the top: its 376 ports met the partitions' pins without a buffer, which
+sign-off's electrical check fails. The top now has the 4.32 um band of rows
+described above (432.56 x 274.32 um, 1.577:1). The partition outlines and
+the RTL are unchanged.
 
 Partition timing budgets
 ------------------------

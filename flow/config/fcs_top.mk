@@ -63,7 +63,6 @@ export POST_CTS_TCL = $(FCS_HOOKS)/post_cts_top.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FCS_HOOKS)/pre_grt_top.tcl
 
 # PORTS
-# The scheduler's MAC and port-ready pins face the die's pins across a margin
-# without rows, so a port buffer would sit in the channel east of the
-# scheduler, 250 um of wire there and back. The ports join the pins directly.
-export DONT_BUFFER_PORTS = 1
+# Every port that switches has a buffer (sign-off's electrical check). The
+# floorplan keeps a band of rows between the die edge and the partitions for
+# them (flow/floorplan/generate.py, PORT_BAND).

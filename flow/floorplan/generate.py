@@ -38,6 +38,11 @@ ASPECT = 1.6
 DIE_MARGIN = 2.16                   # die edge to the partitions
 BLOCK_MARGIN = 1.08                 # partition die edge to its core
 CHANNEL = 10.0
+# At the top, a band of rows between the die edge and the partitions holds the
+# port buffers: T10's ports joined the partitions' pins directly, since no row
+# lay within the 2.16 um margin, and sign-off's electrical check failed 376
+# ports without a buffer. The partitions' outlines do not depend on it.
+PORT_BAND = 4.32
 SENSOR_AT = (0.40, 0.55)
 SENSOR_SIZE = (20.0, 20.0)
 SENSOR_HALO = 4.0
@@ -283,18 +288,19 @@ def sched_plan(sizes):
 
 # TOP
 def top_plan(sizes, sched_pins):
-    die = sizes["fcs_top"]
-    core = (DIE_MARGIN / 2, DIE_MARGIN / 2, die[0] - DIE_MARGIN / 2, die[1] - DIE_MARGIN / 2)
+    margin = DIE_MARGIN + PORT_BAND
+    die = (round(sizes["fcs_top"][0] + 2 * PORT_BAND, 4), round(sizes["fcs_top"][1] + 2 * PORT_BAND, 4))
+    core = (DIE_MARGIN / 2, DIE_MARGIN / 2, round(die[0] - DIE_MARGIN / 2, 4), round(die[1] - DIE_MARGIN / 2, 4))
     sched = sizes["fcs_sched"]
     ledger = sizes["fcs_ledger"]
-    west_column = snap_down(DIE_MARGIN + sched[0] + CHANNEL, SITE * 2)
+    west_column = snap_down(margin + sched[0] + CHANNEL, SITE * 2)
     east_column = snap_down(west_column + ledger[0] + CHANNEL, SITE * 2)
-    north_row = die[1] - DIE_MARGIN - ledger[1]
+    north_row = round(die[1] - margin - ledger[1], 4)
     blocks = [
-        ("u_sched", DIE_MARGIN, DIE_MARGIN, "R0"),
-        ("u_ledger0", west_column, DIE_MARGIN, "R0"),
+        ("u_sched", margin, margin, "R0"),
+        ("u_ledger0", west_column, margin, "R0"),
         ("u_ledger1", west_column, north_row, "MX"),
-        ("u_ledger2", east_column, DIE_MARGIN, "R0"),
+        ("u_ledger2", east_column, margin, "R0"),
         ("u_ledger3", east_column, north_row, "MX"),
     ]
     centre = (die[0] * SENSOR_AT[0], die[1] * SENSOR_AT[1])
@@ -309,11 +315,11 @@ def top_plan(sizes, sched_pins):
     for name, along in west:
         for old, new in rename.items():
             if name.startswith(old):
-                placed.append((new + name[len(old):], "M4", round(along + DIE_MARGIN, 4), 0.0, "west"))
+                placed.append((new + name[len(old):], "M4", round(along + margin, 4), 0.0, "west"))
                 break
     for name, along in north:
         placed.append((rename["port_ready"] + name[len("port_ready"):], "M5",
-                       round(along + DIE_MARGIN, 4), die[1], "north"))
+                       round(along + margin, 4), die[1], "north"))
 
     # AXI4-Lite, phase, interrupt, clock and reset on the south edge at the
     # channel between the slice columns, where the clock unit sits.
@@ -324,7 +330,7 @@ def top_plan(sizes, sched_pins):
 
     # Test pins on the east edge, level with the band.
     test = bits(module, ["scan_en", "test_mode", "scan_in", "scan_out"])
-    band = (DIE_MARGIN + ledger[1], north_row)
+    band = (margin + ledger[1], north_row)
     placed += edge_pins("east", "M4", test, band[0] + 1.0, band[1] - 1.0, die)
     return die, core, blocks, sensor, band, placed
 
