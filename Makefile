@@ -75,7 +75,7 @@ $(STAMPS)/%.grt: FORCE
 	$(call stamp,$(grt_hooks_$*))
 
 $(STAMPS)/%.eco: FORCE
-	$(call stamp,flow/hooks/eco.tcl $(eco_hooks_$*),ECO_REPAIR=$(ECO_REPAIR))
+	$(call stamp,flow/hooks/eco.tcl flow/hooks/eco_extract.tcl $(eco_hooks_$*),ECO_REPAIR=$(ECO_REPAIR))
 
 # FLOORPLAN SCRIPTS
 # The generator runs every time; a script it writes is replaced only when its
@@ -160,18 +160,33 @@ grt_args_fcs_sched := PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/hooks/pre_grt_port_hol
 	POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/hooks/post_grt_port_hold.tcl
 $(call results,fcs_sched)/5_1_grt.odb: $(STAMPS)/fcs_sched.grt
 
+# The top's hold between clk and clk_axil, and at its AXI4-Lite inputs in the
+# shift mode, is repaired after global route in one session a corner
+# (flow/hooks/hold_corner.tcl), since a session with both corners loaded
+# gives clk_axil the slow corner's latency at the fast one.
+grt_hooks_fcs_top := flow/hooks/hold_corner.tcl flow/constraints/fcs_top_hold.sdc flow/hooks/pre_grt_top.tcl
+$(call results,fcs_top)/5_1_grt.odb: $(STAMPS)/fcs_top.grt
+define hold_corners
+	for corner in slow fast; do \
+	  $(call ORFS,$(1)) NUM_CORES=$(route_cores_$(1)) CORNERS=$$corner \
+	    RUN_SCRIPT=$(CURDIR)/flow/hooks/hold_corner.tcl RUN_LOG_NAME_STEM=5_1_hold_$$corner run || exit 1; \
+	  cp $(call results,$(1))/5_1_hold_$$corner.odb $(call results,$(1))/5_1_grt.odb; \
+	done
+endef
+
 $(call results,%)/5_1_grt.odb: $(call results,%)/4_cts.odb
 	$(call ORFS,$*) NUM_CORES=$(route_cores_$*) $(grt_args_$*) do-5_1_grt
+	$(if $(filter fcs_top,$*),$(call hold_corners,$*))
 
 $(call results,%)/5_4_routed.odb: $(call results,%)/5_1_grt.odb
 	$(call ORFS,$*) NUM_CORES=$(route_cores_$*) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(call results,$*)/5_route.odb $@
 
 # ECO
-# The last setup and hold misses are repaired on the routed database with its
-# own extraction; the router then routes every signal net again, so a
-# database that meets setup and hold goes on unchanged. The result stands in
-# for 5_route.odb, which the final stages read.
+# The last setup, hold and slew misses are repaired on the routed database
+# with its own extraction, and the router mends the nets that repair touched.
+# A database that meets setup and hold goes on unchanged. The result stands
+# in for 5_route.odb, which the final stages read.
 # The scheduler's die-facing inputs take more hold in its ECO repair
 # (flow/constraints/eco_port_hold.sdc).
 eco_hooks_fcs_sched := flow/constraints/eco_port_hold.sdc
@@ -180,6 +195,7 @@ eco_args_fcs_sched := FCS_ECO_HOLD_SDC=$(CURDIR)/flow/constraints/eco_port_hold.
 # GDS and sign-off with its misses (FLW-0925 in the stage's log).
 ECO_REPAIR ?= 1
 $(call results,%)/5_5_eco.odb: $(call results,%)/5_4_routed.odb $(STAMPS)/%.eco
+	$(call ORFS,$*) RUN_SCRIPT=$(CURDIR)/flow/hooks/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_extract run
 	$(call ORFS,$*) NUM_CORES=$(route_cores_$*) $(eco_args_$*) FCS_ECO_REPAIR=$(ECO_REPAIR) \
 	  RUN_SCRIPT=$(CURDIR)/flow/hooks/eco.tcl RUN_LOG_NAME_STEM=5_5_eco run
 	cp $@ $(call results,$*)/5_route.odb

@@ -7,21 +7,20 @@ set block [ord::get_db_block]
 orfs_write_sdc $::env(RESULTS_DIR)/5_5_eco.sdc
 
 # PARASITICS
-# Repair reads the routed database's own extraction. A net that repair
-# changes has none until it is routed again, so the margins below cover it.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_routed.spef
+# Repair reads the routed database's own extraction, written by the stage's
+# first session (flow/hooks/eco_extract.tcl). A net that repair changes has
+# none until it is routed again, so the margins below cover it.
 read_spef $::env(RESULTS_DIR)/5_4_routed.spef
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
 
-# The router cannot route a few nets alone: on a routed database it routes
-# every net again from its guide, and with the old wires left in place the
-# routed trial top (T8) stood at 294,167 markers at 60% of the first pass. A
-# repair therefore costs a full detailed route, and a database that meets
-# setup and hold on its own extraction goes on unchanged.
+# A repair keeps every routed wire but those of the nets whose cells it
+# added, resized or moved, and the router then mends only those. Until L15
+# the stage destroyed every wire and routed globally afresh, and each repair
+# cost a full detailed route (2 h 20 min for the slice, about 5 h for the
+# scheduler); a database that meets setup and hold on its own extraction
+# goes on unchanged.
 set setup_wns [sta::worst_slack_cmd max]
 set hold_wns [sta::worst_slack_cmd min]
 # A run may leave the repair out (FCS_ECO_REPAIR = 0, from make's ECO_REPAIR),
@@ -29,10 +28,7 @@ set hold_wns [sta::worst_slack_cmd min]
 # the database then goes on with its misses, which the final report and the
 # sign-off run show. The stage runs as a script of its own, not inside a
 # procedure, so each case is a branch rather than a return.
-# Extraction rebuilds each net's wire in order and drops the router's
-# min-area patches: S9h's database written after it lost all 153,902 and its
-# GDS broke V1.M2.EN.2 at nearly every stacked via. A database that goes on
-# unchanged is therefore the routed stage's file.
+# A database that goes on unchanged is the routed stage's file.
 if {$setup_wns >= 0 && $hold_wns >= 0} {
   utl::info FLW 912 "ECO: setup and hold are met on the routed extraction; the database goes on unchanged."
   file copy -force $::env(RESULTS_DIR)/5_4_routed.odb $::env(RESULTS_DIR)/5_5_eco.odb
@@ -41,44 +37,20 @@ if {$setup_wns >= 0 && $hold_wns >= 0} {
     on the routed extraction; the database goes on unchanged." [expr {$setup_wns * 1e12}] [expr {$hold_wns * 1e12}]]
   file copy -force $::env(RESULTS_DIR)/5_4_routed.odb $::env(RESULTS_DIR)/5_5_eco.odb
 } else {
-  # CELLS AND NETS BEFORE
+  # CELLS BEFORE
   set placed {}
   foreach inst [$block getInsts] {
     dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   }
 
-  # GLOBAL ROUTE AGAIN
-  # Repair reads the global routes of the nets it changes. Those that the
-  # routed database keeps can be incomplete: on the routed scheduler (S8)
-  # repair stopped at once with RSZ-0074, a net whose route reached one of its
-  # two pins. Every signal net is routed again in any case, so each loses its
-  # wires now and the stage routes globally afresh; the extracted parasitics
-  # read above stay with the nets that repair leaves alone.
-  remove_fillers
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  set access_args {}
-  append_env_var access_args dbProcessNode -db_process_node 1
-  append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-  append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-  pin_access {*}$access_args
-  global_route {*}$::env(GLOBAL_ROUTE_ARGS)
-
-  # Destroying a net's wires drops its parasitics too: in the first such run
-  # repair then read wire-load estimates (EST-0027), saw hold at -56.8 ps on
-  # memory inputs that the extraction gave +1.2 ps or more, and added 332 hold
-  # buffers. Repair estimates the nets it changes from the global routes, and
-  # every other net takes its extracted parasitics again.
-  estimate_parasitics -global_routing
-  read_spef $::env(RESULTS_DIR)/5_4_routed.spef
-  utl::info FLW 922 [format "ECO: before repair, setup %.1f ps, hold %.1f ps." \
-    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
-
   # REPAIR
+  # Nets that repair changes are estimated from placement; every other net
+  # keeps the extraction read above.
+  remove_fillers
+  estimate_parasitics -placement
+  read_spef $::env(RESULTS_DIR)/5_4_routed.spef
   global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 5 -repair_tns 100
   # A level may give some inputs more hold for this repair (FCS_ECO_HOLD_SDC);
   # the stage's constraints, written above, keep the budgets.
@@ -114,17 +86,31 @@ if {$setup_wns >= 0 && $hold_wns >= 0} {
   }
   check_placement -verbose
 
-  # CHANGES
-  # Global route brings the guides of the nets that repair changed up to date.
+  # TOUCHED NETS
+  # Every net on a new, resized or moved cell loses its wires, so that the
+  # router connects it again from its new guide.
+  set touched {}
   set changed 0
   foreach inst [$block getInsts] {
-    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
     set name [$inst getName]
-    if {![dict exists $placed $name] || [dict get $placed $name] ne $now} {
-      incr changed
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[dict exists $placed $name] && [dict get $placed $name] eq $now} {
+      continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
     }
   }
-  utl::info FLW 910 "ECO: $changed cells new, resized or moved; every signal net is routed again."
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  utl::info FLW 910 "ECO: $changed cells new, resized or moved; [dict size $touched] nets are routed again."
   global_route -end_incremental
 
   # ROUTING
