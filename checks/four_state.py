@@ -17,7 +17,7 @@ MACRO_MODELS = sorted((ROOT / "views").glob("*.sv")) + [ROOT / "views/thermal_se
 PERIOD_NS = 1.024
 RESET_CYCLES = 4                   # the shortest reset the specification allows, in its own clock
 CHECK_CYCLES = 600                 # past INIT_CYCLES, so the idle state after the memory clear is seen
-TIMEOUT_SECONDS = 90
+TIMEOUT_SECONDS = 300             # the top ran past 90 s in CI beside a 12-thread route
 
 # CONTROL OUTPUTS
 # Left out: data qualified by a valid or done (tdata, sequences, locals,
