@@ -183,10 +183,10 @@ $(call results,%)/5_4_routed.odb: $(call results,%)/5_1_grt.odb
 	cp $(call results,$*)/5_route.odb $@
 
 # ECO
-# The last setup, hold and slew misses are repaired on the routed database
-# with its own extraction, and the router mends the nets that repair touched.
-# A database that meets setup and hold goes on unchanged. The result stands
-# in for 5_route.odb, which the final stages read.
+# The last setup and hold misses are repaired on the routed database with its
+# own extraction, written in a session of its own; the router then routes
+# every signal net again, so a database that meets setup and hold goes on
+# unchanged. The result stands in for 5_route.odb, which the final stages read.
 # The scheduler's die-facing inputs take more hold in its ECO repair
 # (flow/constraints/eco_port_hold.sdc).
 eco_hooks_fcs_sched := flow/constraints/eco_port_hold.sdc

@@ -15,12 +15,14 @@ report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
 
-# A repair keeps every routed wire but those of the nets whose cells it
-# added, resized or moved, and the router then mends only those. Until L15
-# the stage destroyed every wire and routed globally afresh, and each repair
-# cost a full detailed route (2 h 20 min for the slice, about 5 h for the
-# scheduler); a database that meets setup and hold on its own extraction
-# goes on unchanged.
+# The router cannot route a few nets alone: on a routed database it routes
+# every net again from its guide, and with the old wires left in place the
+# routed trial top (T8) stood at 294,167 markers at 60% of the first pass.
+# Keeping the other nets' wires and routing only the touched ones stopped
+# in the third pass on a pin without access (DRT-1231, L15), and at the top
+# repair stopped on the loaded global routes (GRT-0703, T12). A repair
+# therefore costs a full detailed route, and a database that meets setup and
+# hold on its own extraction goes on unchanged.
 set setup_wns [sta::worst_slack_cmd max]
 set hold_wns [sta::worst_slack_cmd min]
 # A run may leave the repair out (FCS_ECO_REPAIR = 0, from make's ECO_REPAIR),
@@ -37,20 +39,44 @@ if {$setup_wns >= 0 && $hold_wns >= 0} {
     on the routed extraction; the database goes on unchanged." [expr {$setup_wns * 1e12}] [expr {$hold_wns * 1e12}]]
   file copy -force $::env(RESULTS_DIR)/5_4_routed.odb $::env(RESULTS_DIR)/5_5_eco.odb
 } else {
-  # CELLS BEFORE
+  # CELLS AND NETS BEFORE
   set placed {}
   foreach inst [$block getInsts] {
     dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   }
 
-  # REPAIR
-  # Nets that repair changes are estimated from placement; every other net
-  # keeps the extraction read above.
+  # GLOBAL ROUTE AGAIN
+  # Repair reads the global routes of the nets it changes. Those that the
+  # routed database keeps can be incomplete: on the routed scheduler (S8)
+  # repair stopped at once with RSZ-0074, a net whose route reached one of its
+  # two pins. Every signal net is routed again in any case, so each loses its
+  # wires now and the stage routes globally afresh; the extracted parasitics
+  # read above stay with the nets that repair leaves alone.
   remove_fillers
-  estimate_parasitics -placement
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set access_args {}
+  append_env_var access_args dbProcessNode -db_process_node 1
+  append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  pin_access {*}$access_args
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+
+  # Destroying a net's wires drops its parasitics too: in the first such run
+  # repair then read wire-load estimates (EST-0027), saw hold at -56.8 ps on
+  # memory inputs that the extraction gave +1.2 ps or more, and added 332 hold
+  # buffers. Repair estimates the nets it changes from the global routes, and
+  # every other net takes its extracted parasitics again.
+  estimate_parasitics -global_routing
   read_spef $::env(RESULTS_DIR)/5_4_routed.spef
+  utl::info FLW 922 [format "ECO: before repair, setup %.1f ps, hold %.1f ps." \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+
+  # REPAIR
   global_route -start_incremental
-  repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 5 -repair_tns 100
   # A level may give some inputs more hold for this repair (FCS_ECO_HOLD_SDC);
   # the stage's constraints, written above, keep the budgets.
@@ -86,31 +112,17 @@ if {$setup_wns >= 0 && $hold_wns >= 0} {
   }
   check_placement -verbose
 
-  # TOUCHED NETS
-  # Every net on a new, resized or moved cell loses its wires, so that the
-  # router connects it again from its new guide.
-  set touched {}
+  # CHANGES
+  # Global route brings the guides of the nets that repair changed up to date.
   set changed 0
   foreach inst [$block getInsts] {
-    set name [$inst getName]
     set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    if {[dict exists $placed $name] && [dict get $placed $name] eq $now} {
-      continue
-    }
-    incr changed
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
+    set name [$inst getName]
+    if {![dict exists $placed $name] || [dict get $placed $name] ne $now} {
+      incr changed
     }
   }
-  dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  utl::info FLW 910 "ECO: $changed cells new, resized or moved; [dict size $touched] nets are routed again."
+  utl::info FLW 910 "ECO: $changed cells new, resized or moved; every signal net is routed again."
   global_route -end_incremental
 
   # ROUTING
