@@ -14,6 +14,7 @@ WORK := $(CURDIR)/build/flow
 STAMPS := $(WORK)/stamps/$(VARIANT)
 FLOORPLANS := $(WORK)/floorplan
 results = $(WORK)/results/asap7/$(1)/$(VARIANT)
+logs = $(WORK)/logs/asap7/$(1)/$(VARIANT)
 
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command
 # line. DFFHQx4 has no scan twin.
@@ -37,7 +38,7 @@ layout_config = flow/config/layout.mk flow/config/$(1).mk flow/constraints/$(1)_
 floorplan_hooks := flow/hooks/macro_place.tcl flow/hooks/scan_swap.tcl flow/hooks/check_floorplan.tcl
 place_hooks := flow/hooks/check_constraints.tcl flow/hooks/post_place.tcl
 cts_hooks := flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl
-cts_hooks_fcs_top := flow/hooks/pre_cts_top.tcl flow/hooks/post_cts_top.tcl flow/hooks/pre_grt_top.tcl \
+cts_hooks_fcs_top := flow/hooks/pre_cts_top.tcl flow/hooks/post_cts_top.tcl flow/hooks/clock_balance.tcl flow/hooks/pre_grt_top.tcl \
 	flow/constraints/fcs_top_flow.sdc
 sensor_views := $(wildcard views/thermal_sensor/thermal_sensor*.lef views/thermal_sensor/thermal_sensor*.lib)
 
@@ -75,7 +76,7 @@ $(STAMPS)/%.grt: FORCE
 	$(call stamp,$(grt_hooks_$*))
 
 $(STAMPS)/%.eco: FORCE
-	$(call stamp,flow/hooks/eco.tcl flow/hooks/eco_extract.tcl $(eco_hooks_$*),ECO_REPAIR=$(ECO_REPAIR))
+	$(call stamp,flow/hooks/eco.tcl flow/hooks/eco_extract.tcl flow/hooks/eco_route.tcl $(eco_hooks_$*),ECO_REPAIR=$(ECO_REPAIR))
 
 # FLOORPLAN SCRIPTS
 # The generator runs every time; a script it writes is replaced only when its
@@ -160,13 +161,19 @@ grt_args_fcs_sched := PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/hooks/pre_grt_port_hol
 	POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/hooks/post_grt_port_hold.tcl
 $(call results,fcs_sched)/5_1_grt.odb: $(STAMPS)/fcs_sched.grt
 
+# The top's divided clocks' gates are placed again on the global routes in a
+# session of their own (flow/hooks/clock_balance_grt.tcl), since the tree
+# stage's placement estimates put clk_axil's registers 70 ps early (T12).
 # The top's hold between clk and clk_axil, and at its AXI4-Lite inputs in the
 # shift mode, is repaired after global route in one session a corner
 # (flow/hooks/hold_corner.tcl), since a session with both corners loaded
 # gives clk_axil the slow corner's latency at the fast one.
-grt_hooks_fcs_top := flow/hooks/hold_corner.tcl flow/constraints/fcs_top_hold.sdc flow/hooks/pre_grt_top.tcl
+grt_hooks_fcs_top := flow/hooks/hold_corner.tcl flow/hooks/clock_balance.tcl flow/hooks/clock_balance_grt.tcl flow/hooks/top_grt_session.tcl flow/constraints/fcs_top_hold.sdc flow/hooks/pre_grt_top.tcl
 $(call results,fcs_top)/5_1_grt.odb: $(STAMPS)/fcs_top.grt
 define hold_corners
+	$(call ORFS,$(1)) NUM_CORES=$(route_cores_$(1)) CORNERS=slow \
+	  RUN_SCRIPT=$(CURDIR)/flow/hooks/clock_balance_grt.tcl RUN_LOG_NAME_STEM=5_1_balance run || exit 1; \
+	cp $(call results,$(1))/5_1_balanced.odb $(call results,$(1))/5_1_grt.odb; \
 	for corner in slow fast; do \
 	  $(call ORFS,$(1)) NUM_CORES=$(route_cores_$(1)) CORNERS=$$corner \
 	    RUN_SCRIPT=$(CURDIR)/flow/hooks/hold_corner.tcl RUN_LOG_NAME_STEM=5_1_hold_$$corner run || exit 1; \
@@ -183,9 +190,13 @@ $(call results,%)/5_4_routed.odb: $(call results,%)/5_1_grt.odb
 	cp $(call results,$*)/5_route.odb $@
 
 # ECO
-# The last setup and hold misses are repaired on the routed database with its
-# own extraction, written in a session of its own; the router then routes
-# every signal net again, so a database that meets setup and hold goes on
+# The last setup, hold and slew misses are repaired on the routed database
+# with its own extraction, written in a session of its own
+# (flow/hooks/eco_extract.tcl). Repair (flow/hooks/eco.tcl) keeps the wires of
+# every net that it and its neighbours leave alone, and the router then routes
+# the rest (flow/hooks/eco_route.tcl). Where the router stops on a pin without
+# an access point (DRT-1231), that pin is listed and routing runs again, at
+# most four times. A database that meets setup, hold and slew goes on
 # unchanged. The result stands in for 5_route.odb, which the final stages read.
 # The scheduler's die-facing inputs take more hold in its ECO repair
 # (flow/constraints/eco_port_hold.sdc).
@@ -194,10 +205,26 @@ eco_args_fcs_sched := FCS_ECO_HOLD_SDC=$(CURDIR)/flow/constraints/eco_port_hold.
 # ECO_REPAIR=0 leaves the repair out, so that a run short of time goes on to
 # GDS and sign-off with its misses (FLW-0925 in the stage's log).
 ECO_REPAIR ?= 1
+define eco_route
+	rm -f $(call results,$(1))/5_5_eco_access.txt
+	if [ -f $(call results,$(1))/5_5_eco_repaired.odb ]; then \
+	  for round in 1 2 3 4 5; do \
+	    if [ $$round = 5 ]; then echo "ECO routing: four pins without access; stopping." >&2; exit 1; fi; \
+	    $(call ORFS,$(1)) NUM_CORES=$(route_cores_$(1)) RUN_SCRIPT=$(CURDIR)/flow/hooks/eco_route.tcl \
+	      RUN_LOG_NAME_STEM=5_5_eco_route_$$round run && break; \
+	    pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' \
+	      $(call logs,$(1))/5_5_eco_route_$$round.log | head -n 1); \
+	    [ -n "$$pin" ] || exit 1; \
+	    echo "$$pin" >> $(call results,$(1))/5_5_eco_access.txt; \
+	  done; \
+	fi
+endef
 $(call results,%)/5_5_eco.odb: $(call results,%)/5_4_routed.odb $(STAMPS)/%.eco
+	rm -f $@
 	$(call ORFS,$*) RUN_SCRIPT=$(CURDIR)/flow/hooks/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_extract run
 	$(call ORFS,$*) NUM_CORES=$(route_cores_$*) $(eco_args_$*) FCS_ECO_REPAIR=$(ECO_REPAIR) \
 	  RUN_SCRIPT=$(CURDIR)/flow/hooks/eco.tcl RUN_LOG_NAME_STEM=5_5_eco run
+	$(call eco_route,$*)
 	cp $@ $(call results,$*)/5_route.odb
 	cp $(call results,$*)/5_5_eco.sdc $(call results,$*)/5_route.sdc
 

@@ -9,75 +9,168 @@ orfs_write_sdc $::env(RESULTS_DIR)/5_5_eco.sdc
 # PARASITICS
 # Repair reads the routed database's own extraction, written by the stage's
 # first session (flow/hooks/eco_extract.tcl). A net that repair changes has
-# none until it is routed again, so the margins below cover it.
+# none until it is routed again: it takes a placement estimate, and the
+# margins below cover it.
+estimate_parasitics -placement
 read_spef $::env(RESULTS_DIR)/5_4_routed.spef
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
 
-# The router cannot route a few nets alone: on a routed database it routes
-# every net again from its guide, and with the old wires left in place the
-# routed trial top (T8) stood at 294,167 markers at 60% of the first pass.
-# Keeping the other nets' wires and routing only the touched ones stopped
-# in the third pass on a pin without access (DRT-1231, L15), and at the top
-# repair stopped on the loaded global routes (GRT-0703, T12). A repair
-# therefore costs a full detailed route, and a database that meets setup and
-# hold on its own extraction goes on unchanged.
+# SLEW ON ROUTED NETS
+# The pins over the slew limit, as report_check_types lists them.
+proc fcs_slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 3
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# The next larger cell of the same function and threshold voltage that the
+# flow may use, or "" if there is none.
+proc fcs_larger_cell {master} {
+  set name [$master getName]
+  set lib_cell [lindex [get_lib_cells */$name] 0]
+  set area [get_property $lib_cell area]
+  regexp {_ASAP7_75t_(\w+)$} $name -> flavor
+  set best ""
+  set best_area 0
+  foreach equiv [sta::find_equiv_cells $lib_cell] {
+    set other [get_name $equiv]
+    if {![string match *_ASAP7_75t_$flavor $other]} {
+      continue
+    }
+    set barred 0
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if {[string match $pattern $other]} {
+        set barred 1
+      }
+    }
+    set other_area [get_property $equiv area]
+    if {!$barred && $other_area > $area && ($best eq "" || $other_area < $best_area)} {
+      set best $other
+      set best_area $other_area
+    }
+  }
+  return $best
+}
+
+proc fcs_upsize_slew_drivers {rounds} {
+  set block [ord::get_db_block]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set drivers {}
+    foreach pin [fcs_slew_violators] {
+      set slash [string last / $pin]
+      set owner [string map [list "\[" "\\\[" "\]" "\\\]"] [string range $pin 0 [expr {$slash - 1}]]]
+      set inst [$block findInst $owner]
+      set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$slash + 1}] end]]}]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        utl::warn FLW 935 "ECO: slew miss at $pin, a pin without a cell or net in the database; left as it is."
+        continue
+      }
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver ne "NULL" && ![[$driver getInst] isBlock]} {
+        dict set drivers [[$driver getInst] getName] [$driver getInst]
+      }
+    }
+    if {[dict size $drivers] == 0} {
+      break
+    }
+    set resized 0
+    dict for {name inst} $drivers {
+      set larger [fcs_larger_cell [$inst getMaster]]
+      if {$larger ne ""} {
+        $inst swapMaster [[ord::get_db] findMaster $larger]
+        incr resized
+      }
+    }
+    utl::info FLW 929 "ECO: slew round $round, $resized of [dict size $drivers] drivers of pins over the limit take a larger cell."
+    if {$resized == 0} {
+      break
+    }
+  }
+}
+
+# Repair runs on the routed database: cells that it leaves alone keep their
+# place and their wires, and only the nets that it changes, and those of the
+# cells beside them, are routed again (flow/hooks/eco_route.tcl). A database
+# that meets setup, hold and slew on its own extraction goes on unchanged.
 set setup_wns [sta::worst_slack_cmd max]
 set hold_wns [sta::worst_slack_cmd min]
-# A run may leave the repair out (FCS_ECO_REPAIR = 0, from make's ECO_REPAIR),
-# when the full detailed route that it costs does not fit the time at hand:
+set slew_misses [sta::max_slew_violation_count]
+# A run may leave the repair out (FCS_ECO_REPAIR = 0, from make's ECO_REPAIR):
 # the database then goes on with its misses, which the final report and the
 # sign-off run show. The stage runs as a script of its own, not inside a
 # procedure, so each case is a branch rather than a return.
-# A database that goes on unchanged is the routed stage's file.
-if {$setup_wns >= 0 && $hold_wns >= 0} {
-  utl::info FLW 912 "ECO: setup and hold are met on the routed extraction; the database goes on unchanged."
+# A database that goes on unchanged is the routed stage's file; a repaired
+# one is 5_5_eco_repaired.odb, which the routing session reads.
+file delete -force $::env(RESULTS_DIR)/5_5_eco_repaired.odb
+if {$setup_wns >= 0 && $hold_wns >= 0 && $slew_misses == 0} {
+  utl::info FLW 912 "ECO: setup, hold and slew are met on the routed extraction; the database goes on unchanged."
   file copy -force $::env(RESULTS_DIR)/5_4_routed.odb $::env(RESULTS_DIR)/5_5_eco.odb
 } elseif {[env_var_equals FCS_ECO_REPAIR 0]} {
-  utl::warn FLW 925 [format "ECO: repair left out (FCS_ECO_REPAIR = 0) with setup %.1f ps and hold %.1f ps\
-    on the routed extraction; the database goes on unchanged." [expr {$setup_wns * 1e12}] [expr {$hold_wns * 1e12}]]
+  utl::warn FLW 925 [format "ECO: repair left out (FCS_ECO_REPAIR = 0) with setup %.1f ps, hold %.1f ps\
+    and $slew_misses slew misses on the routed extraction; the database goes on unchanged." [expr {$setup_wns * 1e12}] [expr {$hold_wns * 1e12}]]
   file copy -force $::env(RESULTS_DIR)/5_4_routed.odb $::env(RESULTS_DIR)/5_5_eco.odb
 } else {
-  # CELLS AND NETS BEFORE
+  # CELLS BEFORE
   set placed {}
   foreach inst [$block getInsts] {
     dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   }
 
-  # GLOBAL ROUTE AGAIN
-  # Repair reads the global routes of the nets it changes. Those that the
-  # routed database keeps can be incomplete: on the routed scheduler (S8)
-  # repair stopped at once with RSZ-0074, a net whose route reached one of its
-  # two pins. Every signal net is routed again in any case, so each loses its
-  # wires now and the stage routes globally afresh; the extracted parasitics
-  # read above stay with the nets that repair leaves alone.
+  # REPAIR
+  # On the routed database's own global routes. Slew first: the slice's
+  # routed extraction (L14) read 162 pins over the limit behind long wires.
   remove_fillers
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+  global_route -start_incremental
+  utl::info FLW 926 "ECO: $slew_misses slew misses before repair."
+
+  # CLOCK PINS OF THE MEMORIES
+  # A memory's clock pins that share a leaf of the tree with registers get a
+  # buffer of their own beside them. On L14, leaf clknet_leaf_164_clk_regs
+  # drove bank 0's wclk and rclk 23 um away as well as eight registers, whose
+  # clock slew read 67.8 ps at the typical corner against 60.
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![$inst isBlock]} {
+      continue
+    }
+    set by_net {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [$iterm getIoType] eq "INPUT"} {
+        dict lappend by_net [$net getName] $iterm
+      }
+    }
+    dict for {name iterms} $by_net {
+      set net [$block findNet $name]
+      if {[llength [$net getITerms]] <= [llength $iterms] + 1} {
+        continue
+      }
+      set pins [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+      lassign [[lindex $iterms 0] getAvgXY] found x y
+      insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets $name] -load_pins $pins \
+        -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]] \
+        -buffer_name eco_memory_clock_$count -net_name eco_memory_clock_${count}_net
+      utl::info FLW 928 "ECO: [llength $iterms] clock pins of [$inst getName] leave $name for a buffer of their own."
+      incr count
     }
   }
-  set access_args {}
-  append_env_var access_args dbProcessNode -db_process_node 1
-  append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-  append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-  pin_access {*}$access_args
-  global_route {*}$::env(GLOBAL_ROUTE_ARGS)
-
-  # Destroying a net's wires drops its parasitics too: in the first such run
-  # repair then read wire-load estimates (EST-0027), saw hold at -56.8 ps on
-  # memory inputs that the extraction gave +1.2 ps or more, and added 332 hold
-  # buffers. Repair estimates the nets it changes from the global routes, and
-  # every other net takes its extracted parasitics again.
-  estimate_parasitics -global_routing
-  read_spef $::env(RESULTS_DIR)/5_4_routed.spef
-  utl::info FLW 922 [format "ECO: before repair, setup %.1f ps, hold %.1f ps." \
-    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
-
-  # REPAIR
-  global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 5 -repair_tns 100
+  # Repair judges a net that it has not changed on its placement estimate, so
+  # it leaves slew misses that the routed extraction shows on long wires: on
+  # L16's first try, 16 such nets (20 pins, up to 341 ps) stood after it.
+  # Their drivers take the next larger cell of their kind and threshold
+  # voltage, up to three times.
+  fcs_upsize_slew_drivers 3
   # A level may give some inputs more hold for this repair (FCS_ECO_HOLD_SDC);
   # the stage's constraints, written above, keep the budgets.
   if {[env_var_exists_and_non_empty FCS_ECO_HOLD_SDC]} {
@@ -92,8 +185,10 @@ if {$setup_wns >= 0 && $hold_wns >= 0} {
     read_sdc $::env(FCS_ROOT)/flow/constraints/flow_scan.sdc
     set_propagated_clock [all_clocks]
   }
-  utl::info FLW 924 [format "ECO: after repair, setup %.1f ps, hold %.1f ps on the budgets." \
-    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+  utl::info FLW 924 [format "ECO: after repair, setup %.1f ps, hold %.1f ps on the budgets, %d slew misses." \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}] \
+    [sta::max_slew_violation_count]]
+  report_check_types -max_slew -violators -digits 1
 
   # Cells that repair left as they were stay where they are, so that only new
   # and resized cells move and few routed nets are touched.
@@ -112,47 +207,75 @@ if {$setup_wns >= 0 && $hold_wns >= 0} {
   }
   check_placement -verbose
 
-  # CHANGES
-  # Global route brings the guides of the nets that repair changed up to date.
-  set changed 0
+  # TOUCHED NETS
+  # Each net on a new, resized or moved cell loses its wires. So does each
+  # net on a cell beside one: the router works out the access to the pins of
+  # a cell whose neighbour changed again, and a wire left on an old access
+  # point stopped the slice's first such ECO (L15) in its third pass with
+  # DRT-1231, on an untouched register's pin.
+  set changed {}
   foreach inst [$block getInsts] {
-    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
     set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
     if {![dict exists $placed $name] || [dict get $placed $name] ne $now} {
-      incr changed
+      lappend changed $inst
     }
   }
-  utl::info FLW 910 "ECO: $changed cells new, resized or moved; every signal net is routed again."
+  # Cells by 2 um column and by row, so that each changed cell finds the cells
+  # within 0.5 um of its outline.
+  set bins {}
+  set dbu [$block getDbUnitsPerMicron]
+  set bin_width [expr {2 * $dbu}]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  foreach inst [$block getInsts] {
+    if {[$inst isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    for {set x [expr {[$box xMin] / $bin_width}]} {$x <= [$box xMax] / $bin_width} {incr x} {
+      dict lappend bins $x,[expr {[$box yMin] / $row_height}] $inst
+    }
+  }
+  set touched {}
+  set halo [expr {$dbu / 2}]
+  foreach inst $changed {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $halo}]
+    set x1 [expr {[$box xMax] + $halo}]
+    set y0 [expr {[$box yMin] - $halo}]
+    set y1 [expr {[$box yMax] + $halo}]
+    set near [list $inst]
+    for {set x [expr {$x0 / $bin_width}]} {$x <= $x1 / $bin_width} {incr x} {
+      for {set y [expr {($y0 - $row_height) / $row_height}]} {$y <= $y1 / $row_height} {incr y} {
+        if {![dict exists $bins $x,$y]} {
+          continue
+        }
+        foreach other [dict get $bins $x,$y] {
+          set obox [$other getBBox]
+          if {[$obox xMax] >= $x0 && [$obox xMin] <= $x1 && [$obox yMax] >= $y0 && [$obox yMin] <= $y1} {
+            lappend near $other
+          }
+        }
+      }
+    }
+    foreach cell $near {
+      foreach iterm [$cell getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+  }
+  set destroyed 0
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  utl::info FLW 910 "ECO: [llength $changed] cells new, resized or moved; $destroyed of [dict size $touched]\
+    nets on them and on the cells beside them lose their wires."
   global_route -end_incremental
-
-  # ROUTING
-  # With the routing stage's own arguments and antenna repair.
-  set route_args {}
-  append_env_var route_args dbProcessNode -db_process_node 1
-  append_env_var route_args OR_SEED -or_seed 1
-  append_env_var route_args OR_K -or_k 1
-  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-  append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-  append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-  append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-  lappend route_args -verbose 1 -drc_report_iter_step 5 -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt
-  detailed_route {*}$route_args
-  if {![env_var_equals SKIP_ANTENNA_REPAIR_POST_DRT 1] && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
-    set round 0
-    while {[check_antennas] && $round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-      repair_antennas
-      detailed_route {*}$route_args
-      incr round
-    }
-  }
-  check_antennas -report_file $::env(REPORTS_DIR)/5_5_eco_antennas.log
-  if {![design_is_routed]} {
-    error "ECO: the design has unrouted nets."
-  }
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement -verbose
-
-  orfs_write_db $::env(RESULTS_DIR)/5_5_eco.odb
+  orfs_write_db $::env(RESULTS_DIR)/5_5_eco_repaired.odb
 }

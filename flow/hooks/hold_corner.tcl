@@ -8,26 +8,13 @@
 # stage runs once for each corner (CORNERS names one) and repairs hold on the
 # committed constraints, with no cross-clock exception, and on the shift
 # mode's input budgets (flow/constraints/fcs_top_hold.sdc).
-source $::env(SCRIPTS_DIR)/load.tcl
-if {[llength $::env(CORNERS)] != 1} {
-  error "hold_corner.tcl: CORNERS must name one corner, not '$::env(CORNERS)'"
-}
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/5_1_grt.odb
-set ::clock_tree_built 1
-read_sdc $::env(FCS_SDC)
-read_sdc $::env(FCS_ROOT)/flow/constraints/flow_scan.sdc
-read_sdc $::env(FCS_ROOT)/flow/constraints/fcs_top_hold.sdc
-if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
-  source $::env(PLATFORM_DIR)/derate.tcl
-}
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_propagated_clock [all_clocks]
-source $::env(FCS_ROOT)/flow/hooks/pre_grt_top.tcl
+set ::fcs_extra_sdc [list $::env(FCS_ROOT)/flow/constraints/fcs_top_hold.sdc]
+source $::env(FCS_ROOT)/flow/hooks/top_grt_session.tcl
 
 # Global routes afresh, so that repair reads each net's route.
 global_route {*}$::env(GLOBAL_ROUTE_ARGS)
 estimate_parasitics -global_routing
+
 utl::info FLW 930 [format "Hold at %s before repair: %.1f ps, setup %.1f ps." $::env(CORNERS) \
   [expr {[sta::worst_slack_cmd min] * 1e12}] [expr {[sta::worst_slack_cmd max] * 1e12}]]
 global_route -start_incremental

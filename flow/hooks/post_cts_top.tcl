@@ -23,40 +23,9 @@ proc fcs_view_insertion {master} {
   error "no slow view of $master"
 }
 
-proc fcs_slow_arrival {pin} {
-  sta::worst_slack_cmd max
-  set vertex [lindex [[lindex [get_pins $pin] 0] vertices] 0]
-  return [dict get [::clock_arrival::at_vertex $vertex rise] clk slow]
-}
-
-# MOVING UP A BRANCH
-# A pin whose registers lie offset after it is moved to the net on its own
-# branch, up to the clock port, whose arrival puts them nearest the core
-# registers' mean.
-proc fcs_move_up {iterm offset core} {
-  set best [$iterm getNet]
-  set best_error 1
-  set net $best
-  while {$net ne "NULL"} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      break
-    }
-    set arrival [fcs_slow_arrival [[$driver getInst] getName]/[[$driver getMTerm] getName]]
-    set error [expr {abs($arrival + $offset - $core)}]
-    if {$error < $best_error} {
-      set best $net
-      set best_error $error
-    }
-    if {![string match -nocase *buf* [[[$driver getInst] getMaster] getName]]} {
-      break
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  $iterm disconnect
-  $iterm connect $best
-  return [list [$best getName] $best_error]
-}
+# fcs_slow_arrival, fcs_move_up and fcs_balance_divided_clocks
+# (flow/hooks/clock_balance.tcl).
+source $::env(FCS_ROOT)/flow/hooks/clock_balance.tcl
 
 # DIVIDED CLOCKS AND PARTITIONS
 # The tree builder strings delay buffers ahead of each divided clock's gate,
@@ -64,18 +33,7 @@ proc fcs_move_up {iterm offset core} {
 # tree, and it clocks each partition's pin with the core registers, so that
 # the partition's flops follow by its insertion delay.
 set core [dict get [lindex [::clock_arrival::measure clk] 2] slow]
-foreach clock [all_clocks] {
-  set name [get_name $clock]
-  if {$name eq "clk"} {
-    continue
-  }
-  set gate [get_full_name [get_cells -of_objects [get_property $clock sources]]]
-  set offset [expr {[dict get [lindex [::clock_arrival::measure $name] 2] slow] \
-    - [fcs_slow_arrival $gate/CLK]}]
-  lassign [fcs_move_up [[$block findInst $gate] findITerm CLK] $offset $core] net error
-  utl::info FLW 914 [format "Clock tree: %s gate on %s, registers %.1f ps from the core mean." \
-    $name $net [expr {$error * 1e12}]]
-}
+fcs_balance_divided_clocks "Clock tree"
 set partitions {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
