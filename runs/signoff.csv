@@ -41,15 +41,15 @@ fcs_top,bench_grants_per_kcycle,1000
 fcs_top,bench_one_credit_grants_per_kcycle,1000
 fcs_top,bench_one_slice_grants_per_kcycle,1000
 fcs_top,bench_window_grants_per_kcycle,1000
-fcs_top,cell_area_um2,1458.93
+fcs_top,cell_area_um2,1447.4
 fcs_top,core_area_um2,117132
 fcs_top,die_area_um2,118660
 fcs_top,excepted_endpoints,0
 fcs_top,exceptions,4
-fcs_top,hold_slack_ns,-0.053053
+fcs_top,hold_slack_ns,-0.002311
 fcs_top,period_ns,1.024
-fcs_top,power_mw,232.633
-fcs_top,setup_slack_ns,-0.1475
+fcs_top,power_mw,232.632
+fcs_top,setup_slack_ns,0.009894
 fcs_top,synth_cells,8796
 fcs_top,timed_endpoints,9930
-fcs_top,wire_length_um,245837
+fcs_top,wire_length_um,245817
