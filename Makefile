@@ -77,7 +77,7 @@ $(STAMPS)/%.grt: FORCE
 
 $(STAMPS)/%.eco: FORCE
 	$(call stamp,flow/hooks/eco.tcl flow/hooks/eco_extract.tcl flow/hooks/eco_route.tcl flow/hooks/slew_pins.tcl \
-	  flow/hooks/vt_swap.tcl flow/constraints/$*_shift.sdc $(eco_hooks_$*),ECO_REPAIR=$(ECO_REPAIR) VT_SWAP=$(VT_SWAP))
+	  flow/hooks/vt_swap.tcl flow/constraints/$*_shift.sdc $(eco_hooks_$*),ECO_REPAIR=$(ECO_REPAIR) VT_SWAP=$(VT_SWAP) $(eco_args_$*) $(vt_args_$*))
 
 # FLOORPLAN SCRIPTS
 # The generator runs every time; a script it writes is replaced only when its
@@ -203,6 +203,12 @@ $(call results,%)/5_4_routed.odb: $(call results,%)/5_1_grt.odb
 # (flow/constraints/eco_port_hold.sdc).
 eco_hooks_fcs_sched := flow/constraints/eco_port_hold.sdc
 eco_args_fcs_sched := FCS_ECO_HOLD_SDC=$(CURDIR)/flow/constraints/eco_port_hold.sdc
+# The top's repair reads its functional constraints alone, with test_mode
+# held: free, test_mode reaches the partitions' pins, whose timing views give
+# it a setup check that no sign-off mode makes (-79.5 ps on T13). It loads
+# the slow corner alone: with both loaded, the divided clocks' latency mixes
+# them, and T14's AXI4-Lite clock read -143.8 ps of setup (sign-off: +20.6).
+eco_args_fcs_top := FCS_ECO_SDC=$(CURDIR)/flow/constraints/fcs_top_func.sdc CORNERS=slow
 # ECO_REPAIR=0 leaves the repair out, so that a run short of time goes on to
 # GDS and sign-off with its misses (FLW-0925 in the stage's log).
 ECO_REPAIR ?= 1
@@ -233,7 +239,11 @@ endef
 # clk's mean arrival).
 # VT_SWAP=0 leaves the stage out.
 VT_SWAP ?= 1
-vt_session = $(call ORFS,$(1)) CORNERS=$(2) $(3) RUN_SCRIPT=$(CURDIR)/flow/hooks/vt_swap.tcl RUN_LOG_NAME_STEM=5_5_vt_$(4) run
+# The scheduler lists cells on paths under 8 ps of hold, not 3: flat timing
+# across both levels read its hold 4.3 ps worse than the scheduler alone
+# (T14 with S10 and L16, at a memory's address pin).
+vt_args_fcs_sched := FCS_VT_HOLD_MARGIN=8
+vt_session = $(call ORFS,$(1)) CORNERS=$(2) $(vt_args_$(1)) $(3) RUN_SCRIPT=$(CURDIR)/flow/hooks/vt_swap.tcl RUN_LOG_NAME_STEM=5_5_vt_$(4) run
 define vt_swap
 	cp $(call results,$(1))/5_5_eco.odb $(call results,$(1))/5_5_vt.odb
 	rm -f $(call results,$(1))/5_5_vt_hold.txt

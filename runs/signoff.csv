@@ -31,7 +31,7 @@ fcs_sched,exceptions,4
 fcs_sched,hold_slack_ns,0.003015
 fcs_sched,period_ns,1.024
 fcs_sched,power_mw,49.8531
-fcs_sched,setup_slack_ns,-0.002336
+fcs_sched,setup_slack_ns,0.005424
 fcs_sched,synth_cells,76061
 fcs_sched,timed_endpoints,59404
 fcs_sched,wire_length_um,720223

@@ -13,6 +13,25 @@ orfs_write_sdc $::env(RESULTS_DIR)/5_5_eco.sdc
 # margins below cover it.
 estimate_parasitics -placement
 read_spef $::env(RESULTS_DIR)/5_4_routed.spef
+# CONSTRAINTS ON THE ROUTED WIRES
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints choose as they are read; 5_route.sdc, written by the
+# flow, names the register chosen on placement estimates (T13's inputs at the
+# slow corner read -22.0 ps that way, where sign-off read +9.9). The stage's
+# constraints are read again here, after the extraction: FCS_ECO_SDC lists
+# them, by default the level's functional constraints with the flow's free
+# scan_en and test_mode (flow/constraints/flow_scan.sdc), as the flow reads
+# them from synthesis on.
+if {[env_var_exists_and_non_empty FCS_ECO_SDC]} {
+  set eco_constraints $::env(FCS_ECO_SDC)
+} else {
+  set eco_constraints [list $::env(FCS_SDC) $::env(FCS_ROOT)/flow/constraints/flow_scan.sdc]
+}
+set ::clock_tree_built 1
+foreach sdc $eco_constraints {
+  read_sdc $sdc
+}
+set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
@@ -106,6 +125,11 @@ if {$setup_wns >= 0 && $hold_wns >= 0 && $slew_misses == 0} {
   # routed extraction (L14) read 162 pins over the limit behind long wires.
   remove_fillers
   global_route -start_incremental
+  # Removing the fill cells leaves the estimator's parasitics marked stale,
+  # and the first repair command then stops (EST-0104, on T15's first try):
+  # the estimate and the extraction are read again.
+  estimate_parasitics -placement
+  read_spef $::env(RESULTS_DIR)/5_4_routed.spef
   utl::info FLW 926 "ECO: $slew_misses slew misses before repair."
 
   # CLOCK PINS OF THE MEMORIES
@@ -113,9 +137,12 @@ if {$setup_wns >= 0 && $hold_wns >= 0 && $slew_misses == 0} {
   # buffer of their own beside them. On L14, leaf clknet_leaf_164_clk_regs
   # drove bank 0's wclk and rclk 23 um away as well as eight registers, whose
   # clock slew read 67.8 ps at the typical corner against 60.
+  # The memories are the kit's fakeram and fakeregfile macros. A partition
+  # and the sensor at the top are blocks too, and keep their clock pins on
+  # the tree as it was balanced.
   set count 0
   foreach inst [$block getInsts] {
-    if {![$inst isBlock]} {
+    if {![$inst isBlock] || ![string match fake* [[$inst getMaster] getName]]} {
       continue
     }
     set by_net {}
@@ -157,8 +184,9 @@ if {$setup_wns >= 0 && $hold_wns >= 0 && $slew_misses == 0} {
   }
   repair_timing -hold -hold_margin 5
   if {[env_var_exists_and_non_empty FCS_ECO_HOLD_SDC]} {
-    read_sdc $::env(FCS_SDC)
-    read_sdc $::env(FCS_ROOT)/flow/constraints/flow_scan.sdc
+    foreach sdc $eco_constraints {
+      read_sdc $sdc
+    }
     set_propagated_clock [all_clocks]
   }
   utl::info FLW 924 [format "ECO: after repair, setup %.1f ps, hold %.1f ps on the budgets, %d slew misses." \

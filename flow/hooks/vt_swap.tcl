@@ -14,8 +14,9 @@
 #   to R) where all its pins keep FCS_VT_HOLD_GUARD (ps) of setup at the slow
 #   corner. Then every cell on a path whose setup slack is under
 #   FCS_VT_SETUP_MARGIN (ps), from the launching register's output to the
-#   endpoint, takes SLVT, the cells just slowed excepted, and so does the
-#   driver of every pin over the slew limit. Up to FCS_VT_ROUNDS rounds.
+#   endpoint, takes SLVT, the cells just slowed excepted, and so do the
+#   clock gate whose enable ends such a path and the driver of every pin over
+#   the slew limit. Up to FCS_VT_ROUNDS rounds.
 # The sessions run typ, fast, then slow.
 # FCS_VT_SDC lists the constraints that the session reads: by default the
 # level's functional constraints, as sign-off reads them, with scan_en and
@@ -116,14 +117,16 @@ proc fcs_slvt_share {} {
   return [expr {100.0 * $slvt / $::fcs_cell_count}]
 }
 
-# Swaps inst to flavor; returns 1 if it changed.
-proc fcs_swap_flavor {inst flavor} {
+# Swaps inst to flavor; returns 1 if it changed. The flow's DONT_USE_CELLS
+# bar ICG* so that synthesis and repair add no clock gates; a clock gate that
+# the netlist already has (gate = 1) may change flavour, which adds none.
+proc fcs_swap_flavor {inst flavor {gate 0}} {
   set name [[$inst getMaster] getName]
   if {![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} $name -> base old]} {
     return 0
   }
   set target ${base}_ASAP7_75t_$flavor
-  if {$old eq $flavor || [fcs_vt_barred $target]} {
+  if {$old eq $flavor || ([fcs_vt_barred $target] && !($gate && [string match ICG* $target]))} {
     return 0
   }
   set master [[ord::get_db] findMaster $target]
@@ -193,14 +196,15 @@ proc fcs_cap_reached {} {
 
 # Swaps the cells of a dictionary (name to instance) to SLVT, those named in
 # skip excepted, until the SLVT cap is reached; returns how many changed.
-proc fcs_swap_to_slvt {cells skip} {
+# Cells named in gates are clock gates (fcs_swap_flavor).
+proc fcs_swap_to_slvt {cells skip {gates {}}} {
   set count 0
   dict for {name inst} $cells {
     if {[fcs_cap_reached]} {
       break
     }
     if {![dict exists $skip $name]} {
-      incr count [fcs_swap_flavor $inst SL]
+      incr count [fcs_swap_flavor $inst SL [dict exists $gates $name]]
     }
   }
   return $count
@@ -273,17 +277,27 @@ if {$corner eq "typ"} {
   set margin [expr {[fcs_vt_env FCS_VT_SETUP_MARGIN 5] * 1.0}]
   for {set round 1} {$round <= $rounds} {incr round} {
     set cells {}
+    set gates {}
     set ends 0
     foreach path_end [find_timing_paths -path_delay max -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
       incr ends
       foreach inst [fcs_path_insts $path_end] {
         dict set cells [$inst getName] $inst
       }
+      # A path that ends at a clock gate's enable: the gate takes SLVT too,
+      # since its setup time is the flavour's (S10's ICGx2 in RVT asked 69.1
+      # ps at the slow corner, with the path's own cells SLVT already).
+      set end [sta::sta_to_db_pin [$path_end pin]]
+      if {$end ne "NULL" && [string match ICG* [[[$end getInst] getMaster] getName]]} {
+        set inst [$end getInst]
+        dict set cells [$inst getName] $inst
+        dict set gates [$inst getName] 1
+      }
     }
     foreach name [fcs_slew_violators] {
       fcs_add_driver cells [get_pins $name]
     }
-    set count [fcs_swap_to_slvt $cells $held]
+    set count [fcs_swap_to_slvt $cells $held $gates]
     utl::info FLW 943 [format "VT: setup round $round, %d endpoints under %.1f ps, $count of [dict size $cells] cells take SLVT; setup now %.1f ps." \
       $ends $margin [expr {[sta::worst_slack_cmd max] * 1e12}]]
     incr swapped $count
