@@ -77,7 +77,7 @@ $(STAMPS)/%.grt: FORCE
 
 $(STAMPS)/%.eco: FORCE
 	$(call stamp,flow/hooks/eco.tcl flow/hooks/eco_extract.tcl flow/hooks/eco_route.tcl flow/hooks/slew_pins.tcl \
-	  flow/hooks/vt_swap.tcl flow/constraints/$*_shift.sdc $(eco_hooks_$*),ECO_REPAIR=$(ECO_REPAIR) VT_SWAP=$(VT_SWAP) $(eco_args_$*) $(vt_args_$*))
+	  flow/hooks/vt_swap.tcl flow/constraints/$*_shift.sdc $(eco_hooks_$*),ECO_REPAIR=$(ECO_REPAIR) VT_SWAP=$(VT_SWAP) $(subst $(CURDIR)/,,$(eco_args_$*)) $(vt_args_$*))
 
 # FLOORPLAN SCRIPTS
 # The generator runs every time; a script it writes is replaced only when its
