@@ -208,6 +208,11 @@ eco_args_fcs_sched := FCS_ECO_HOLD_SDC=$(CURDIR)/flow/constraints/eco_port_hold.
 # it a setup check that no sign-off mode makes (-79.5 ps on T13). It loads
 # the slow corner alone: with both loaded, the divided clocks' latency mixes
 # them, and T14's AXI4-Lite clock read -143.8 ps of setup (sign-off: +20.6).
+# The stage's buffer at the scheduler's clock pin (FCS_ECO_CLOCK_PINS) and
+# its repeaters on long nets from the partitions (FCS_ECO_PARTITION_NET_LENGTH)
+# are left out: on T16 the buffer moved the slices' clocks 4 to 14 ps against
+# the top's registers, and flat timing then missed hold by more at the top's
+# inputs than it gained inside the scheduler (runs/runs.rst, T16).
 eco_args_fcs_top := FCS_ECO_SDC=$(CURDIR)/flow/constraints/fcs_top_func.sdc CORNERS=slow
 # ECO_REPAIR=0 leaves the repair out, so that a run short of time goes on to
 # GDS and sign-off with its misses (FLW-0925 in the stage's log).

@@ -68,11 +68,25 @@ proc fcs_larger_cell {master} {
   return $best
 }
 
+# A clock net's driver keeps its cell: its size is part of the tree's
+# balance, and a clock net that this stage has changed is judged on a
+# placement estimate. On T16's first try the top's root buffer took a larger
+# cell three times for an estimated 330 ps at a slice's delay buffer, which
+# the routed extraction did not show; the slices' clock pins came 13 to 25 ps
+# earlier and the top's registers 11 ps earlier.
 proc fcs_upsize_slew_drivers {rounds} {
   for {set round 1} {$round <= $rounds} {incr round} {
     set drivers {}
     foreach pin [fcs_slew_violators] {
       fcs_add_driver drivers [get_pins $pin]
+    }
+    dict for {name inst} $drivers {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+          dict unset drivers $name
+          utl::info FLW 932 "ECO: $name drives a clock net and keeps its cell."
+        }
+      }
     }
     if {[dict size $drivers] == 0} {
       break
@@ -106,7 +120,19 @@ set slew_misses [sta::max_slew_violation_count]
 # A database that goes on unchanged is the routed stage's file; a repaired
 # one is 5_5_eco_repaired.odb, which the routing session reads.
 file delete -force $::env(RESULTS_DIR)/5_5_eco_repaired.odb
-if {$setup_wns >= 0 && $hold_wns >= 0 && $slew_misses == 0} {
+# FCS_ECO_CLOCK_PINS lists partition clock pins that take a buffer of their
+# own, and FCS_ECO_PARTITION_NET_LENGTH sets the length above which a net from
+# a partition's output takes a repeater (both below). A run that sets either
+# goes through the repair branch.
+set clock_pins {}
+if {[env_var_exists_and_non_empty FCS_ECO_CLOCK_PINS]} {
+  set clock_pins $::env(FCS_ECO_CLOCK_PINS)
+}
+set repeat_length 0
+if {[env_var_exists_and_non_empty FCS_ECO_PARTITION_NET_LENGTH]} {
+  set repeat_length $::env(FCS_ECO_PARTITION_NET_LENGTH)
+}
+if {$setup_wns >= 0 && $hold_wns >= 0 && $slew_misses == 0 && [llength $clock_pins] == 0 && $repeat_length == 0} {
   utl::info FLW 912 "ECO: setup, hold and slew are met on the routed extraction; the database goes on unchanged."
   file copy -force $::env(RESULTS_DIR)/5_4_routed.odb $::env(RESULTS_DIR)/5_5_eco.odb
 } elseif {[env_var_equals FCS_ECO_REPAIR 0]} {
@@ -165,6 +191,119 @@ if {$setup_wns >= 0 && $hold_wns >= 0 && $slew_misses == 0} {
       utl::info FLW 928 "ECO: [llength $iterms] clock pins of [$inst getName] leave $name for a buffer of their own."
       incr count
     }
+  }
+  # BUFFERS AT THE PARTITIONS' PINS
+  # Puts a buffer of the given cell on the net at a partition's pin, two
+  # micrometres out from the partition's edge nearest the pin, driving the
+  # given load pin, and returns the buffer's dbInst. insert_buffer appends a
+  # number to the names that it is given.
+  proc fcs_buffer_near {cell iterm load stem {location {}}} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    if {$location eq ""} {
+      set box [[$iterm getInst] getBBox]
+      lassign [$iterm getAvgXY] found x y
+      set gaps [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+      set step [expr {2 * $dbu}]
+      switch [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]] {
+        0 { set x [expr {[$box xMin] - $step}] }
+        1 { set x [expr {[$box xMax] + $step}] }
+        2 { set y [expr {[$box yMin] - $step}] }
+        3 { set y [expr {[$box yMax] + $step}] }
+      }
+      set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
+    set load_pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+    insert_buffer -buffer_cell $cell -net [get_nets [[$load getNet] getName]] -load_pins $load_pin \
+      -location $location -buffer_name $stem -net_name ${stem}_net
+    set driver [[$load getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match ${stem}* [[$driver getInst] getName]]} {
+      error "ECO: no buffer $stem* drives [get_full_name $load_pin]."
+    }
+    return [$driver getInst]
+  }
+
+  # CLOCK PINS OF THE PARTITIONS
+  # A partition whose clock pin feeds two trees inside it, which meet only at
+  # the pin, takes a buffer of its own just outside the pin. Without it the
+  # top's clock wire to the pin is the last part that both trees share: on
+  # T15 the scheduler's pin hung 128 um from the top's root buffer, and flat
+  # timing derated that wire (85 ps at the slow corner) separately for the
+  # scheduler's register tree and its core tree, which moved them 17 to 18 ps
+  # apart, more than the scheduler alone could see. With the buffer, the
+  # shared path ends at the partition's edge. The root buffer then drives a
+  # lighter net, and the other partitions' clocks come earlier against the
+  # top's registers (T16: the slices by 4 to 14 ps), which the tree's balance
+  # made at the clock tree stage does not see: the Makefile leaves the step
+  # out for now.
+  foreach name $clock_pins {
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "ECO: no connected clock pin $name."
+    }
+    set buffer [fcs_buffer_near BUFx12_ASAP7_75t_SL $iterm $iterm eco_partition_clock_[[$iterm getInst] getName]]
+    [$iterm getNet] setSigType CLOCK
+    utl::info FLW 930 "ECO: $name takes the buffer [$buffer getName] beside it."
+  }
+
+  # REPEATERS ON LONG NETS FROM THE PARTITIONS
+  # A partition's output pin drives the top's wire with the small buffer that
+  # its own flow gave it. On T15, 398 such nets ran more than 150 um from one
+  # partition to another without a repeater, up to 279 um from slices 2 and 3
+  # to the scheduler, where slice 3's slice_request_sequence[11] took 580 ps
+  # at the slow corner with a slew of 361 ps. Those slices' slice_* outputs
+  # then needed less time than their budgets gave them, as flat timing read.
+  # Each such net with a single load takes a repeater just outside the output
+  # pin, and a second one halfway from there to the load where that is still
+  # longer than FCS_ECO_PARTITION_NET_LENGTH. A single repeater halfway along
+  # (a first try) left the output pin's own small buffer driving 124 um, and
+  # two repeaters' inputs over the slew limit at the typical corner. With two
+  # (T16d) the slices' budgets were met in place, but flat hold at the fast
+  # corner missed by 26.4 ps on the faster wires, two neighbouring buffers
+  # broke the slew limit at the slow corner, and the Makefile leaves the
+  # step out.
+  if {$repeat_length > 0} {
+    set dbu [$block getDbUnitsPerMicron]
+    set repeated 0
+    set second 0
+    set skipped 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![[$driver getInst] isBlock]} {
+        continue
+      }
+      set box [$net getTermBBox]
+      set length [expr {double([$box xMax] - [$box xMin] + [$box yMax] - [$box yMin]) / $dbu}]
+      if {$length <= $repeat_length} {
+        continue
+      }
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      if {[llength $loads] != 1 || [llength [$net getBTerms]] > 0} {
+        incr skipped
+        continue
+      }
+      set load [lindex $loads 0]
+      set first [fcs_buffer_near BUFx4f_ASAP7_75t_L $driver $load eco_repeater_$repeated]
+      incr repeated
+      lassign [[$first findITerm Y] getAvgXY] found x0 y0
+      lassign [$load getAvgXY] found x1 y1
+      if {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu) > $repeat_length} {
+        fcs_buffer_near BUFx4f_ASAP7_75t_L $driver $load eco_repeater_${repeated}_half \
+          [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]]
+        incr second
+      }
+    }
+    utl::info FLW 931 "ECO: $repeated nets from partition outputs longer than $repeat_length um take a repeater\
+      beside the pin, $second of them a second one halfway on; $skipped more have several loads or a port\
+      and are left as they are."
   }
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 5 -repair_tns 100
