@@ -48,7 +48,7 @@ fcs_top,excepted_endpoints,0
 fcs_top,exceptions,4
 fcs_top,hold_slack_ns,0.005619
 fcs_top,period_ns,1.024
-fcs_top,power_mw,182.891
+fcs_top,power_mw,232.746
 fcs_top,setup_slack_ns,0.020654
 fcs_top,synth_cells,8796
 fcs_top,timed_endpoints,9930
