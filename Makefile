@@ -33,7 +33,8 @@ rtl_fcs_ledger := rtl/fcs_pkg.sv rtl/common/fcs_clock_gate.sv rtl/common/fcs_ram
 rtl_fcs_sched := rtl/fcs_pkg.sv rtl/common/fcs_clock_gate.sv rtl/common/fcs_ram_256x32.sv \
 	rtl/common/fcs_ram_64x256.sv $(wildcard rtl/sched/*.sv rtl/sched_tx/*.sv) rtl/fcs_sched.sv
 rtl_fcs_top := rtl/fcs_pkg.sv $(wildcard rtl/common/*.sv rtl/*/*.sv) rtl/fcs_sched.sv rtl/fcs_ledger.sv rtl/fcs_top.sv
-synth_config = flow/config/synth.mk flow/config/$(1).mk
+synth_config = flow/config/synth.mk flow/config/$(1).mk $(synth_hooks_$(1))
+synth_hooks_fcs_sched := flow/hooks/synth_array_flops.tcl
 layout_config = flow/config/layout.mk flow/config/$(1).mk flow/constraints/$(1)_func.sdc
 floorplan_hooks := flow/hooks/macro_place.tcl flow/hooks/scan_swap.tcl flow/hooks/check_floorplan.tcl
 place_hooks := flow/hooks/check_constraints.tcl flow/hooks/post_place.tcl

@@ -12,6 +12,13 @@ export VERILOG_FILES = $(FCS_ROOT)/rtl/fcs_pkg.sv \
 	$(FCS_ROOT)/rtl/fcs_sched.sv
 export SDC_FILE = $(FCS_ROOT)/flow/constraints/fcs_sched_func.sdc
 
+# SYNTHESIS
+# The state-machine pass recodes rmw_kind, and the memory passes rename the
+# small arrays' address registers, so the equivalence check could not pair
+# 4,330 registers with the RTL. Both are left out here.
+export SYNTH_ARGS = -noabc -nofsm
+export SYNTH_CANONICALIZE_TCL = $(FCS_ROOT)/flow/hooks/synth_array_flops.tcl
+
 # MEMORIES
 # The kit's memories have a typical view only, used at every corner with a 10% derate.
 MEMORY_DIR = $(FLOW_HOME)/platforms/asap7
@@ -25,3 +32,7 @@ export MACRO_TYP_LIBS = $(MEMORY_LIBS)
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 export PLACE_DENSITY = 0.62
+
+# CLOCK TREE
+# Both trees hang on one buffer beside the clock port (post_cts.tcl).
+export FCS_CLOCK_PORT_BUFFER = BUFx12_ASAP7_75t_L
