@@ -12,3 +12,8 @@
 source /opt/signoff/sdc.tcl
 set_input_delay {*}[at_mean_arrival clk] -min -30 \
   [get_ports {rx_tdata* rx_tkeep* rx_tlast rx_tuser rx_tvalid tx_tready port_ready*}]
+
+# The MAC outputs are held 30 ps longer than their budgets, so that the top
+# needs no hold buffer between them and the die (flow_port_hold.sdc).
+set_output_delay {*}[at_mean_arrival clk] -min -30 \
+  [get_ports {rx_tready tx_tdata* tx_tkeep* tx_tlast tx_tvalid}]
