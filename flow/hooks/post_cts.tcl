@@ -100,16 +100,21 @@ if {[info exists ::env(FCS_CLOCK_PORT_BUFFER)]} {
     2 { set y [expr {$y + $step}] }
     3 { set y [expr {$y - $step}] }
   }
+  # The memory pins moved above, and insert_buffer stops on stale
+  # parasitics (EST-0104), so they are estimated again first.
+  estimate_parasitics -placement
   insert_buffer -buffer_cell $::env(FCS_CLOCK_PORT_BUFFER) -net [get_nets [$port_net getName]] \
     -load_pins $loads -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name clock_port_buffer -net_name clock_port_net
-  set port_loads [llength [$port_net getITerms]]
-  set buffer_net [[[$block findInst clock_port_buffer] findITerm Y] getNet]
-  if {$port_loads != 1 || $buffer_net eq "NULL"} {
-    error "Clock tree: the clock port drives $port_loads pins after its buffer was inserted."
+  # insert_buffer appends a number to the name that it is given.
+  set port_loads [$port_net getITerms]
+  set buffer [expr {[llength $port_loads] == 1 ? [[lindex $port_loads 0] getInst] : "NULL"}]
+  if {$buffer eq "NULL" || ![string match clock_port_buffer* [$buffer getName]]} {
+    error "Clock tree: the clock port drives [llength $port_loads] pins after its buffer was inserted."
   }
+  set buffer_net [[$buffer findITerm Y] getNet]
   $buffer_net setSigType CLOCK
-  utl::info FLW 948 "Clock tree: clock_port_buffer drives the [llength $loads] pins that the clock port drove."
+  utl::info FLW 948 "Clock tree: [$buffer getName] drives the [llength $loads] pins that the clock port drove."
 }
 
 # CONSTRAINTS AFTER THE TREE
