@@ -59,7 +59,8 @@ $(STAMPS)/%.yosys: FORCE
 	$(call stamp,$(rtl_$*) $(call synth_config,$*))
 
 $(STAMPS)/%.constraints: FORCE
-	$(call stamp,flow/constraints/$*_func.sdc flow/constraints/flow_scan.sdc flow/constraints/flow_place.sdc)
+	$(call stamp,flow/constraints/$*_func.sdc flow/constraints/flow_scan.sdc flow/constraints/flow_place.sdc \
+	  $(wildcard flow/constraints/$*_place.sdc))
 
 $(STAMPS)/%.floorplan: FORCE
 	$(call stamp,$(call layout_config,$*) $(floorplan_hooks) $(if $(filter fcs_top,$*),$(sensor_views)))
@@ -98,13 +99,14 @@ $(FLOORPLANS)/%/pins.tcl $(FLOORPLANS)/%/macros.tcl $(FLOORPLANS)/%/pdn.tcl: $(F
 # SYNTHESIS
 # A change of constraints alone reloads the netlist without synthesising it again.
 # The flow's constraints are the functional ones with scan_en left free, and
-# test_mode held until the tree (flow/constraints/flow_place.sdc).
+# test_mode held until the tree (flow/constraints/flow_place.sdc), and a
+# level's own placement constraints, if it has any, last.
 $(call results,%)/1_2_yosys.v: $(STAMPS)/%.yosys | $(FLOORPLANS)/%/area.mk
 	$(call ORFS,$*) do-yosys-canonicalize do-yosys
 
 $(call results,%)/1_synth.odb: $(call results,%)/1_2_yosys.v $(STAMPS)/%.constraints
 	cat flow/constraints/$*_func.sdc flow/constraints/flow_scan.sdc flow/constraints/flow_place.sdc \
-	  > $(call results,$*)/1_2_yosys.sdc
+	  $(wildcard flow/constraints/$*_place.sdc) > $(call results,$*)/1_2_yosys.sdc
 	$(call ORFS,$*) do-1_synth
 
 # The top reads the partitions as blocks. Yosys gives each black-box instance
@@ -149,6 +151,11 @@ route_cores_fcs_top := 8
 # (flow/hooks/pre_cts_slice.tcl).
 cts_hooks_fcs_ledger := flow/hooks/pre_cts_slice.tcl
 cts_args_fcs_ledger := PRE_CTS_TCL=$(CURDIR)/flow/hooks/pre_cts_slice.tcl
+
+# The scheduler's clock port takes a buffer of its own after the tree
+# (flow/hooks/post_cts_sched.tcl).
+cts_hooks_fcs_sched := flow/hooks/post_cts_sched.tcl
+cts_args_fcs_sched := POST_CTS_TCL=$(CURDIR)/flow/hooks/post_cts_sched.tcl
 
 $(call results,%)/4_cts.odb: $(call results,%)/3_place.odb $(STAMPS)/%.cts
 	$(call ORFS,$*) $(cts_args_$*) do-cts

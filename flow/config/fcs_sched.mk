@@ -34,5 +34,5 @@ export MAX_ROUTING_LAYER = M5
 export PLACE_DENSITY = 0.62
 
 # CLOCK TREE
-# Both trees hang on one buffer beside the clock port (post_cts.tcl).
+# Both trees hang on one buffer beside the clock port (post_cts_sched.tcl).
 export FCS_CLOCK_PORT_BUFFER = BUFx12_ASAP7_75t_L

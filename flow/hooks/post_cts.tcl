@@ -73,50 +73,6 @@ foreach held $fcs_memory_clock_pins {
 utl::info FLW 906 "Clock tree: [llength $fcs_memory_clock_pins] memory clock pins on register leaves,\
   at most [format %.1f [expr {$farthest / 1000.0}]] um from the leaf buffer."
 
-# CLOCK PORT BUFFER
-# The tree builder drives the register tree's first delay buffer and the
-# gated tree's root straight from the clock port. At the top, the wire into
-# the port is then the last path that both trees share, and flat timing
-# derates it apart for each: 17 ps of skew inside the scheduler on T15 with
-# S12, which the partition alone cannot see. One buffer beside the port
-# gives both trees a common cell inside the partition.
-if {[info exists ::env(FCS_CLOCK_PORT_BUFFER)]} {
-  set dbu [$block getDbUnitsPerMicron]
-  set port [$block findBTerm clk]
-  set port_net [$port getNet]
-  set loads {}
-  foreach iterm [$port_net getITerms] {
-    lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  }
-  set pin_box [$port getBBox]
-  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set die [$block getDieArea]
-  set gaps [list [expr {$x - [$die xMin]}] [expr {[$die xMax] - $x}] [expr {$y - [$die yMin]}] [expr {[$die yMax] - $y}]]
-  set step [expr {4 * $dbu}]
-  switch [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]] {
-    0 { set x [expr {$x + $step}] }
-    1 { set x [expr {$x - $step}] }
-    2 { set y [expr {$y + $step}] }
-    3 { set y [expr {$y - $step}] }
-  }
-  # The memory pins moved above, and insert_buffer stops on stale
-  # parasitics (EST-0104), so they are estimated again first.
-  estimate_parasitics -placement
-  insert_buffer -buffer_cell $::env(FCS_CLOCK_PORT_BUFFER) -net [get_nets [$port_net getName]] \
-    -load_pins $loads -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name clock_port_buffer -net_name clock_port_net
-  # insert_buffer appends a number to the name that it is given.
-  set port_loads [$port_net getITerms]
-  set buffer [expr {[llength $port_loads] == 1 ? [[lindex $port_loads 0] getInst] : "NULL"}]
-  if {$buffer eq "NULL" || ![string match clock_port_buffer* [$buffer getName]]} {
-    error "Clock tree: the clock port drives [llength $port_loads] pins after its buffer was inserted."
-  }
-  set buffer_net [[$buffer findITerm Y] getNet]
-  $buffer_net setSigType CLOCK
-  utl::info FLW 948 "Clock tree: [$buffer getName] drives the [llength $loads] pins that the clock port drove."
-}
-
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the registers' mean clock arrival, which exists
 # only now, so the committed constraints are read again before repair, with
