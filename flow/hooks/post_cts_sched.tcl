@@ -32,14 +32,15 @@ switch [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]] {
 }
 
 # insert_buffer stops on stale parasitics (EST-0104), and appends a number to
-# the names that it is given.
+# the names that it is given. The name marks the buffer as part of the tree,
+# so that post_cts.tcl traces the memories' leaves through it to the port.
 estimate_parasitics -placement
 insert_buffer -buffer_cell $::env(FCS_CLOCK_PORT_BUFFER) -net [get_nets [$port_net getName]] \
   -load_pins $loads -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-  -buffer_name clock_port_buffer -net_name clock_port_net
+  -buffer_name clkbuf_port -net_name clknet_port
 set port_loads [$port_net getITerms]
 set buffer [expr {[llength $port_loads] == 1 ? [[lindex $port_loads 0] getInst] : "NULL"}]
-if {$buffer eq "NULL" || ![string match clock_port_buffer* [$buffer getName]]} {
+if {$buffer eq "NULL" || ![string match clkbuf_port* [$buffer getName]]} {
   error "Clock tree: the clock port drives [llength $port_loads] pins after its buffer was inserted."
 }
 [[$buffer findITerm Y] getNet] setSigType CLOCK
