@@ -190,9 +190,9 @@ timing.
   with the reset.
 - ``irq`` is low at edge R + 3 and after.
 - The AXI4-Lite ready outputs fall at the first ``clk_axil`` edge at which
-  ``rst_n`` is low, so they are low at edge R + 2 and after. An AXI4-Lite
-  access that the slave had accepted by then completes with ``SLVERR`` and
-  read data zero.
+  ``rst_n`` is low, so they are low at edge R + 2 and after. An access that
+  is not yet answered and of which the slave had taken any part by then is
+  answered with ``SLVERR`` once complete, with read data zero and no effect.
 
 After ``rst_n`` rises, the scheduler and the slices clear their memories:
 ``mac_rx_tready`` stays low and no frame is sent for at most 300 cycles
@@ -234,12 +234,13 @@ significant byte in byte 12.
 A beat is dropped and counted (events ``crc_error`` or ``format_error``) when
 ``tuser`` is high (crc_error), the CRC does not match (crc_error), ``tkeep`` is
 not all ones or ``tlast`` is low (format_error), the type is not 1 or 2
-(format_error), or an audit names a remote of 4R or more (format_error).
-``mac_rx_tready`` is low in reset and initialisation, and while the slice that
-owns the remote of the audit at the receive register has no audit queue
-space, or while the flow-table bank of the request at the receive register
-has a full request queue. A request never waits for an audit, and an audit
-never waits for a request.
+(format_error), or an audit names a remote of 4R or more (format_error). A
+beat with both a CRC fault (``tuser`` or CRC) and a format fault counts
+``crc_error`` only. ``mac_rx_tready`` is low in reset and initialisation, and
+while the slice that owns the remote of the audit at the receive register has
+no audit queue space, or while the flow-table bank of the request at the
+receive register has a full request queue. A request never waits for an
+audit, and an audit never waits for a request.
 
 Transmit frames
 ---------------
@@ -264,13 +265,15 @@ them, padding included.
        5 to 14 and 3 for 15 or 16.
    * - audit request
      - 4
-     - one beat: type [127:124], remote [119:112], sequence [95:80] (the last
-       sequence transmitted to that remote), CRC [31:0]
+     - one beat: type [127:124], remote [119:112], sequence [95:80] (A + n
+       when the slice raises the request, the last sequence transmitted to that
+       remote then), CRC [31:0]
 
 A record is ``{kind[1:0], flow[9:0]}`` and stands for one 2 KB credit for the
 flow. Kind 1 is a new grant and kind 2 a reissued one. The records of a new
 bundle are in grant order. A reissued bundle repeats the lost bundle's flows
-and counts, flow by flow.
+and counts, flow by flow, in the order of their first records in the lost
+bundle.
 
 Bundle rules
 ~~~~~~~~~~~~
@@ -280,6 +283,7 @@ Bundle rules
 - A bundle is closed when it has 16 records, when it has been open for
   ``BUNDLE_AGE`` cycles, when a grant for a fifth flow arrives, or when its
   open slot is needed for another remote and class. Eight bundles can be open.
+  A bundle keeps the ``BUNDLE_AGE`` that was in force when it opened.
 - Each remote has a window of 4 bundles. A bundle takes a window entry when it
   opens and gives it back only when an audit shows it received. A lost bundle's
   entry passes to its reissue.
@@ -310,7 +314,9 @@ Audit handling
 
 The slice that owns remote r keeps A, the last audited sequence, and T, the
 credit total at the last audit. Let n be the number of bundles of r that have
-been transmitted and not audited, and d = sequence - A (16-bit).
+been transmitted and not audited, and d = sequence - A (16-bit). An audit
+counts in n every bundle of r whose last beat was accepted on ``mac_tx`` at an
+earlier edge than the audit's own acceptance on ``mac_rx``.
 
 .. list-table::
    :header-rows: 1
@@ -330,13 +336,15 @@ been transmitted and not audited, and d = sequence - A (16-bit).
 
 The credit check compares the audit's credits with T plus the counts of the
 bundles found received. A difference counts a ``mismatch`` event and sets
-IRQ_STATUS bit 3. T then takes the audit's credits in every case.
+IRQ_STATUS bit 3. T then takes the audit's credits in cases 1 and 2, and a
+stale audit changes nothing.
 
 The audit timer of a remote runs while n > 0. It restarts when a bundle of
 the remote is transmitted and when an audit of case 1 or 2 arrives. When it
-reaches ``AUDIT_TIMEOUT`` times 16 cycles the slice sends an audit request
-with sequence A + n, counts a ``timeout`` event and restarts the timer.
-Nothing is reclaimed on a timeout.
+reaches ``AUDIT_TIMEOUT`` times 16 cycles the slice raises an audit request,
+counts a ``timeout`` event and restarts the timer. The timer counts in steps
+of 16 cycles, so the request is raised up to 16 cycles after that. Nothing is
+reclaimed on a timeout.
 
 Latency: an audit that reaches the receive register at edge 0 has its first
 bundle's ledger word written by edge 6 and its fourth by edge 9, in every
@@ -384,7 +392,8 @@ Shapers
 
 Each port has a token bucket of ``bucket`` tokens (0 counts as 1), full after
 reset. Each cycle ``rate`` is added to a 16-bit fraction, and each carry adds
-a token up to ``bucket``. Rate 0 turns the shaper off (the port always holds
+a token up to ``bucket``. A refill in the cycle of a grant replaces the token
+that the grant takes. Rate 0 turns the shaper off (the port always holds
 a token), and the fraction is zero after reset and while the shaper is off. A
 write that turns the shaper on starts it with a full bucket. A write to the
 shaper register clips the tokens to the new bucket.
@@ -402,8 +411,9 @@ after initialisation. A bundle's count is added to ``outstanding`` and
 audited. The words are protected by SEC-DED: a single-bit error is corrected,
 written back corrected with the update and counted (``ecc_corrected``); a
 double-bit error is counted (``ecc_uncorrectable``, IRQ_STATUS bit 4) and the
-update is made on the data as read. While ``ECC_INVERT`` is not zero, every
-ledger write has those check bits inverted.
+update is made on the data as read. A register read shows the word as
+decoded, with a single error corrected, and counts no ECC event. While
+``ECC_INVERT`` is not zero, every ledger write has those check bits inverted.
 
 Requests that can meet
 ----------------------
@@ -428,7 +438,8 @@ Requests that can meet
    * - an AXI4-Lite write to the flow table while the scheduler runs
      - ``enable``, ``remote``, ``class`` and ``quantum`` change for grants
        picked from the fourth cycle after the write reaches the scheduler;
-       the backlog is kept, including for the flow being served
+       the backlog is kept, including for the flow being served. A write to
+       the flow that a port is serving ends its turn.
    * - a write to a shaper while its port is granted
      - tokens are clipped to the new bucket; the grant in that cycle stands
    * - a REMOTE_STATE read while an audit of that remote is reconciled
@@ -444,8 +455,10 @@ Requests that can meet
 Registers
 ---------
 
-AXI4-Lite accesses are 32 bits (``wstrb`` all ones; any other strobe gives
-``SLVERR`` and no write). An unmapped address gives ``DECERR`` and read data 0.
+AXI4-Lite accesses are 32 bits (``wstrb`` all ones). Any other strobe gives
+``SLVERR`` and no write, at any address, mapped or not. A write to a
+read-only register or field is ignored and answered ``OKAY``. An unmapped
+address gives ``DECERR`` and read data 0.
 One access is handled at a time, a write and a read in the order their
 address and data are complete, a read first when both are.
 
@@ -481,6 +494,7 @@ address and data are complete, a read first when both are.
      - SENSOR_DATA
      - RO
      - [11:0] last code, [16] its select, [31] a code arrived since enable
+       rose (0 while enable is 0, set by the next code)
    * - 0x0018
      - SCRATCH
      - RW
@@ -509,7 +523,7 @@ four slices):
      - 9
      - reconciled (bundle audited as received)
    * - 1
-     - grant
+     - grant (credit picked, grants given back included)
      - 10
      - reclaimed (bundle audited as lost)
    * - 2
@@ -585,7 +599,8 @@ four slices):
    * - 0x008
      - LEDGER_SELECT
      - RW
-     - [5:0] local remote, [10:8] class; a write starts a read of that word
+     - [5:0] local remote, [10:8] class; a write starts a read of that word.
+       With a local remote of R or more, the word read is undefined.
    * - 0x00C
      - LEDGER_OUTSTANDING
      - RO
@@ -601,7 +616,8 @@ four slices):
    * - 0x018
      - REMOTE_SELECT
      - RW
-     - [5:0] local remote
+     - [5:0] local remote. With a local remote of R or more, REMOTE_STATE
+       is undefined.
    * - 0x01C
      - REMOTE_STATE
      - RO
@@ -618,9 +634,11 @@ scheduler and the slice, the entries held are the scheduler's window count
 for the remote less its open bundles. A remote with nothing outstanding
 reads 0 in both fields.
 
-A register access reaches a partition within 3 ``clk`` cycles of its
-``clk_axil`` edge and the response returns in at most 12 cycles, except a
-flow-table access, which waits at most 64 cycles for a free bank slot.
+A register access reaches its partition within 3 ``clk`` cycles of the
+``clk_axil`` edge that completes it, and its response returns within 12
+cycles after that. A flow-table access waits up to 64 cycles more for a free
+bank slot. A write that completes together with a read counts from the edge
+at which the read's response is taken.
 
 Sensor
 ------

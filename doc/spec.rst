@@ -382,8 +382,8 @@ bundle a cycle. Two rules are added here.
   so the walk meets this whenever two reissue requests of the slice are not
   yet answered.
 - The audit timer raises its request when a request credit is free. An expired
-  timer with no free credit waits, and the request then carries A + n as they
-  stand when it is sent.
+  timer with no free credit waits, and its request then carries the sequence
+  given in *Tsavorite-FCS interface, Transmit frames*.
 
 Ledger pipeline
 ~~~~~~~~~~~~~~~
