@@ -86,6 +86,11 @@ between the partitions and the top's logic have 5,000 - 30 - 1,000 = 3,970 ps
 outside, and the top keeps 2,970 ps between two partitions. Ports that face a
 die pin take the top's 2,500 ps and 250 ps of wire, 2,750 ps in all.
 
+``scan_en`` is timed in this mode to every scan flop, so its tree inside a
+partition has 5,000 - 30 - 2,750 = 2,220 ps, and the top's net from the die pin
+to its own flops has 2,470 ps. The flow builds the partitions' trees on the
+core clock, where they get 994 ps, which is the tighter target.
+
 Hold
 ----
 

@@ -105,8 +105,10 @@ synchronous and timed, with no synchronizer.
 In scan shift mode (``shift``) ``test_mode`` is high and ``clk`` runs at
 200 MHz. The gates then pass every edge through their test enable, so there is
 one clock and no generated clock. Every flop is on a chain: four chains for the
-top's own flops and four in each partition, 24 in all. ``test_mode`` and
-``scan_en`` are held by case analysis in each mode.
+top's own flops and four in each partition, 24 in all. ``test_mode`` is held
+by case analysis in both modes, and ``scan_en`` in the functional mode only.
+In the shift mode ``scan_en`` is timed as data, because it switches every flop
+between shift and capture from one shift cycle to the next.
 
 Resets
 ------

@@ -4,8 +4,8 @@ set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # TEST CONTROLS
-# Shift mode: every flop takes its scan input.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free and timed as data, since its change between shift and
+# capture must reach every scan flop within a shift cycle.
 # Shift mode: the clock gates pass every edge.
 set_case_analysis 1 [get_ports test_mode]
 
