@@ -18,9 +18,11 @@ foreach launch $clock_names {
 }
 
 # SCAN ENABLE SETUP
-# scan_en is held at 0 in functional use and has 2.75 ns in the shift mode,
-# where sign-off times it. In the flow its fan-out to 1,650 flops and into
-# the five partitions' own enable trees read 120 ps short of a core cycle in
-# the trial top, which would only add buffers, so its setup is left out here
-# and its hold is still repaired.
-set_false_path -setup -from [get_ports scan_en]
+# Sign-off times scan_en in the shift mode, with 2,500 ps of its 5,000 ps
+# cycle at the die pin (fcs_top_shift.sdc). The flow runs the core clock
+# only, whose whole cycle the trial top's fan-out to 1,650 flops and the
+# partitions' pins missed by 120 ps, so scan_en arrives 1,476 ps before the
+# core edge here. Repair then sees exactly the shift mode's 2,470 ps, and
+# hold on the net is repaired as before.
+source /opt/signoff/sdc.tcl
+set_input_delay {*}[at_mean_arrival clk] -max [expr {1024 - 5000 + 2500}] [get_ports scan_en]

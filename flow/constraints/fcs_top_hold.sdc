@@ -9,6 +9,7 @@ set axil_inputs [get_ports {s_axil_aresetn s_axil_awaddr* s_axil_awvalid s_axil_
 set_input_delay {*}$core -min 0 -add_delay $axil_inputs
 
 # SCAN ENABLE SETUP
-# As in the flow's own constraints (fcs_top_flow.sdc): scan_en is held at 0
-# in functional use and sign-off times its setup in the shift mode.
-set_false_path -setup -from [get_ports scan_en]
+# scan_en keeps the shift mode's 2,470 ps of setup, as in the flow's own
+# constraints (fcs_top_flow.sdc), so that hold buffers on its net never take
+# more than that mode allows.
+set_input_delay {*}$core -max [expr {1024 - 5000 + 2500}] [get_ports scan_en]

@@ -13,10 +13,13 @@
 #   is buffered, and the gates' enable checks see it. Through placement it
 #   is held again (flow/constraints/flow_place.sdc), and the tree stage
 #   buffers it where the gates stand.
-# Both are static in functional use, and sign-off holds them by case
-# analysis in each mode, so neither is timed as data there; scan_en has
-# 2.75 ns in the shift mode. Their own setup budget in the flow is therefore
-# the whole cycle.
+# Both are static in functional use. Sign-off holds test_mode by case
+# analysis in each mode and scan_en in the functional mode only: the shift
+# mode times scan_en as data, with 2,750 ps of the 5,000 ps cycle at a
+# partition's pin. Here both have the whole core cycle, which leaves a
+# partition's scan_en tree 994 ps against the shift mode's 2,220, so a tree
+# built to it meets the shift mode too. The top gives scan_en the shift
+# mode's time instead (fcs_top_flow.sdc).
 # Sign-off judges each mode on its own constraints; this file adds no
 # exception and is read by no sign-off mode.
 unset_case_analysis [get_ports {scan_en test_mode}]
