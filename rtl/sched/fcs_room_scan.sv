@@ -17,72 +17,60 @@ module fcs_room_scan
   output logic [PORTS-1:0]               room_value
 );
 
-  // Two checkers each look at one port of their group of 32 every cycle. A new head, whose room
-  // is not known yet, is checked first, otherwise the group is refreshed in turn. A check takes
-  // three stages: the port and its head's remote and class are registered, then the room, and
-  // then the flag is written. A port marks itself when it is selected and ignores the write if
-  // its head changed in between. A stale "room" costs a grant that the builder gives back, and a
-  // stale "no room" passes a head over early.
-  localparam int UNITS = 2;
+  // Four checkers each look at one port of their group of 16 every cycle. They alternate between
+  // a new head, whose room is not known yet, and the next port in turn, so a loaded head is
+  // refreshed once in 32 cycles however many new heads its group loads. A check takes three stages: the port and its head's remote and class are registered, then the
+  // room, and then the flag is written. A port marks itself when it is selected and ignores the
+  // write if its head changed in between. A stale "room" costs a grant that the builder gives
+  // back, and a stale "no room" passes a head over early.
+  localparam int UNITS = 4;
   localparam int GROUP = PORTS / UNITS;
 
-  logic [4:0] position;
+  logic       refresh;
+  logic [3:0] position;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      refresh <= 1'b0;
       position <= '0;
     end else begin
-      position <= position + 5'd1;
+      refresh <= ~refresh;
+      if (refresh) begin
+        position <= position + 4'd1;
+      end
     end
   end
 
   for (genvar unit = 0; unit < UNITS; unit++) begin : g_unit
     logic [GROUP-1:0]       needed;
-    logic [15:0]            low_prefix;
-    logic [15:0]            high_prefix;
-    logic [15:0]            low_first;
-    logic [15:0]            high_first;
+    logic [GROUP-1:0]       needed_prefix;
+    logic [GROUP-1:0]       needed_first;
     logic [GROUP-1:0]       chosen;
-    logic [4:0]             chosen_member;
+    logic [3:0]             chosen_member;
     logic [REMOTE_BITS-1:0] chosen_remote;
     logic [CLASS_BITS-1:0]  chosen_class;
 
     logic                   lookup_valid;
-    logic [4:0]             lookup_member;
+    logic [3:0]             lookup_member;
     logic [REMOTE_BITS-1:0] lookup_remote;
     logic [CLASS_BITS-1:0]  lookup_class;
     logic                   full;
     logic                   open_room;
 
     logic                   result_valid;
-    logic [4:0]             result_member;
+    logic [3:0]             result_member;
     logic                   result_room;
 
     // SELECT
     assign needed = room_needed[unit*GROUP +: GROUP];
 
-    fcs_prefix_or16 u_low (
-      .value  (needed[15:0]),
-      .prefix (low_prefix)
+    fcs_prefix_or16 u_needed (
+      .value  (needed),
+      .prefix (needed_prefix)
     );
 
-    fcs_prefix_or16 u_high (
-      .value  (needed[31:16]),
-      .prefix (high_prefix)
-    );
-
-    assign low_first = needed[15:0] & ~{low_prefix[14:0], 1'b0};
-    assign high_first = needed[31:16] & ~{high_prefix[14:0], 1'b0};
-
-    always_comb begin
-      if (low_prefix[15]) begin
-        chosen = {16'd0, low_first};
-      end else if (high_prefix[15]) begin
-        chosen = {high_first, 16'd0};
-      end else begin
-        chosen = GROUP'(1) << position;
-      end
-    end
+    assign needed_first = needed & ~{needed_prefix[GROUP-2:0], 1'b0};
+    assign chosen = refresh ? (GROUP'(1) << position) : needed_first;
 
     always_comb begin
       chosen_member = '0;
@@ -90,7 +78,7 @@ module fcs_room_scan
       chosen_class = '0;
       for (int m = 0; m < GROUP; m++) begin
         if (chosen[m]) begin
-          chosen_member = chosen_member | 5'(m);
+          chosen_member = chosen_member | 4'(m);
           chosen_remote = chosen_remote | head_remote[(unit*GROUP + m)*REMOTE_BITS +: REMOTE_BITS];
           chosen_class = chosen_class | head_class[(unit*GROUP + m)*CLASS_BITS +: CLASS_BITS];
         end
@@ -101,7 +89,7 @@ module fcs_room_scan
       if (!rst_n) begin
         lookup_valid <= 1'b0;
       end else begin
-        lookup_valid <= 1'b1;
+        lookup_valid <= refresh | needed_prefix[GROUP-1];
       end
     end
 
@@ -141,7 +129,7 @@ module fcs_room_scan
     // WRITE
     for (genvar member = 0; member < GROUP; member++) begin : g_member
       assign room_select[unit*GROUP + member] = chosen[member];
-      assign room_write[unit*GROUP + member] = result_valid & (result_member == 5'(member));
+      assign room_write[unit*GROUP + member] = result_valid & (result_member == 4'(member));
       assign room_value[unit*GROUP + member] = result_room;
     end
   end
