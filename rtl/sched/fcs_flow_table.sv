@@ -62,6 +62,9 @@ module fcs_flow_table
   logic [3:0]           return_count;
   logic [FLOW_BITS-1:0] return_head;
   logic                 take_return;
+  logic                 return_ready;
+  logic                 request_ready;
+  logic                 request_turn;     // the waiting request has lost to a return
 
   // DISPATCH
   logic [BANKS-1:0]        bank_space;
@@ -158,9 +161,23 @@ module fcs_flow_table
   end
 
   // DISPATCH
-  // One credit add a cycle goes to its bank's queue, a return ahead of a request.
-  assign take_return = ~init_active & (return_count != '0) & bank_space[return_head[5:4]];
-  assign request_take = ~init_active & request_valid & ~take_return & bank_space[request_flow[5:4]];
+  // One credit add a cycle goes to its bank's queue, a return ahead of a request. A request that
+  // has lost once goes first the next time its bank has space, because returns can come every
+  // cycle and would otherwise hold it, and mac_rx_tready with it, for good.
+  assign return_ready = ~init_active & (return_count != '0) & bank_space[return_head[5:4]];
+  assign request_ready = ~init_active & request_valid & bank_space[request_flow[5:4]];
+  assign take_return = return_ready & ~(request_ready & request_turn);
+  assign request_take = request_ready & ~take_return;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_turn <= 1'b0;
+    end else if (request_take) begin
+      request_turn <= 1'b0;
+    end else if (request_ready) begin
+      request_turn <= 1'b1;
+    end
+  end
 
   always_comb begin
     push_valid = '0;
