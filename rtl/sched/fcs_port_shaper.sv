@@ -65,7 +65,7 @@ module fcs_port_shaper
   // An unshaped port holds all ones, and every count is clipped to the bucket where it is used,
   // so shaping starts from a full bucket and a smaller bucket clips the count from the cycle
   // after its write. A refill into a full bucket is lost, and a grant with a refill leaves the
-  // count alone.
+  // count alone, so only a grant without one can take the last token.
   assign full = tokens >= limit;
   assign held = full ? limit : tokens;
   assign add = carry & ~grant & ~full;
@@ -77,7 +77,7 @@ module fcs_port_shaper
   end
 
   assign token = ~shaped | (held != '0);
-  assign last_token = shaped & (held == 8'd1);
+  assign last_token = shaped & (held == 8'd1) & ~carry;
 
   // INVARIANTS
   assert property (@(posedge clk) disable iff (!rst_n) !(grant && shaped && (held == '0)));
