@@ -19,10 +19,11 @@ module fcs_room_scan
 
   // Four checkers each look at one port of their group of 16 every cycle. They alternate between
   // a new head, whose room is not known yet, and the next port in turn, so a loaded head is
-  // refreshed once in 32 cycles however many new heads its group loads. A check takes three stages: the port and its head's remote and class are registered, then the
-  // room, and then the flag is written. A port marks itself when it is selected and ignores the
-  // write if its head changed in between. A stale "room" costs a grant that the builder gives
-  // back, and a stale "no room" passes a head over early.
+  // refreshed once in 32 cycles however many new heads its group loads. A check takes three
+  // stages: the port and its head's remote and class are registered, then the room, and then the
+  // flag is written. A port marks itself when it is selected and ignores the write if its head
+  // changed in between. A stale "room" costs a grant that the builder gives back, and a stale
+  // "no room" passes a head over early.
   localparam int UNITS = 4;
   localparam int GROUP = PORTS / UNITS;
 
