@@ -8,20 +8,19 @@ module fcs_frame_queue
   input  logic                          rst_n,
 
   // SPACE FOR NOTICES
-  input  logic                          reserve,            // notice register valid
+  input  logic                          reserve,            // bundle notice in the notice register
   output logic                          room,
 
   // WRITE
   input  logic                          write_valid,
-  input  logic                          write_bundle,
   input  logic [1:0]                    write_last_beat,
   input  logic [FRAME_IMAGE_BITS-1:0]   write_image,
 
   // READ
   input  logic                          read_want,
+  input  logic                          read_blank,         // an audit request loads instead
   input  logic                          take,
   output logic                          read_valid,
-  output logic                          read_bundle,
   output logic [1:0]                    read_last_beat,
   output logic [FRAME_IMAGE_BITS-1:0]   read_image
 );
@@ -30,12 +29,12 @@ module fcs_frame_queue
   localparam int POINTER_BITS = 8;      // entry and wrap
   localparam int ADDRESS_BITS = 6;
   localparam int WORD_BITS = 256;
-  localparam int SPARE_BITS = WORD_BITS - FRAME_IMAGE_BITS - 3;
+  localparam int SPARE_BITS = WORD_BITS - FRAME_IMAGE_BITS - 2;
 
   // SPACE
-  // Every notice writes exactly one word three cycles after it leaves, so space is counted from
-  // the notice register and given back when the transmitter takes the word. The count is a
-  // cycle late for the notice being chosen, so one entry is kept for it.
+  // Every bundle notice writes exactly one word three cycles after it leaves, so space is
+  // counted from the notice register and given back when the transmitter takes the word. The
+  // count is a cycle late for the notice being chosen, so one entry is kept for it.
   logic [POINTER_BITS-1:0] reserved;
 
   always_ff @(posedge clk) begin
@@ -89,7 +88,7 @@ module fcs_frame_queue
   logic [WORD_BITS-1:0] write_word;
   logic [WORD_BITS-1:0] bank_data [2];
 
-  assign write_word = {write_bundle, write_last_beat, SPARE_BITS'(0), write_image};
+  assign write_word = {write_last_beat, SPARE_BITS'(0), write_image};
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     logic                    bank_write;
@@ -115,9 +114,11 @@ module fcs_frame_queue
   logic [WORD_BITS-1:0] read_word;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign read_word = bank_data[0] & {WORD_BITS{read_bank[0]}} | bank_data[1] & {WORD_BITS{read_bank[1]}};
-  assign read_bundle = read_word[WORD_BITS-1];
-  assign read_last_beat = read_word[WORD_BITS-2 -: 2];
+  // The transmitter ORs an audit request into zero read data, so the blanking sits on the
+  // selects and not on the data path from the macros.
+  assign read_word = bank_data[0] & {WORD_BITS{read_bank[0] && !read_blank}}
+                   | bank_data[1] & {WORD_BITS{read_bank[1] && !read_blank}};
+  assign read_last_beat = read_word[WORD_BITS-1 -: 2];
   assign read_image = read_word[FRAME_IMAGE_BITS-1:0];
 
 endmodule

@@ -10,11 +10,17 @@ module fcs_frame_transmitter
 
   // FRAME QUEUE
   input  logic                          read_valid,
-  input  logic                          read_bundle,
   input  logic [1:0]                    read_last_beat,
   input  logic [FRAME_IMAGE_BITS-1:0]   read_image,
   output logic                          read_want,
+  output logic                          read_blank,
   output logic                          take,
+
+  // AUDIT REQUESTS
+  input  logic                          request_write,
+  input  logic [REMOTE_BITS-1:0]        request_write_remote,
+  input  logic [SEQUENCE_BITS-1:0]      request_write_sequence,
+  output logic                          request_room,
 
   // MAC TRANSMIT
   output logic [127:0]                  tx_tdata,
@@ -33,6 +39,67 @@ module fcs_frame_transmitter
   localparam int BEAT_BITS = 128;
   localparam int CRC_BITS = 32;
   localparam int REST_BITS = FRAME_IMAGE_BITS - BEAT_BITS;
+  localparam int REQUEST_ENTRIES = 4;
+  localparam int REQUESTS_AHEAD = 4;    // request frames in a row that may pass a waiting bundle frame
+
+  // AUDIT REQUEST FRAMES
+  // A request waits here, not in the frame buffer, and goes out at the next frame boundary ahead
+  // of the bundle frames waiting there. The count misses the request in the notice register, so
+  // one entry is kept for it.
+  logic [REQUEST_ENTRIES-1:0] request_full;
+  logic [1:0]                 request_write_entry;
+  logic [1:0]                 request_read_entry;
+  logic [2:0]                 request_count;
+  logic                       request_valid;
+  logic                       load_request;
+  logic [REMOTE_BITS-1:0]     entry_remote [REQUEST_ENTRIES];
+  logic [SEQUENCE_BITS-1:0]   entry_sequence [REQUEST_ENTRIES];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_full <= '0;
+      request_write_entry <= '0;
+      request_read_entry <= '0;
+      request_count <= '0;
+    end else begin
+      request_full <= (request_full | (request_write ? REQUEST_ENTRIES'(1) << request_write_entry : '0))
+                    & ~(load_request ? REQUEST_ENTRIES'(1) << request_read_entry : '0);
+      request_write_entry <= request_write_entry + 2'(request_write);
+      request_read_entry <= request_read_entry + 2'(load_request);
+      request_count <= request_count + 3'(request_write) - 3'(load_request);
+    end
+  end
+
+  for (genvar entry = 0; entry < REQUEST_ENTRIES; entry++) begin : g_request
+    logic                     entry_clk;
+    logic [REMOTE_BITS-1:0]   stored_remote;
+    logic [SEQUENCE_BITS-1:0] stored_sequence;
+
+    fcs_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (request_write && request_write_entry == 2'(entry)),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored_remote <= request_write_remote;
+      stored_sequence <= request_write_sequence;
+    end
+
+    assign entry_remote[entry] = stored_remote;
+    assign entry_sequence[entry] = stored_sequence;
+  end
+
+  assign request_valid = |request_full;
+  assign request_room = request_count < 3'(REQUEST_ENTRIES - 1);
+
+  // a request never lands on one still waiting
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(request_write && request_full[request_write_entry]));
+    end
+  end
 
   // CURRENT FRAME
   // The beat to send sits in its own register and the rest of the image shifts into it,
@@ -49,14 +116,24 @@ module fcs_frame_transmitter
   logic                   skid_valid;
   logic                   produce;
   logic                   last;
+  logic                   boundary;
   logic                   refill;         // the gate opens only to load a new frame
+  logic [2:0]             passed;         // request frames sent in a row past a waiting bundle frame
+  logic                   request_first;
   logic [CRC_BITS-1:0]    crc_next;
   logic [BEAT_BITS-1:0]   beat_out;
 
   assign produce = frame_valid && !skid_valid;
   assign last = frame_left == '0;
   assign refill = !frame_valid || last;
-  assign take = read_valid && (!frame_valid || produce && last);
+  assign boundary = !frame_valid || produce && last;
+
+  // A waiting request goes next unless it would be the fifth in a row to pass a bundle frame,
+  // so that bundle frames keep moving while timers keep raising requests.
+  assign request_first = request_valid && !(read_valid && passed == 3'(REQUESTS_AHEAD));
+  assign load_request = request_first && boundary;
+  assign take = read_valid && !request_first && boundary;
+  assign read_blank = request_first;
   assign read_want = take || !frame_valid || (produce ? frame_left <= 2'd1 : last);
 
   // The frame is hashed as if it began with four zero bytes, from a start value that those
@@ -75,31 +152,57 @@ module fcs_frame_transmitter
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       frame_valid <= 1'b0;
-    end else if (take) begin
+    end else if (take || load_request) begin
       frame_valid <= 1'b1;
     end else if (produce && last) begin
       frame_valid <= 1'b0;
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      passed <= '0;
+    end else if (take) begin
+      passed <= '0;
+    end else if (load_request && read_valid) begin
+      passed <= passed + 3'd1;
+    end
+  end
+
   fcs_clock_gate u_frame_gate (
     .clk         (clk),
-    .enable      (take || produce && !last),
+    .enable      (take || load_request || produce && !last),
     .test_enable (test_mode),
     .gated_clk   (frame_clk)
   );
 
+  // AUDIT REQUEST BEAT
+  // The frame buffer reads zero while a request is chosen, beat count included, so the request's
+  // fields are ORed in after the bank select rather than selected against the macros' data.
+  logic [BEAT_BITS-1:0] request_beat;
+  logic [BEAT_BITS-1:0] load_beat;
+
+  always_comb begin
+    request_beat = '0;
+    request_beat[BEAT_BITS-1 -: 4] = TYPE_AUDIT_REQUEST;
+    request_beat[BEAT_BITS-9 -: REMOTE_BITS] = entry_remote[request_read_entry];
+    request_beat[BEAT_BITS-33 -: SEQUENCE_BITS] = entry_sequence[request_read_entry];
+  end
+
+  assign load_beat = read_image[FRAME_IMAGE_BITS-1 -: BEAT_BITS] | request_beat & {BEAT_BITS{request_first}};
+
   // The frame registers take the new frame whenever the gate opens on an empty or finished
-  // frame, which is exactly when take is high. That keeps the late take off the wide select.
+  // frame, which is exactly when take or load_request is high. That keeps the late take off the
+  // wide select.
   always_ff @(posedge frame_clk) begin
     if (refill) begin
-      frame_beat <= read_image[FRAME_IMAGE_BITS-1 -: BEAT_BITS];
+      frame_beat <= load_beat;
       frame_rest <= read_image[REST_BITS-1:0];
       frame_left <= read_last_beat;
       frame_crc <= CRC_START;
       frame_carry <= '0;
-      frame_bundle <= read_bundle;
-      frame_remote <= read_image[FRAME_IMAGE_BITS-9 -: REMOTE_BITS];
+      frame_bundle <= !request_first;
+      frame_remote <= load_beat[BEAT_BITS-9 -: REMOTE_BITS];
     end else begin
       frame_beat <= {frame_rest, (BEAT_BITS - REST_BITS)'(0)};
       frame_rest <= '0;

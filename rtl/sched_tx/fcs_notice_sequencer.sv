@@ -42,10 +42,16 @@ module fcs_notice_sequencer
 
   // FRAME QUEUE
   input  logic                            frame_room,
+  output logic                            frame_reserve,
   output logic                            frame_write_valid,
-  output logic                            frame_write_bundle,
   output logic [1:0]                      frame_write_last_beat,
   output logic [FRAME_IMAGE_BITS-1:0]     frame_write_image,
+
+  // AUDIT REQUEST FRAMES
+  input  logic                            request_room,
+  output logic                            request_write,
+  output logic [REMOTE_BITS-1:0]          request_write_remote,
+  output logic [SEQUENCE_BITS-1:0]        request_write_sequence,
 
   output logic                            event_bundle,
   output logic                            event_reissue
@@ -114,7 +120,8 @@ module fcs_notice_sequencer
 
   // NOTICE CHOICE
   // Reissues go first, then audit requests, then closed bundles. The lanes take turns
-  // through a free-running pointer.
+  // through a free-running pointer. An audit request needs room among the transmitter's
+  // request frames and none in the frame buffer.
   logic [SLICE_BITS-1:0]  turn;
   logic [SLICES-1:0]      reissue_ready;
   logic [SLICE_BITS-1:0]  reissue_lane;
@@ -153,8 +160,8 @@ module fcs_notice_sequencer
     request_lane = first_ready(request_valid, turn);
     close_ready = close_head_valid && !hold[close_head_remote[SLICE_BITS-1:0]];
     send_reissue = frame_room && |reissue_ready;
-    send_request = frame_room && !(|reissue_ready) && |request_valid;
-    send_close = frame_room && !(|reissue_ready) && !(|request_valid) && close_ready;
+    send_request = request_room && !send_reissue && |request_valid;
+    send_close = frame_room && !(|reissue_ready) && !(request_room && |request_valid) && close_ready;
     send = send_reissue || send_request || send_close;
     for (int lane = 0; lane < SLICES; lane++) begin
       reissue_pop[lane] = send_reissue && reissue_lane == SLICE_BITS'(lane);
@@ -211,14 +218,18 @@ module fcs_notice_sequencer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bundle_valid <= 1'b0;
-      event_bundle <= 1'b0;
+      frame_reserve <= 1'b0;
+      request_write <= 1'b0;
       event_reissue <= 1'b0;
     end else begin
       bundle_valid <= send;
-      event_bundle <= send_reissue || send_close;
+      frame_reserve <= send_reissue || send_close;
+      request_write <= send_request;
       event_reissue <= send_reissue;
     end
   end
+
+  assign event_bundle = frame_reserve;
 
   always_ff @(posedge notice_clk) begin
     if (!rst_n) begin
@@ -293,6 +304,10 @@ module fcs_notice_sequencer
     end
   end
 
+  // AUDIT REQUEST FRAME
+  assign request_write_remote = bundle_remote;
+  assign request_write_sequence = notice_order[SEQUENCE_BITS-1:0];
+
   // SEQUENCE WAIT
   // The sequence for a kind 0 or 1 notice reaches the sequence register three edges after the
   // notice register, so the notice is carried three stages and meets its sequence there. The
@@ -318,7 +333,7 @@ module fcs_notice_sequencer
     if (!rst_n) begin
       pending_valid <= '0;
     end else begin
-      pending_valid <= {pending_valid[WAIT_STAGES-2:0], bundle_valid};
+      pending_valid <= {pending_valid[WAIT_STAGES-2:0], frame_reserve};
     end
   end
 
@@ -330,8 +345,7 @@ module fcs_notice_sequencer
     for (int pair = 0; pair < MAX_PAIRS; pair++) begin
       entering.flows[FLOWS_BITS-1-pair*FLOW_BITS -: FLOW_BITS] = bundle_pairs[PAIRS_BITS-1-pair*PAIR_BITS -: FLOW_BITS];
     end
-    entering.order = bundle_kind == NOTICE_REISSUE ? reissue_order
-                   : bundle_kind == NOTICE_REQUEST_TAKEN ? notice_order : close_order;
+    entering.order = bundle_kind == NOTICE_REISSUE ? reissue_order : close_order;
   end
 
   // Odd stages hold the word inverted. The flops have an inverted output only, so the word
@@ -343,7 +357,7 @@ module fcs_notice_sequencer
     waiting_t stored;
 
     if (stage == 0) begin : g_first
-      assign source_valid = bundle_valid;
+      assign source_valid = frame_reserve;
       assign source = entering;
     end else begin : g_next
       assign source_valid = pending_valid[stage-1];
@@ -397,14 +411,13 @@ module fcs_notice_sequencer
     // every kind 0 or 1 notice meets its sequence, and no other sequence arrives
     always_ff @(posedge clk) begin
       if (rst_n) begin
-        assert (sequence_valid[lane] == (pending_valid[WAIT_STAGES-1] && pending[WAIT_STAGES-1].kind != NOTICE_REQUEST_TAKEN
+        assert (sequence_valid[lane] == (pending_valid[WAIT_STAGES-1]
                 && pending[WAIT_STAGES-1].remote[SLICE_BITS-1:0] == SLICE_BITS'(lane)));
       end
     end
   end
 
   // FRAME WORD
-  logic                     word_request;
   logic [1:0]               word_kind;
   logic [REMOTE_BITS-1:0]   word_remote;
   logic [COUNT_BITS-1:0]    word_count;
@@ -418,13 +431,12 @@ module fcs_notice_sequencer
   assign word_count = pending[WAIT_STAGES-1].count;
   assign word_flows = pending[WAIT_STAGES-1].flows;
   assign word_order = pending[WAIT_STAGES-1].order;
-  assign word_request = word_kind == NOTICE_REQUEST_TAKEN;
-  assign frame_sequence = word_request ? word_order[SEQUENCE_BITS-1:0] : sequence_lane[word_remote[SLICE_BITS-1:0]];
+  assign frame_sequence = sequence_lane[word_remote[SLICE_BITS-1:0]];
   assign record_kind = word_kind == NOTICE_REISSUE ? RECORD_REISSUE : RECORD_NEW;
 
   always_comb begin
     frame_write_image = '0;
-    frame_write_image[FRAME_IMAGE_BITS-1 -: 4] = word_request ? TYPE_AUDIT_REQUEST : TYPE_BUNDLE;
+    frame_write_image[FRAME_IMAGE_BITS-1 -: 4] = TYPE_BUNDLE;
     frame_write_image[FRAME_IMAGE_BITS-9 -: REMOTE_BITS] = word_remote;
     frame_write_image[FRAME_IMAGE_BITS-18 -: CLASS_BITS] = pending[WAIT_STAGES-1].traffic_class;
     frame_write_image[FRAME_IMAGE_BITS-28 -: COUNT_BITS] = word_count;
@@ -443,8 +455,7 @@ module fcs_notice_sequencer
   end
 
   assign frame_write_valid = pending_valid[WAIT_STAGES-1];
-  assign frame_write_bundle = !word_request;
-  assign frame_write_last_beat = word_request || word_count <= COUNT_BITS'(ONE_BEAT_RECORDS) ? 2'd0
+  assign frame_write_last_beat = word_count <= COUNT_BITS'(ONE_BEAT_RECORDS) ? 2'd0
                                : word_count <= COUNT_BITS'(TWO_BEAT_RECORDS) ? 2'd1 : 2'd2;
 
 endmodule

@@ -127,10 +127,14 @@ module fcs_sched_tx
 
   // NOTICES
   logic                        frame_room;
+  logic                        frame_reserve;
   logic                        frame_write_valid;
-  logic                        frame_write_bundle;
   logic [1:0]                  frame_write_last_beat;
   logic [FRAME_IMAGE_BITS-1:0] frame_write_image;
+  logic                        request_room;
+  logic                        request_write;
+  logic [REMOTE_BITS-1:0]      request_write_remote;
+  logic [SEQUENCE_BITS-1:0]    request_write_sequence;
 
   fcs_notice_sequencer u_notices (
     .clk                    (clk),
@@ -161,59 +165,66 @@ module fcs_sched_tx
     .bundle_count           (bundle_count),
     .bundle_pairs           (bundle_pairs),
     .frame_room             (frame_room),
+    .frame_reserve          (frame_reserve),
     .frame_write_valid      (frame_write_valid),
-    .frame_write_bundle     (frame_write_bundle),
     .frame_write_last_beat  (frame_write_last_beat),
     .frame_write_image      (frame_write_image),
+    .request_room           (request_room),
+    .request_write          (request_write),
+    .request_write_remote   (request_write_remote),
+    .request_write_sequence (request_write_sequence),
     .event_bundle           (event_bundle),
     .event_reissue          (event_reissue)
   );
 
   // FRAME QUEUE
   logic                        read_want;
+  logic                        read_blank;
   logic                        take;
   logic                        read_valid;
-  logic                        read_bundle;
   logic [1:0]                  read_last_beat;
   logic [FRAME_IMAGE_BITS-1:0] read_image;
 
   fcs_frame_queue u_frame_queue (
     .clk             (clk),
     .rst_n           (rst_n),
-    .reserve         (bundle_valid),
+    .reserve         (frame_reserve),
     .room            (frame_room),
     .write_valid     (frame_write_valid),
-    .write_bundle    (frame_write_bundle),
     .write_last_beat (frame_write_last_beat),
     .write_image     (frame_write_image),
     .read_want       (read_want),
+    .read_blank      (read_blank),
     .take            (take),
     .read_valid      (read_valid),
-    .read_bundle     (read_bundle),
     .read_last_beat  (read_last_beat),
     .read_image      (read_image)
   );
 
   // TRANSMITTER
   fcs_frame_transmitter u_transmitter (
-    .clk                 (clk),
-    .rst_n               (rst_n),
-    .test_mode           (test_mode),
-    .read_valid          (read_valid),
-    .read_bundle         (read_bundle),
-    .read_last_beat      (read_last_beat),
-    .read_image          (read_image),
-    .read_want           (read_want),
-    .take                (take),
-    .tx_tdata            (tx_tdata),
-    .tx_tkeep            (tx_tkeep),
-    .tx_tlast            (tx_tlast),
-    .tx_tvalid           (tx_tvalid),
-    .tx_tready           (tx_tready),
-    .sent_valid          (sent_valid),
-    .sent_remote         (sent_remote),
-    .event_frame         (event_frame),
-    .event_audit_request (event_audit_request)
+    .clk                    (clk),
+    .rst_n                  (rst_n),
+    .test_mode              (test_mode),
+    .read_valid             (read_valid),
+    .read_last_beat         (read_last_beat),
+    .read_image             (read_image),
+    .read_want              (read_want),
+    .read_blank             (read_blank),
+    .take                   (take),
+    .request_write          (request_write),
+    .request_write_remote   (request_write_remote),
+    .request_write_sequence (request_write_sequence),
+    .request_room           (request_room),
+    .tx_tdata               (tx_tdata),
+    .tx_tkeep               (tx_tkeep),
+    .tx_tlast               (tx_tlast),
+    .tx_tvalid              (tx_tvalid),
+    .tx_tready              (tx_tready),
+    .sent_valid             (sent_valid),
+    .sent_remote            (sent_remote),
+    .event_frame            (event_frame),
+    .event_audit_request    (event_audit_request)
   );
 
 endmodule
