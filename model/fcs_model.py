@@ -24,6 +24,7 @@ REISSUE_CREDITS = 2
 REQUEST_CREDITS = 2
 FRAME_BUFFER_WORDS = 128
 FRAME_BUFFER_RESERVE = OPEN_SLOTS + SLICES * REISSUE_CREDITS
+REQUESTS_AHEAD = 4
 BACKLOG_LIMIT = 4095
 OUTSTANDING_LIMIT = 65535
 SEQUENCE_MASK = 0xFFFF
@@ -454,6 +455,7 @@ class Scheduler:
         self.open = []
         self.frames = collections.deque()
         self.request_frames = collections.deque()
+        self.requests_passed = 0
         self.reissues = collections.deque()
         self.reissue_latency = 4
         self.sending = None
@@ -637,11 +639,15 @@ class Scheduler:
     # TRANSMITTER
     def transmit(self, ready):
         if self.sending is None:
-            if self.request_frames:
+            # A request goes ahead of the waiting bundle frames, but at most four in a row pass one.
+            if self.request_frames and not (self.frames and self.requests_passed == REQUESTS_AHEAD):
+                if self.frames:
+                    self.requests_passed += 1
                 remote, sequence = self.request_frames.popleft()
                 self.sending = {"kind": TYPE_AUDIT_REQUEST, "remote": remote,
                                 "beats": pack_audit_request(remote, sequence), "next": 0, "bundle": None}
             elif self.frames:
+                self.requests_passed = 0
                 bundle = self.frames.popleft()
                 beats = pack_bundle_frame(bundle.remote, bundle.traffic_class, bundle.sequence, bundle.records)
                 self.sending = {"kind": TYPE_BUNDLE, "remote": bundle.remote, "beats": beats, "next": 0,

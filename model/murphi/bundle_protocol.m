@@ -339,12 +339,30 @@ begin
   close_bundle(c);
 end;
 
+-- The request goes behind the requests already waiting and ahead of every waiting bundle frame.
 rule "take audit request"
   requests_used > 0 & queue_used < QUEUE_DEPTH
 ==>
+var ahead: 0..QUEUE_DEPTH;
+var j: 0..QUEUE_DEPTH;
 begin
-  queue[queue_used].kind := REQUEST;
-  queue[queue_used].sequence := requests[0];
+  ahead := 0;
+  for i: 0..QUEUE_DEPTH-1 do
+    if i < queue_used then
+      if queue[i].kind = REQUEST then
+        ahead := i + 1;
+      end;
+    end;
+  end;
+  for k: 0..QUEUE_DEPTH-1 do
+    if k < queue_used - ahead then
+      j := queue_used - k;
+      queue[j] := queue[j - 1];
+    end;
+  end;
+  undefine queue[ahead];
+  queue[ahead].kind := REQUEST;
+  queue[ahead].sequence := requests[0];
   queue_used := queue_used + 1;
   drop_request(0);
   request_credits := request_credits + 1;
