@@ -92,7 +92,8 @@
       "+test=flows",
       "+test=shaper",
       "+test=ecc",
-      "+test=stress"
+      "+test=stress",
+      "+test=priority"
     ]
   },
   "spec": "doc/spec.rst",

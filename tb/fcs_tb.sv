@@ -653,6 +653,7 @@ module fcs_tb;
 
     // TESTS
     `include "fcs_tb_tests.svh"
+    `include "fcs_tb_sched_cases.svh"
 
   endclass
 
@@ -672,6 +673,7 @@ module fcs_tb;
       "shaper": procedures.test_shaper();
       "ecc": procedures.test_ecc();
       "stress": procedures.test_stress();
+      "priority": procedures.test_priority();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -1055,6 +1055,7 @@
       int burst_before[8];
       localparam int BURST_CYCLES = 160;
       watchdog_cycles = 40000;
+      full_rate_shaper();
       for (int r = 0; r < 16; r++) begin
         remote_policy(r, 1, 8, 16);
       end

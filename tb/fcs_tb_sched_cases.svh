@@ -1,0 +1,322 @@
+    // PRIORITY
+    task automatic test_priority();
+      watchdog_cycles = 20000;
+      request_order();
+      room_refresh();
+      requests_among_returns();
+      final_checks("priority", 8);
+    endtask
+
+    // AUDIT REQUEST AHEAD OF WAITING BUNDLES
+    // A silent remote's timer expires while mac_tx is stalled with one-beat bundle frames queued,
+    // the remote's own next two bundles among the last of them.
+    task automatic request_order();
+      int silent = remote_of(1, 9);
+      int silent_flow = 41 * FLOWS_PER_PORT + 3;
+      int other_flows[$];
+      longint timeouts_before;
+      longint timeouts;
+      longint frames_at_release;
+      int frames_ahead = -1;
+      int request_sequence;
+      int last_sent;
+      int waited = 0;
+      set_bundle_age(2);
+      set_audit_timeout(1, 3);
+      sb.remotes[silent].withhold = 1'b1;
+      set_flow(silent_flow, 1'b1, silent, 2, 1);
+      for (int i = 0; i < 16; i++) begin
+        int slice = (i % 3 == 0) ? 0 : (i % 3 == 1) ? 2 : 3;
+        int remote = remote_of(slice, 10 + i);
+        int f = (2 * i + 1) * FLOWS_PER_PORT + i % FLOWS_PER_PORT;
+        remote_policy(remote, 1, 8, 16);
+        set_flow(f, 1'b1, remote, i % CLASSES, 1);
+        other_flows.push_back(f);
+      end
+      read_counter(EV_TIMEOUT, timeouts_before);
+
+      // first bundle out, then the stall
+      sb.push_request(silent_flow, 1);
+      wait_in_flight(silent, 1, 200);
+      mac_tx.stall_until = longint'(cycle) + 1000;
+      foreach (other_flows[i]) begin
+        sb.push_request(other_flows[i], 2);
+      end
+      cycles(40);
+      sb.push_request(silent_flow, 2);
+
+      // release once the timer has raised its request
+      do begin
+        cycles(8);
+        read_counter(EV_TIMEOUT, timeouts);
+        waited += 8;
+      end while (timeouts == timeouts_before && waited < 300);
+      if (timeouts == timeouts_before) begin
+        fail($sformatf("request order: no audit request raised for remote %0d within %0d cycles of a %0d-cycle timeout", silent, waited, 16 * 3));
+      end
+      cycles(10);
+      @(negedge clk);
+      frames_at_release = sb.frames_seen;
+      mac_tx.stall_until = longint'(cycle);
+      for (int edge_count = 0; edge_count < 200 && frames_ahead < 0; edge_count++) begin
+        @(negedge clk);
+        if (mac_tx_tvalid && mac_tx_tready && mac_tx_tdata[127:124] == TYPE_AUDIT_REQUEST && int'(mac_tx_tdata[119:112]) == silent) begin
+          frames_ahead = int'(sb.frames_seen - frames_at_release);
+          request_sequence = int'(mac_tx_tdata[95:80]);
+          last_sent = sb.remotes[silent].last_sent;
+        end
+      end
+
+      // The output, skid and frame registers and one frame buffer read can each already hold a
+      // one-beat bundle frame when tready rises, so four may go ahead of the request.
+      if (frames_ahead < 0) begin
+        fail($sformatf("request order: no audit request for remote %0d within 200 cycles of tready rising", silent));
+      end else begin
+        $display("request order: audit request after %0d bundle frames, sequence %0d, last sent %0d", frames_ahead, request_sequence, last_sent);
+        if (frames_ahead > 4) begin
+          fail($sformatf("audit request for remote %0d left after %0d waiting bundle frames; Tsavorite-FCS specification, Frame buffer and transmitter, sends it ahead of them",
+                         silent, frames_ahead));
+        end
+        if (request_sequence != last_sent) begin
+          fail($sformatf("audit request for remote %0d carries sequence %0d, but %0d was the last transmitted; Tsavorite-FCS interface, Transmit frames", silent,
+                         request_sequence, last_sent));
+        end
+      end
+
+      set_audit_timeout(1, 16'h0100);
+      sb.release_remote(silent);
+      wait_quiet("request order", 2000);
+      set_bundle_age(32);
+    endtask
+
+    // REQUESTS AMONG GRANT RETURNS
+    // Forty-eight ports of banks 0 to 2 hold one flow each of a remote that never answers, all
+    // checked with room while the ports are held. Once ready, sixteen grants fill its window and
+    // the rest find no room and are given back, one a cycle, until each port's room flag is
+    // refreshed. Meanwhile one-credit requests go, one at a time, to a disabled flow of bank 3,
+    // whose request queue nothing else uses.
+    task automatic requests_among_returns();
+      int silent = remote_of(2, 20);
+      int probe = 63 * FLOWS_PER_PORT + 15;
+      int worst = 0;
+      int probes = 0;
+      bit stuck = 1'b0;
+      string outcome = "taken";
+      string held = "";
+      longint start;
+      longint returned_before;
+      longint returned;
+      RxMessage request;
+      set_flow(probe, 1'b0, 0, 0, 0);
+      sb.remotes[silent].withhold = 1'b1;
+      @(negedge clk);
+      tm_port_ready = '0;
+      for (int p = 0; p < PORTS; p++) begin
+        if (p % 4 != 3) begin
+          set_flow(p * FLOWS_PER_PORT + 13, 1'b1, silent, 4, 1);
+          sb.push_request(p * FLOWS_PER_PORT + 13, 1);
+        end
+      end
+      wait_requests_taken();
+      cycles(20);
+      read_counter(EV_GRANT_RETURN, returned_before);
+      @(negedge clk);
+      tm_port_ready = '1;
+      start = longint'(cycle);
+
+      // A probe reaches the receive register within two edges of being queued, and its bank's
+      // queue always has room. Two more cycles allow for a dispatch shared with grant returns.
+      while (longint'(cycle) < start + 120) begin
+        longint queued = longint'(cycle);
+        sb.push_request(probe, 1);
+        request = sb.last_request;
+        while (request.accepted < 0 && longint'(cycle) < queued + 200) begin
+          @(posedge clk);
+        end
+        probes++;
+        if (request.accepted < 0) begin
+          worst = int'(longint'(cycle) - queued);
+          stuck = 1'b1;
+          break;
+        end
+        if (int'(request.accepted - queued) > worst) begin
+          worst = int'(request.accepted - queued);
+        end
+      end
+      read_counter(EV_GRANT_RETURN, returned);
+      if (stuck) begin
+        outcome = "still waiting";
+        held = " and was still waiting";
+      end
+      $display("requests among returns: %0d grants given back, %0d requests, the slowest %s %0d cycles after it was queued", returned - returned_before,
+               probes, outcome, worst);
+      if (returned - returned_before < 8) begin
+        fail($sformatf("requests among returns: only %0d grants given back, too few to load the dispatch", returned - returned_before));
+      end
+      if (worst > 4) begin
+        fail($sformatf("a request waited %0d cycles at mac_rx%s while grants were given back, its bank queue empty; Tsavorite-FCS interface, Receive messages",
+                       worst, held));
+      end
+
+      // The ports are held while the remote answers, so that a probe still waiting behind grant
+      // returns cannot keep its audit out.
+      @(negedge clk);
+      tm_port_ready = '0;
+      sb.release_remote(silent);
+      wait_quiet("requests among returns", 1000);
+      @(negedge clk);
+      tm_port_ready = '1;
+      wait_quiet("requests among returns", 2000);
+    endtask
+
+    // ROOM REFRESH
+    // Ports of one room checker keep loading heads of two full remotes, which are checked and
+    // passed over. A port of the same checker then fills its own remote's window, and its loaded
+    // head must be refreshed and passed over like any other.
+    task automatic room_refresh();
+      int full[2] = '{remote_of(0, 30), remote_of(1, 30)};
+      int churn[$] = '{33, 34, 36, 39, 42, 45, 51, 54, 58, 61};
+      int late = remote_of(3, 30);
+      int late_port = 59;
+      int late_flow = late_port * FLOWS_PER_PORT + 3;
+      int shared = remote_of(2, 30);
+      int live[$];
+      longint filled;
+      longint returned[3];
+      set_bundle_age(4);
+      for (int k = 0; k < SLICES; k++) begin
+        set_audit_timeout(k, 0);
+      end
+      foreach (full[i]) begin
+        sb.remotes[full[i]].withhold = 1'b1;
+      end
+      sb.remotes[late].withhold = 1'b1;
+      foreach (churn[i]) begin
+        set_flow(churn[i] * FLOWS_PER_PORT + 4, 1'b1, full[0], 1, 1);
+        set_flow(churn[i] * FLOWS_PER_PORT + 9, 1'b1, full[1], 2, 1);
+      end
+
+      // full windows, one-record bundles
+      for (int b = 1; b <= WINDOW; b++) begin
+        sb.push_request(churn[0] * FLOWS_PER_PORT + 4, 1);
+        sb.push_request(churn[0] * FLOWS_PER_PORT + 9, 1);
+        wait_in_flight(full[0], b, 200);
+        wait_in_flight(full[1], b, 200);
+      end
+
+      // live ports of the other checker
+      // They share one remote and class, so their bundles fill to 16 records and its audits
+      // leave the receive stream mostly free.
+      set_bundle_age(16);
+      remote_policy(shared, 1, 2, 6);
+      for (int i = 0; i < 4; i++) begin
+        int f = (2 + 3 * i) * FLOWS_PER_PORT + 1;
+        set_flow(f, 1'b1, shared, 6, 255);
+        sb.push_request(f, 200);
+        live.push_back(f);
+      end
+
+      // The late port's head is checked before the others start loading heads, and the port is
+      // held until they do.
+      set_flow(late_flow, 1'b1, late, 3, 255);
+      sb.push_request(late_flow, 100);
+      wait_in_flight(late, 1, 200);
+      port_ready(late_port, 1'b0);
+      foreach (churn[i]) begin
+        sb.push_request(churn[i] * FLOWS_PER_PORT + 4, 40);
+        sb.push_request(churn[i] * FLOWS_PER_PORT + 9, 40);
+      end
+      wait_requests_taken();
+      cycles(20);
+      port_ready(late_port, 1'b1);
+      wait_in_flight(late, WINDOW, 400);
+      filled = longint'(cycle);
+      read_counter(EV_GRANT_RETURN, returned[0]);
+
+      // The fourth bundle closed at least eight cycles before its frame was seen. Its remote then
+      // has no room, the head's room flag is at most 32 cycles old plus three for the check, and
+      // five grants can still be on their way, so from 40 cycles on nothing may be given back.
+      while (longint'(cycle) < filled + 40) begin
+        @(posedge clk);
+      end
+      read_counter(EV_GRANT_RETURN, returned[1]);
+      while (longint'(cycle) < filled + 240) begin
+        @(posedge clk);
+      end
+      read_counter(EV_GRANT_RETURN, returned[2]);
+      $display("room refresh: %0d grants given back in the 40 cycles after the window filled, %0d in the 200 after", returned[1] - returned[0],
+               returned[2] - returned[1]);
+      if (returned[2] != returned[1]) begin
+        fail($sformatf("port %0d granted and given back %0d times in the 200 cycles from 40 after its remote's window filled; Tsavorite-FCS specification, Pick, refreshes a loaded head's room at least once in 32 cycles",
+                       late_port, returned[2] - returned[1]));
+      end
+
+      // The flows are turned off with their backlog once every bundle is audited.
+      set_sched_enable(1'b0);
+      foreach (full[i]) begin
+        sb.release_remote(full[i]);
+      end
+      sb.release_remote(late);
+      wait_quiet("room refresh", 2000);
+      foreach (churn[i]) begin
+        set_flow(churn[i] * FLOWS_PER_PORT + 4, 1'b0, full[0], 1, 1);
+        set_flow(churn[i] * FLOWS_PER_PORT + 9, 1'b0, full[1], 2, 1);
+      end
+      foreach (live[i]) begin
+        set_flow(live[i], 1'b0, sb.flows[live[i]].remote, sb.flows[live[i]].traffic_class, 255);
+      end
+      set_flow(late_flow, 1'b0, late, 3, 255);
+      set_bundle_age(32);
+      set_sched_enable(1'b1);
+    endtask
+
+    // SHAPER AT FULL RATE
+    // One port alone is granted in equal windows unshaped and then at rate 65535 with buckets
+    // of 0 and 1. A carry comes in every cycle, so each grant's token is replaced at once.
+    task automatic full_rate_shaper();
+      int port = 33;
+      int remote = remote_of(0, 47);
+      int f = port * FLOWS_PER_PORT + 15;
+      int rates[3] = '{0, 65535, 65535};
+      int buckets[3] = '{0, 0, 1};
+      int granted[3];
+      int backlog_before;
+      int backlog_after;
+      localparam int WINDOW_CYCLES = 200;
+      remote_policy(remote, 1, 2, 4);
+      @(negedge clk);
+      tm_port_ready = '0;
+      set_flow(f, 1'b1, remote, 5, 255);
+      sb.push_request(f, 1000);
+      wait_requests_taken();
+      for (int i = 0; i < 3; i++) begin
+        set_shaper(port, rates[i], buckets[i]);
+        cycles(8);
+        read_backlog(f, backlog_before);
+        port_ready(port, 1'b1);
+        cycles(WINDOW_CYCLES);
+        port_ready(port, 1'b0);
+        cycles(8);
+        read_backlog(f, backlog_after);
+        granted[i] = backlog_before - backlog_after;
+      end
+      $display("full-rate shaper: %0d grants unshaped, %0d with bucket 0, %0d with bucket 1, in %0d cycles", granted[0], granted[1], granted[2],
+               WINDOW_CYCLES);
+
+      // The fraction starts at zero when the shaper is turned on, so the only cycle without a
+      // carry falls before the first shaped window. The quantum may end once more in one window
+      // than in another, which costs a masked cycle, so a shaped window may fall one short.
+      for (int i = 1; i < 3; i++) begin
+        int most = 1 + ceil_div(longint'(rates[i]) * (WINDOW_CYCLES + 4), 65536);
+        if (granted[i] < granted[0] - 1 || granted[i] > most) begin
+          fail($sformatf("port %0d at rate %0d with bucket %0d granted %0d times in %0d cycles, %0d unshaped; Tsavorite-FCS interface, Shapers, refills a token with every carry",
+                         port, rates[i], buckets[i], granted[i], WINDOW_CYCLES, granted[0]));
+        end
+      end
+
+      set_flow(f, 1'b0, remote, 5, 255);
+      set_shaper(port, 0, 0);
+      @(negedge clk);
+      tm_port_ready = '1;
+      wait_quiet("full-rate shaper", 2000);
+    endtask
