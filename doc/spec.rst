@@ -923,7 +923,8 @@ records sent, and the event counters against its own counts. Each run prints
      - R5, R6
    * - ``shaper``
      - One eligible port holding one token, and the shaper bounds from both
-       sides, with buckets of 2 to 15 tokens.
+       sides, with buckets of 2 to 15 tokens. One port alone at rate 65535
+       with buckets of 0 and 1, against the same port unshaped.
      - R7
    * - ``ecc``
      - Single and double errors planted with ``ECC_INVERT``, and ledger reads
@@ -935,6 +936,11 @@ records sent, and the event counters against its own counts. Each run prints
        flagged), two ports taking one remote's last place, and every remote
        filling its window before four-bundle audits arrive back to back.
      - S1, S4, S5, S6, M2, M3
+   * - ``priority``
+     - An audit request raised during a transmit stall, a loaded head whose
+       remote fills its window while the other ports of its room checker keep
+       loading heads, and credit requests among grant returns.
+     - pass-over, dispatch, transmit order
 
-The eleven runs must take under 40 seconds together, because the sign-off
+The twelve runs must take under 40 seconds together, because the sign-off
 flow repeats them for gate-level simulation and mutants.
