@@ -653,6 +653,7 @@ module fcs_tb;
 
     // TESTS
     `include "fcs_tb_tests.svh"
+    `include "fcs_tb_ledger_cases.svh"
 
   endclass
 

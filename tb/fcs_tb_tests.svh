@@ -555,6 +555,7 @@
       end
       sb.watched.delete();
       held_walks();
+      timer_turns();
       final_checks("loss", 8);
     endtask
 
