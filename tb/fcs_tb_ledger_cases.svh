@@ -74,3 +74,115 @@
       wait_quiet("timer turns", 2000);
       set_audit_timeout(slice, timeout);
     endtask
+
+    // HELD ENTRIES AROUND A LOSS
+    // A read of a remote whose audit covers four bundles, one of them lost. Until the audit shows, all four are
+    // in flight and held. Once it shows, at most the reissue is in flight, the lost bundle holds its entry
+    // throughout, and the count only falls as the walk releases the others.
+    function automatic string held_error(logic [31:0] data, int previous, int covered, inout int lowest);
+      int audited = int'(data[15:0]);
+      int in_flight = int'(data[18:16]);
+      int held = int'(data[31:24]);
+      if (held > WINDOW) begin
+        return "at most four entries held, one window";
+      end
+      if (audited == previous) begin
+        return (in_flight == WINDOW && held == WINDOW) ? "" : "four bundles in flight and four held before the audit shows";
+      end
+      if (audited != covered) begin
+        return $sformatf("last audited %0d or %0d", previous, covered);
+      end
+      if (in_flight > 1 || held < 1 || held < in_flight || held > lowest) begin
+        return "at most one in flight, the lost bundle's entry held throughout, and the count falling only as the walk releases bundles";
+      end
+      lowest = held;
+      return "";
+    endfunction
+
+    // The register bus gives one REMOTE_STATE read in twelve cycles, so each round moves the audit a cycle
+    // against the reads, and twelve rounds read every cycle from the audit to the reissue's transmission.
+    // Each round adds three bundles to the reissue of the round before.
+    task automatic held_count_reads();
+      int rounds = 12;
+      int slice = 2;
+      int timeout = sb.audit_timeout[slice];
+      int remote = remote_of(slice, 20);
+      int flow[4];
+      int reads = 0;
+      int wrong = 0;
+      AxilJob job;
+      AxilJob pending[$];
+      for (int i = 0; i < 4; i++) begin
+        flow[i] = (44 + i) * FLOWS_PER_PORT + 6;
+      end
+      set_audit_timeout(slice, 0);
+      sb.remotes[remote].withhold = 1'b1;
+      for (int i = 0; i < 4; i++) begin
+        set_flow(flow[i], 1'b1, remote, i, 1);
+      end
+      reg_write(slice_register(slice, SLICE_REMOTE_SELECT), 32'(remote / SLICES));
+      for (int round = 0; round < rounds; round++) begin
+        int previous = sb.remotes[remote].audited;
+        int covered;
+        int lowest = WINDOW;
+        longint reissues = sb.reissues_seen;
+        longint start;
+        int remaining = -1;                // reads still to issue, once the reissue has left
+        RxMessage audit = null;
+        logic [31:0] last = '0;
+        sb.remotes[remote].drop_ahead(2);
+        for (int i = 0; i < ((round == 0) ? WINDOW : WINDOW - 1); i++) begin
+          sb.push_request(flow[(round + i) % 4], 1);
+        end
+        wait_in_flight(remote, WINDOW, 400);
+        covered = sb.remotes[remote].received_sequence;
+        axil.master_edge();
+        start = longint'(cycle);
+        while (remaining != 0 || pending.size() != 0) begin
+          while (pending.size() < 2 && remaining != 0) begin
+            job = new;
+            job.address = slice_register(slice, SLICE_REMOTE_STATE);
+            axil.read_jobs.push_back(job);
+            pending.push_back(job);
+            remaining = (remaining > 0) ? remaining - 1 : remaining;
+          end
+          @(posedge clk);
+          if (longint'(cycle) == start + 16 + round) begin
+            audit = sb.send_device_audit(sb.remotes[remote]);
+          end
+          while (pending.size() != 0 && pending[0].done) begin
+            string error = held_error(pending[0].data, previous, covered, lowest);
+            reads++;
+            last = pending[0].data;
+            if (error != "") begin
+              wrong++;
+              if (wrong <= 4) begin
+                fail($sformatf("remote %0d: REMOTE_STATE 0x%08h (last audited %0d, %0d in flight, %0d held) read at cycle %0d, audit of four bundles with one lost accepted at %0d; expected %s",
+                               remote, pending[0].data, pending[0].data[15:0], pending[0].data[18:16], pending[0].data[31:24],
+                               pending[0].accepted, (audit == null) ? -1 : audit.accepted, error));
+              end
+            end
+            void'(pending.pop_front());
+          end
+          if (remaining < 0 && sb.reissues_seen != reissues) begin
+            remaining = 1;
+          end
+          if (remaining < 0 && longint'(cycle) > start + 400) begin
+            fail($sformatf("remote %0d: lost bundle not reissued 400 cycles into round %0d", remote, round));
+            remaining = 0;
+          end
+        end
+        if (last !== {8'd1, 5'd0, 3'd1, 16'(covered)}) begin
+          fail($sformatf("remote %0d: REMOTE_STATE 0x%08h once its reissue has left, expected last audited %0d, one bundle in flight and one held",
+                         remote, last, covered));
+        end
+      end
+      if (wrong != 0) begin
+        fail($sformatf("remote %0d: %0d of %0d REMOTE_STATE reads over %0d audits with a loss miscount the entries held", remote, wrong, reads,
+                       rounds));
+      end
+      sb.release_remote(remote);
+      wait_quiet("held entries", 2000);
+      check_remote_state(remote, 0);
+      set_audit_timeout(slice, timeout);
+    endtask

@@ -556,6 +556,7 @@
       sb.watched.delete();
       held_walks();
       timer_turns();
+      held_count_reads();
       final_checks("loss", 8);
     endtask
 
