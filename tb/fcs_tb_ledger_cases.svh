@@ -186,3 +186,81 @@
       check_remote_state(remote, 0);
       set_audit_timeout(slice, timeout);
     endtask
+
+    // LEDGER READ UNDER A RUN OF AUDITS
+    // The twelve remotes of slice 2 whose local numbers are multiples of four keep their words in one ledger
+    // bank. Each fills its window with one-record bundles, one round of requests a bundle, and then their
+    // four-bundle audits arrive back to back while LEDGER_SELECT names one of those words.
+    task automatic ledger_read_under_audits();
+      int slice = 2;
+      int timeout = sb.audit_timeout[slice];
+      int traffic_class = 6;
+      int bound = 9;
+      int remote[12];
+      int flow[12];
+      RxMessage first;
+      longint written;
+      longint accepted = 0;
+      logic [31:0] data = '0;
+      logic [1:0] response;
+      bit ok;
+      int polls_in_run = 0;
+      longint late = -1;                   // response to the first poll judged and found incomplete
+      longint complete = -1;
+      for (int i = 0; i < 12; i++) begin
+        remote[i] = remote_of(slice, 4 * i);
+        flow[i] = (5 * i) * FLOWS_PER_PORT + 13;
+        sb.remotes[remote[i]].withhold = 1'b1;
+        set_flow(flow[i], 1'b1, remote[i], traffic_class, 1);
+        sb.flows[flow[i]].emptied = 1'b1;
+      end
+      set_audit_timeout(slice, 0);
+      set_bundle_age(1);
+      for (int round = 0; round < WINDOW; round++) begin
+        for (int i = 0; i < 12; i++) begin
+          sb.push_request(flow[i], 1);
+        end
+        for (int i = 0; i < 12; i++) begin
+          wait_in_flight(remote[i], round + 1, 200);
+        end
+      end
+      cycles(20);
+      first = sb.send_device_audit(sb.remotes[remote[0]]);
+      for (int i = 1; i < 12; i++) begin
+        void'(sb.send_device_audit(sb.remotes[remote[i]]));
+      end
+      reg_write(slice_register(slice, SLICE_LEDGER_SELECT), {21'd0, 3'(traffic_class), 2'd0, 6'(remote[11] / SLICES)});
+      written = longint'(cycle);
+
+      // The write reaches the slice before its response returns. The read then waits at most four cycles for
+      // the audit lane, takes the fifth and passes the four pipeline stages, so a poll accepted 9 cycles after
+      // the response finds it complete. The run of 48 bundles holds the bank for 48 cycles after the first
+      // audit is accepted, since the audit lane takes one bundle a cycle.
+      for (int poll = 0; poll < 6 && complete < 0; poll++) begin
+        axil_read(slice_register(slice, SLICE_LEDGER_OUTSTANDING), 20, data, response, ok, accepted);
+        if (accepted >= written + bound) begin
+          if (accepted <= first.accepted + 12 * WINDOW) begin
+            polls_in_run++;
+          end
+          if (data[31]) begin
+            complete = accepted - written;
+          end else if (late < 0) begin
+            late = accepted - written;
+          end
+        end
+      end
+      if (late >= 0) begin
+        fail($sformatf("LEDGER_SELECT read of remote %0d class %0d not complete at a poll %0d cycles after the write's response (bound %0d) while the audit lane holds its bank, %s; the read must take a cycle after four in a row",
+                       remote[11], traffic_class, late, bound, (complete < 0) ? "nor at any later poll" : $sformatf("first complete at %0d cycles", complete)));
+      end
+      if (polls_in_run == 0) begin
+        fail("ledger read case: no poll fell within the run of audits, so the bank was not shown busy");
+      end
+      for (int i = 0; i < 12; i++) begin
+        sb.release_remote(remote[i]);
+      end
+      wait_quiet("ledger read under audits", 2000);
+      check_ledger(remote[11], traffic_class);
+      set_bundle_age(32);
+      set_audit_timeout(slice, timeout);
+    endtask

@@ -1292,6 +1292,7 @@
           fail($sformatf("remote %0d was never asked for an audit", r));
         end
       end
+      ledger_read_under_audits();
       final_checks("ecc", 16);
     endtask
 
