@@ -908,7 +908,10 @@ records sent, and the event counters against its own counts. Each run prints
    * - ``loss``
      - Lost bundles and audits, a long transmit stall, the last bundles of a
        burst lost, one bundle lost in the middle of three, three remotes of one
-       slice losing three bundles each at once, and reissues of reissues.
+       slice losing three bundles each at once, and reissues of reissues. Lost
+       bundles found by audit requests beside a dead remote whose timer expires
+       every period, and REMOTE_STATE read in every cycle around audits with a
+       loss.
      - R4, S2, S3, M1
    * - ``errors``
      - CRC, ``tuser``, format and stale audits, and a credit mismatch with
@@ -926,8 +929,9 @@ records sent, and the event counters against its own counts. Each run prints
        sides, with buckets of 2 to 15 tokens.
      - R7
    * - ``ecc``
-     - Single and double errors planted with ``ECC_INVERT``, and ledger reads
-       while the word is updated.
+     - Single and double errors planted with ``ECC_INVERT``, ledger reads
+       while the word is updated, and a ledger read while a run of audits holds
+       its bank.
      - SEC-DED
    * - ``stress``
      - A dead remote at the head of every port, a lost four-flow bundle, all
