@@ -555,6 +555,8 @@
       end
       sb.watched.delete();
       held_walks();
+      timer_turns();
+      held_count_reads();
       final_checks("loss", 8);
     endtask
 
@@ -1291,6 +1293,7 @@
           fail($sformatf("remote %0d was never asked for an audit", r));
         end
       end
+      ledger_read_under_audits();
       final_checks("ecc", 16);
     endtask
 

@@ -1,0 +1,266 @@
+    // AUDIT TIMERS SERVED IN TURN
+    // A remote that never answers has its timer expire at every period. Three remotes of the same slice and
+    // timer group each have their only bundle lost, so only an audit request brings the loss to light.
+    task automatic timer_turns();
+      int slice = 3;
+      int timeout = sb.audit_timeout[slice];
+      int period = 16;
+      int dead = remote_of(slice, 8);
+      int lost_remote[3];
+      int audited[3];
+      int flow[4];
+      longint sent[3];
+      longint asked[3];
+      longint found[3];
+      longint latest = 0;
+      int dead_requests;
+      int bound;
+      for (int i = 0; i < 4; i++) begin
+        flow[i] = (40 + i) * FLOWS_PER_PORT + 6;
+      end
+      for (int i = 0; i < 3; i++) begin
+        lost_remote[i] = remote_of(slice, 9 + i);
+        remote_policy(lost_remote[i], 1, 8, 12);
+      end
+      set_audit_timeout(slice, period / 16);
+      sb.remotes[dead].withhold = 1'b1;
+      set_flow(flow[0], 1'b1, dead, 0, 1);
+      for (int i = 0; i < 3; i++) begin
+        set_flow(flow[i + 1], 1'b1, lost_remote[i], i + 1, 1);
+      end
+      sb.push_request(flow[0], 1);
+      wait_in_flight(dead, 1, 200);
+      cycles(2 * period);
+      dead_requests = sb.remotes[dead].audit_requests;
+      for (int i = 0; i < 3; i++) begin
+        audited[i] = sb.remotes[lost_remote[i]].audited;
+        sb.remotes[lost_remote[i]].drop_ahead(1);
+        sb.push_request(flow[i + 1], 1);
+      end
+      for (int i = 0; i < 3; i++) begin
+        wait_in_flight(lost_remote[i], 1, 200);
+        sent[i] = sb.remotes[lost_remote[i]].timer_event;
+        asked[i] = -1;
+        found[i] = -1;
+        latest = (sent[i] > latest) ? sent[i] : latest;
+      end
+
+      // A timer expires one period after its bundle leaves. Served in turn, it waits for at most the other three
+      // running timers of the slice, one period each, and TIMER_SLACK covers its own request path and transmit
+      // queue. The remote then answers after its audit delay, and its audit is accepted within four cycles.
+      bound = 4 * period + TIMER_SLACK + sb.remotes[lost_remote[0]].audit_delay_min + 4;
+      while (longint'(cycle) <= latest + bound) begin
+        @(posedge clk);
+        for (int i = 0; i < 3; i++) begin
+          Remote remote = sb.remotes[lost_remote[i]];
+          if (asked[i] < 0 && remote.audit_requests != 0) begin
+            asked[i] = longint'(cycle);
+          end
+          if (found[i] < 0 && remote.audited != audited[i]) begin
+            found[i] = longint'(cycle);
+          end
+        end
+      end
+      for (int i = 0; i < 3; i++) begin
+        if (found[i] < 0 || found[i] > sent[i] + bound) begin
+          fail($sformatf("remote %0d: lost bundle not found within %0d cycles (audit request %s) while remote %0d of its timer group never answers, AUDIT_TIMEOUT %0d; every expired timer must be served in turn",
+                         lost_remote[i], bound, (asked[i] < 0) ? "never sent" : $sformatf("after %0d cycles", asked[i] - sent[i]), dead, period / 16));
+        end
+      end
+      if (sb.remotes[dead].audit_requests == dead_requests) begin
+        fail($sformatf("remote %0d: no audit request within %0d cycles, AUDIT_TIMEOUT %0d", dead, bound, period / 16));
+      end
+      sb.release_remote(dead);
+      wait_quiet("timer turns", 2000);
+      set_audit_timeout(slice, timeout);
+    endtask
+
+    // HELD ENTRIES AROUND A LOSS
+    // A read of a remote whose audit covers four bundles, one of them lost. Until the audit shows, all four are
+    // in flight and held. Once it shows, at most the reissue is in flight, the lost bundle holds its entry
+    // throughout, and the count only falls as the walk releases the others.
+    function automatic string held_error(logic [31:0] data, int previous, int covered, inout int lowest);
+      int audited = int'(data[15:0]);
+      int in_flight = int'(data[18:16]);
+      int held = int'(data[31:24]);
+      if (held > WINDOW) begin
+        return "at most four entries held, one window";
+      end
+      if (audited == previous) begin
+        return (in_flight == WINDOW && held == WINDOW) ? "" : "four bundles in flight and four held before the audit shows";
+      end
+      if (audited != covered) begin
+        return $sformatf("last audited %0d or %0d", previous, covered);
+      end
+      if (in_flight > 1 || held < 1 || held < in_flight || held > lowest) begin
+        return "at most one in flight, the lost bundle's entry held throughout, and the count falling only as the walk releases bundles";
+      end
+      lowest = held;
+      return "";
+    endfunction
+
+    // The register bus gives one REMOTE_STATE read in twelve cycles, so each round moves the audit a cycle
+    // against the reads, and twelve rounds read every cycle from the audit to the reissue's transmission.
+    // Each round adds three bundles to the reissue of the round before.
+    task automatic held_count_reads();
+      int rounds = 12;
+      int slice = 2;
+      int timeout = sb.audit_timeout[slice];
+      int remote = remote_of(slice, 20);
+      int flow[4];
+      int reads = 0;
+      int wrong = 0;
+      AxilJob job;
+      AxilJob pending[$];
+      for (int i = 0; i < 4; i++) begin
+        flow[i] = (44 + i) * FLOWS_PER_PORT + 6;
+      end
+      set_audit_timeout(slice, 0);
+      sb.remotes[remote].withhold = 1'b1;
+      for (int i = 0; i < 4; i++) begin
+        set_flow(flow[i], 1'b1, remote, i, 1);
+      end
+      reg_write(slice_register(slice, SLICE_REMOTE_SELECT), 32'(remote / SLICES));
+      for (int round = 0; round < rounds; round++) begin
+        int previous = sb.remotes[remote].audited;
+        int covered;
+        int lowest = WINDOW;
+        longint reissues = sb.reissues_seen;
+        longint start;
+        int remaining = -1;                // reads still to issue, once the reissue has left
+        RxMessage audit = null;
+        logic [31:0] last = '0;
+        sb.remotes[remote].drop_ahead(2);
+        for (int i = 0; i < ((round == 0) ? WINDOW : WINDOW - 1); i++) begin
+          sb.push_request(flow[(round + i) % 4], 1);
+        end
+        wait_in_flight(remote, WINDOW, 400);
+        covered = sb.remotes[remote].received_sequence;
+        axil.master_edge();
+        start = longint'(cycle);
+        while (remaining != 0 || pending.size() != 0) begin
+          while (pending.size() < 2 && remaining != 0) begin
+            job = new;
+            job.address = slice_register(slice, SLICE_REMOTE_STATE);
+            axil.read_jobs.push_back(job);
+            pending.push_back(job);
+            remaining = (remaining > 0) ? remaining - 1 : remaining;
+          end
+          @(posedge clk);
+          if (longint'(cycle) == start + 16 + round) begin
+            audit = sb.send_device_audit(sb.remotes[remote]);
+          end
+          while (pending.size() != 0 && pending[0].done) begin
+            string error = held_error(pending[0].data, previous, covered, lowest);
+            reads++;
+            last = pending[0].data;
+            if (error != "") begin
+              wrong++;
+              if (wrong <= 4) begin
+                fail($sformatf("remote %0d: REMOTE_STATE 0x%08h (last audited %0d, %0d in flight, %0d held) read at cycle %0d, audit of four bundles with one lost accepted at %0d; expected %s",
+                               remote, pending[0].data, pending[0].data[15:0], pending[0].data[18:16], pending[0].data[31:24],
+                               pending[0].accepted, (audit == null) ? -1 : audit.accepted, error));
+              end
+            end
+            void'(pending.pop_front());
+          end
+          if (remaining < 0 && sb.reissues_seen != reissues) begin
+            remaining = 1;
+          end
+          if (remaining < 0 && longint'(cycle) > start + 400) begin
+            fail($sformatf("remote %0d: lost bundle not reissued 400 cycles into round %0d", remote, round));
+            remaining = 0;
+          end
+        end
+        if (last !== {8'd1, 5'd0, 3'd1, 16'(covered)}) begin
+          fail($sformatf("remote %0d: REMOTE_STATE 0x%08h once its reissue has left, expected last audited %0d, one bundle in flight and one held",
+                         remote, last, covered));
+        end
+      end
+      if (wrong != 0) begin
+        fail($sformatf("remote %0d: %0d of %0d REMOTE_STATE reads over %0d audits with a loss miscount the entries held", remote, wrong, reads,
+                       rounds));
+      end
+      sb.release_remote(remote);
+      wait_quiet("held entries", 2000);
+      check_remote_state(remote, 0);
+      set_audit_timeout(slice, timeout);
+    endtask
+
+    // LEDGER READ UNDER A RUN OF AUDITS
+    // The twelve remotes of slice 2 whose local numbers are multiples of four keep their words in one ledger
+    // bank. Each fills its window with one-record bundles, one round of requests a bundle, and then their
+    // four-bundle audits arrive back to back while LEDGER_SELECT names one of those words.
+    task automatic ledger_read_under_audits();
+      int slice = 2;
+      int timeout = sb.audit_timeout[slice];
+      int traffic_class = 6;
+      int bound = 9;
+      int remote[12];
+      int flow[12];
+      RxMessage first;
+      longint written;
+      longint accepted = 0;
+      logic [31:0] data = '0;
+      logic [1:0] response;
+      bit ok;
+      int polls_in_run = 0;
+      longint late = -1;                   // response to the first poll judged and found incomplete
+      longint complete = -1;
+      for (int i = 0; i < 12; i++) begin
+        remote[i] = remote_of(slice, 4 * i);
+        flow[i] = (5 * i) * FLOWS_PER_PORT + 13;
+        sb.remotes[remote[i]].withhold = 1'b1;
+        set_flow(flow[i], 1'b1, remote[i], traffic_class, 1);
+        sb.flows[flow[i]].emptied = 1'b1;
+      end
+      set_audit_timeout(slice, 0);
+      set_bundle_age(1);
+      for (int round = 0; round < WINDOW; round++) begin
+        for (int i = 0; i < 12; i++) begin
+          sb.push_request(flow[i], 1);
+        end
+        for (int i = 0; i < 12; i++) begin
+          wait_in_flight(remote[i], round + 1, 200);
+        end
+      end
+      cycles(20);
+      first = sb.send_device_audit(sb.remotes[remote[0]]);
+      for (int i = 1; i < 12; i++) begin
+        void'(sb.send_device_audit(sb.remotes[remote[i]]));
+      end
+      reg_write(slice_register(slice, SLICE_LEDGER_SELECT), {21'd0, 3'(traffic_class), 2'd0, 6'(remote[11] / SLICES)});
+      written = longint'(cycle);
+
+      // The write reaches the slice before its response returns. The read then waits at most four cycles for
+      // the audit lane, takes the fifth and passes the four pipeline stages, so a poll accepted 9 cycles after
+      // the response finds it complete. The run of 48 bundles holds the bank for 48 cycles after the first
+      // audit is accepted, since the audit lane takes one bundle a cycle.
+      for (int poll = 0; poll < 6 && complete < 0; poll++) begin
+        axil_read(slice_register(slice, SLICE_LEDGER_OUTSTANDING), 20, data, response, ok, accepted);
+        if (accepted >= written + bound) begin
+          if (accepted <= first.accepted + 12 * WINDOW) begin
+            polls_in_run++;
+          end
+          if (data[31]) begin
+            complete = accepted - written;
+          end else if (late < 0) begin
+            late = accepted - written;
+          end
+        end
+      end
+      if (late >= 0) begin
+        fail($sformatf("LEDGER_SELECT read of remote %0d class %0d not complete at a poll %0d cycles after the write's response (bound %0d) while the audit lane holds its bank, %s; the read must take a cycle after four in a row",
+                       remote[11], traffic_class, late, bound, (complete < 0) ? "nor at any later poll" : $sformatf("first complete at %0d cycles", complete)));
+      end
+      if (polls_in_run == 0) begin
+        fail("ledger read case: no poll fell within the run of audits, so the bank was not shown busy");
+      end
+      for (int i = 0; i < 12; i++) begin
+        sb.release_remote(remote[i]);
+      end
+      wait_quiet("ledger read under audits", 2000);
+      check_ledger(remote[11], traffic_class);
+      set_bundle_age(32);
+      set_audit_timeout(slice, timeout);
+    endtask
