@@ -240,7 +240,9 @@ beat with both a CRC fault (``tuser`` or CRC) and a format fault counts
 while the slice that owns the remote of the audit at the receive register has
 no audit queue space, or while the flow-table bank of the request at the
 receive register has a full request queue. A request never waits for an
-audit, and an audit never waits for a request.
+audit, and an audit never waits for a request. A given-back grant can take
+the flow table ahead of a request for one cycle, never two in a row, so
+``mac_rx_tready`` may also fall for one cycle.
 
 Transmit frames
 ---------------
@@ -384,8 +386,11 @@ Flows are numbered ``{port[5:0], index[3:0]}``. Each egress port owns 16 flows.
 - A grant reflects ``tm_port_ready``, tokens and register writes with a delay
   of at most 4 cycles. With every port ready and enough backlog and window,
   the grant rate is one a cycle (``FIGURE grants_per_kcycle``).
-- Reissued bundles are closed ahead of bundles of new grants. Frames leave
-  in the order their bundles close, so sequences stay in transmit order.
+- Reissued bundles are closed ahead of bundles of new grants. Bundle frames
+  leave in the order their bundles close, so sequences stay in transmit order.
+  An audit request frame leaves after the frames already in the transmitter
+  (at most five beats), ahead of the bundle frames waiting in the frame
+  buffer, and at most four request frames in a row pass one bundle frame.
 
 Shapers
 ~~~~~~~

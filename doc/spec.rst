@@ -253,12 +253,13 @@ credit of its quantum or the last of its flow's backlog, because its
 one-cycle-old terms do not yet show it. A grant takes one credit from the
 flow's backlog and one token from the port.
 
-The room term comes from two checkers, each serving 32 ports. A checker looks
+The room term comes from four checkers, each serving 16 ports. A checker looks
 at one head a cycle in three stages (select the head, look up the window map
-and the open bundles, write the port's flag), and takes a new head ahead of
-refreshing the others in turn. A new head's room is therefore known three
-cycles after it loads when its checker is free, and a loaded head's room is
-refreshed at least once in 32 cycles. A check is dropped if its port's head
+and the open bundles, write the port's flag), and alternates between a new
+head and the next of its ports in turn. A new head's room is therefore known
+three or four cycles after it loads when no other new head of its group
+waits, and a loaded head's room is refreshed at least once in 32 cycles,
+however many new heads its group loads. A check is dropped if its port's head
 changes before it is written.
 
 The room term can also be stale when another port takes the last place of the
@@ -306,7 +307,7 @@ although the notices have cycles to spare.
 Frame buffer and transmitter
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The two ``fakeram7_64x256`` macros form a 128-word queue, even words in one
+The two ``fakeram7_64x256`` macros form a 128-word queue of bundle frames, even words in one
 and odd words in the other, so the writer and the reader use different macros
 in most cycles. A write that meets a read waits one cycle, after which the two
 pointers keep to different macros. No grant is picked while the buffer could
@@ -317,7 +318,12 @@ close.
 Bundle frames leave in the order their bundles closed, which is also the order
 of their sequences. Audit request frames (one beat) are sent between frames,
 ahead of waiting bundle frames. That is safe because a request carries a
-sequence that has already been sent. When the last beat of a bundle frame is
+sequence that has already been sent. Requests wait in four entries of the
+transmitter, not in the frame buffer, and one is loaded at the next frame
+boundary, after the frames already in the transmitter's registers. A request
+notice needs a free entry and no frame buffer word. At most four request
+frames in a row go ahead of a bundle frame that is ready in the buffer, so
+bundle frames keep moving while timers raise requests. When the last beat of a bundle frame is
 accepted on ``mac_tx`` the scheduler sends ``sent_*`` to the slice. A one-record
 bundle fills one beat, so at one grant a cycle in one-record bundles the
 transmitter has no spare beat, and each audit request frame costs one grant.
@@ -733,7 +739,9 @@ To finish within five minutes it is cut down as follows.
 - One reissue credit and one request credit stand for the slice's two of each,
   which its other remotes may hold.
 - The link to the remote holds one frame, in order, and the frame buffer holds
-  three.
+  three frames, audit requests included, which go ahead of the bundle frames.
+  The four-in-a-row limit and the frames already in the transmitter are left
+  out.
 - The timer may expire at any time, and the closes by age, fifth flow and slot
   need are one close that may happen at any time.
 - Other remotes, classes, ports and the pass-over are left out. So are the
@@ -830,7 +838,7 @@ checking that every granted credit reached its remote once.
    * - ``R4``
      - transmit stall of three timer periods, every second audit and every
        seventh frame lost
-     - 248 reissues, every credit delivered once
+     - 261 reissues, every credit delivered once
    * - ``R5``
      - requests for the served flow every third cycle
      - backlog kept
