@@ -381,8 +381,9 @@ Flows are numbered ``{port[5:0], index[3:0]}``. Each egress port owns 16 flows.
   backlog and not sent. Credits are never created or lost: at any time, the
   credits requested (after backlog saturation) equal the backlog plus the new
   records sent and the credits in bundles not yet sent.
-- Backlog saturates at 4095. Credits beyond it are dropped and counted
-  (``request_overflow``).
+- Backlog saturates at 4095. Credits beyond it, from a request or from a
+  given-back grant, are dropped and counted (``request_overflow``, one event
+  for each request or given-back grant cut).
 - A grant reflects ``tm_port_ready``, tokens and register writes with a delay
   of at most 4 cycles. With every port ready and enough backlog and window,
   the grant rate is one a cycle (``FIGURE grants_per_kcycle``).
@@ -554,7 +555,7 @@ four slices):
    * - 7
      - reissue (reissued bundle closed)
      - 16
-     - request_overflow
+     - request_overflow (request or given-back grant cut at 4095)
    * - 8
      - audit_request (frame sent)
      - 17
