@@ -423,6 +423,8 @@ module fcs_ledger
     .status_ready   (status_ready),
     .status_audited (status_audited),
     .status_next    (status_next),
+    .open_write     (open_write),
+    .open_local     (open_local),
     .slot_valid     (slot_valid),
     .slot_local     (slot_local),
     .waiting_valid  (waiting_valid),

@@ -32,6 +32,8 @@ module fcs_ledger_registers
   input  logic                                              status_ready,
   input  logic [SEQUENCE_BITS-1:0]                          status_audited,
   input  logic [2:0]                                        status_next,
+  input  logic                                              open_write,
+  input  logic [LOCAL_BITS-1:0]                             open_local,
   input  logic [REISSUE_CREDITS-1:0]                        slot_valid,
   input  logic [REISSUE_CREDITS-1:0][LOCAL_BITS-1:0]        slot_local,
   input  logic                                              waiting_valid,
@@ -173,22 +175,34 @@ module fcs_ledger_registers
   end
 
   // REMOTE STATE
-  logic [2:0] in_flight;
-  logic [7:0] held;
+  // A and the next sequence come from a registered read, so the engine's and the intake's terms are
+  // registered beside them and a read sees one cycle throughout. A sequence counts as in flight from
+  // the cycle its notice leaves the intake, so a kind 1 notice moves its entry from the reissue slot
+  // to the bundles in flight at one edge.
+  localparam int SLOT_COUNT_BITS = $clog2(REISSUE_CREDITS + 1);
 
-  assign in_flight = status_next - 3'd1 - status_audited[2:0];
+  logic                       opening;
+  logic [2:0]                 walking;
+  logic [SLOT_COUNT_BITS-1:0] slots_held;
+  logic [SLOT_COUNT_BITS-1:0] reissuing;
+  logic [2:0]                 in_flight;
+  logic [7:0]                 held;
 
-  // Held entries are those in flight, those of an audit still being reconciled, and lost bundles
-  // whose reissue is not yet answered.
   always_comb begin
-    held = 8'(in_flight);
-    if (waiting_valid && waiting_local == remote_select) begin
-      held = held + 8'(waiting_count);
-    end
+    slots_held = '0;
     for (int slot = 0; slot < REISSUE_CREDITS; slot++) begin
-      held = held + 8'(slot_valid[slot] && slot_local[slot] == remote_select);
+      slots_held = slots_held + SLOT_COUNT_BITS'(slot_valid[slot] && slot_local[slot] == remote_select);
     end
   end
+
+  always_ff @(posedge clk) begin
+    opening <= open_write && open_local == remote_select;
+    walking <= (waiting_valid && waiting_local == remote_select) ? waiting_count : '0;
+    reissuing <= slots_held;
+  end
+
+  assign in_flight = status_next - 3'd1 - status_audited[2:0] + 3'(opening);
+  assign held = 8'(in_flight) + 8'(walking) + 8'(reissuing);
 
   // READ DATA
   logic [31:0] value;
