@@ -130,6 +130,7 @@ module fcs_ledger
   logic [1:0]                           engine_bank;
   logic                                 kill_valid;
   logic [LOCAL_BITS-1:0]                kill_local;
+  logic                                 audit_pause;
   logic                                 lost_valid;
   logic [LOCAL_BITS+1:0]                lost_address;
   logic [REISSUE_CREDITS-1:0]           slot_valid;
@@ -306,6 +307,7 @@ module fcs_ledger
     .engine_bank         (engine_bank),
     .kill_valid          (kill_valid),
     .kill_local          (kill_local),
+    .pause               (audit_pause),
     .reissue_answered    (reissue_answered),
     .answered_local      (answered_local),
     .lost_valid          (lost_valid),
@@ -340,6 +342,7 @@ module fcs_ledger
     .engine_bank     (engine_bank),
     .kill_valid      (kill_valid),
     .kill_local      (kill_local),
+    .audit_pause     (audit_pause),
     .read_request    (read_request),
     .read_address    (read_address),
     .read_taken      (read_taken),

@@ -1,4 +1,4 @@
-// Drain lane: writes waiting increments, and register reads of the ledger, into banks the audit lane leaves free.
+// Drain lane: writes waiting increments into banks that the audit lane leaves free, and serves register reads of the ledger.
 module fcs_ledger_drain
   import fcs_pkg::*;
 (
@@ -21,6 +21,7 @@ module fcs_ledger_drain
   input  logic [1:0]                                                engine_bank,
   input  logic                                                      kill_valid,
   input  logic [LOCAL_BITS-1:0]                                     kill_local,
+  output logic                                                      audit_pause,
 
   // REGISTER READ
   input  logic                                                      read_request,
@@ -64,6 +65,24 @@ module fcs_ledger_drain
     end
   end
 
+  // READ AGAINST THE AUDIT LANE
+  // A register read that has found its bank reserved for four cycles in a row pauses the audit lane
+  // for the next cycle and takes that cycle's read.
+  logic       read_blocked;
+  logic [1:0] blocked_cycles;
+
+  assign read_blocked = init_done && read_request && reserved[read_address[4:3]] && !audit_pause;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      blocked_cycles <= '0;
+      audit_pause <= 1'b0;
+    end else begin
+      blocked_cycles <= read_blocked ? blocked_cycles + 1'b1 : '0;
+      audit_pause <= read_blocked && blocked_cycles == 2'd3;
+    end
+  end
+
   // CANDIDATES
   // Each bank keeps one candidate picked last cycle. A candidate of the remote whose audit is judged
   // this cycle is dropped, because the audit clears that remote's increments as it reconciles them.
@@ -98,7 +117,7 @@ module fcs_ledger_drain
   logic             drain_go;
   logic [BANKS-1:0] committed;
 
-  assign read_taken = init_done && read_request && !reserved[read_address[4:3]];
+  assign read_taken = init_done && read_request && (audit_pause || !reserved[read_address[4:3]]);
 
   // round robin from the last bank drained
   assign first_after = first_of_four(eligible & after_last);

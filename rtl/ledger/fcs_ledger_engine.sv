@@ -48,6 +48,7 @@ module fcs_ledger_engine
   output logic [1:0]                                                engine_bank,
   output logic                                                      kill_valid,
   output logic [LOCAL_BITS-1:0]                                     kill_local,
+  input  logic                                                      pause,
 
   // REISSUES
   input  logic                                                      reissue_answered,
@@ -190,7 +191,7 @@ module fcs_ledger_engine
   assign candidate = engine_first ? 3'd2 : engine_next;
   assign candidate_slot = 2'(candidate - 1'b1);
   assign candidate_received = received[candidate_slot];
-  assign candidate_open = engine_valid && case_audit && candidate <= engine_distance && (!engine_first || first_go);
+  assign candidate_open = engine_valid && !pause && case_audit && candidate <= engine_distance && (!engine_first || first_go);
   assign issue_go = candidate_open && (candidate_received || (credit && !first_lost));
   assign issue_lost = issue_go && !candidate_received;
 
@@ -206,7 +207,8 @@ module fcs_ledger_engine
   assign free = !engine_valid || (finished && !issue_go);
 
   // Back-to-back audits of one remote wait a cycle, so the second sees the state that the first commits.
-  assign take = init_done && head_valid && free && !(engine_valid && engine_first && head_local == engine_local);
+  // A paused lane issues no read, and the walk and the queue head wait a cycle.
+  assign take = init_done && !pause && head_valid && free && !(engine_valid && engine_first && head_local == engine_local);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
