@@ -94,6 +94,8 @@ module fcs_ledger
   logic [LOCAL_BITS-3:0]                visit_group;
   logic [3:0][15:0]                     visit_timer;
   logic [3:0]                           visit_restarted;
+  logic                                 served_valid;
+  logic [LOCAL_BITS-1:0]                served_local;
 
   // RESET
   // The port comes from the top's first reset register, late in the cycle, so it
@@ -181,6 +183,8 @@ module fcs_ledger
     .drain_clear        (drain_clear),
     .drain_local        (drain_local),
     .drain_index        (drain_index),
+    .served_valid       (served_valid),
+    .served_local       (served_local),
     .visit_write        (visit_write),
     .visit_group        (visit_group),
     .visit_timer        (visit_timer),
@@ -389,6 +393,8 @@ module fcs_ledger
     .visit_group            (visit_group),
     .visit_timer            (visit_timer),
     .visit_restarted        (visit_restarted),
+    .served_valid           (served_valid),
+    .served_local           (served_local),
     .timeout_enable         (timeout_enable),
     .timeout_limit          (timeout_limit),
     .status_select          (remote_select),

@@ -30,6 +30,10 @@ module fcs_ledger_remotes
   input  logic [LOCAL_BITS-1:0]                                     drain_local,
   input  logic [1:0]                                                drain_index,
 
+  // AUDIT REQUESTED
+  input  logic                                                      served_valid,
+  input  logic [LOCAL_BITS-1:0]                                     served_local,
+
   // TIMER VISIT
   input  logic [3:0]                                                visit_write,
   input  logic [LOCAL_BITS-3:0]                                     visit_group,
@@ -66,6 +70,7 @@ module fcs_ledger_remotes
     logic opened;
     logic transmitted;
     logic committed;
+    logic requested;
     logic visited;
     logic sequence_enable;
     logic sequence_clock;
@@ -77,6 +82,7 @@ module fcs_ledger_remotes
     assign opened = open_write && open_local == LOCAL;
     assign transmitted = transmit_write && transmit_local == LOCAL;
     assign committed = commit_write && commit_local == LOCAL;
+    assign requested = served_valid && served_local == LOCAL;
     assign visited = visit_group == LOCAL[LOCAL_BITS-1:2];
 
     // NEXT SEQUENCE
@@ -150,7 +156,7 @@ module fcs_ledger_remotes
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         restart[remote] <= 1'b0;
-      end else if (transmitted || committed) begin
+      end else if (transmitted || committed || requested) begin
         restart[remote] <= 1'b1;
       end else if (visited && visit_restarted[remote % 4]) begin
         restart[remote] <= 1'b0;

@@ -16,6 +16,8 @@ module fcs_ledger_timers
   output logic [LOCAL_BITS-3:0]                             visit_group,
   output logic [3:0][15:0]                                  visit_timer,
   output logic [3:0]                                        visit_restarted,
+  output logic                                              served_valid,
+  output logic [LOCAL_BITS-1:0]                             served_local,
 
   // CONFIGURATION
   input  logic                                              timeout_enable,
@@ -75,17 +77,13 @@ module fcs_ledger_timers
   end
 
   // VISIT
-  // A restart waiting from a transmitted bundle or an accepted audit clears the count at the visit,
-  // so a request comes no sooner than AUDIT_TIMEOUT times 16 cycles after the restart and at most
-  // 16 cycles later.
-  logic [CREDIT_WIDTH-1:0]  credits;
+  // A restart waiting from a transmitted bundle, an accepted audit or a sent request clears the count
+  // at the visit, so a timer expires no sooner than AUDIT_TIMEOUT times 16 cycles after the restart and
+  // at most 16 cycles later. An expired count is held until the timer is served.
   logic [LANES-1:0]         exists;
   logic [LANES-1:0]         restarting;
   logic [LANES-1:0]         running;
   logic [LANES-1:0]         expired;
-  logic [LANES-1:0]         chosen;
-  logic                     requesting;
-  logic [1:0]               chosen_lane;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic [LOCAL_BITS-1:0] remote;
@@ -97,23 +95,41 @@ module fcs_ledger_timers
     assign expired[lane] = !restarting[lane] && running[lane] && fetched_count[lane] >= timeout_limit;
 
     assign visit_restarted[lane] = restarting[lane];
-    assign visit_write[lane] = restarting[lane] || (running[lane] && (!expired[lane] || chosen[lane]));
-    assign visit_timer[lane] = (restarting[lane] || chosen[lane]) ? '0 : fetched_count[lane] + 1'b1;
+    assign visit_write[lane] = restarting[lane] || (running[lane] && !expired[lane]);
+    assign visit_timer[lane] = restarting[lane] ? '0 : fetched_count[lane] + 1'b1;
   end
 
-  always_comb begin
-    chosen = '0;
-    chosen_lane = '0;
-    for (int lane = LANES - 1; lane >= 0; lane--) begin
-      if (expired[lane]) begin
-        chosen_lane = 2'(lane);
+  // DUE TIMERS
+  // A timer found expired is due until its remote restarts. A sent request restarts it a cycle later,
+  // by which time the service pointer has moved past it.
+  localparam int GROUPS = (REMOTES_PER_SLICE + LANES - 1) / LANES;
+
+  logic [(1 << GROUP_BITS)-1:0][LANES-1:0] due;
+  logic                                    requesting;
+  logic [GROUP_BITS-1:0]                   service_group;
+  logic [1:0]                              chosen_lane;
+
+  for (genvar group = 0; group < (1 << GROUP_BITS); group++) begin : g_due
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+      localparam int REMOTE = group * LANES + lane;
+
+      if (REMOTE < REMOTES_PER_SLICE) begin : g_remote
+        always_ff @(posedge clk) begin
+          if (!rst_n || restart[REMOTE]) begin
+            due[group][lane] <= 1'b0;
+          end else if (visit_group == GROUP_BITS'(group)) begin
+            due[group][lane] <= expired[lane];
+          end
+        end
+      end else begin : g_none
+        assign due[group][lane] = 1'b0;
       end
     end
-    requesting = expired != '0 && credits != '0;
-    chosen[chosen_lane] = requesting;
   end
 
   // REQUEST CREDITS
+  logic [CREDIT_WIDTH-1:0]  credits;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credits <= CREDIT_WIDTH'(REQUEST_CREDITS);
@@ -121,6 +137,47 @@ module fcs_ledger_timers
       credits <= credits - CREDIT_WIDTH'(requesting) + CREDIT_WIDTH'(request_answered);
     end
   end
+
+  // SERVICE
+  // A pointer steps through the remotes and stops at each due timer until a request credit is free, so
+  // due timers are served in turn whatever the phase at which credits come back. With none due it
+  // waits at the group being visited, whose timers can fall due at the next edge.
+  logic [1:0]               service_lane;
+  logic [LANES-1:0]         service_due;
+  logic                     any_due;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      service_due[lane] = due[service_group][lane] && 2'(lane) >= service_lane;
+    end
+    chosen_lane = '0;
+    for (int lane = LANES - 1; lane >= 0; lane--) begin
+      if (service_due[lane]) begin
+        chosen_lane = 2'(lane);
+      end
+    end
+  end
+
+  assign any_due = due != '0;
+  assign requesting = timeout_enable && service_due != '0 && credits != '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      service_group <= '0;
+      service_lane <= '0;
+    end else if (!any_due) begin
+      service_group <= visit_group;
+      service_lane <= '0;
+    end else if (service_due == '0 || (requesting && chosen_lane == 2'(LANES - 1))) begin
+      service_group <= (service_group == GROUP_BITS'(GROUPS - 1)) ? '0 : service_group + 1'b1;
+      service_lane <= '0;
+    end else if (requesting) begin
+      service_lane <= chosen_lane + 1'b1;
+    end
+  end
+
+  assign served_valid = requesting;
+  assign served_local = {service_group, chosen_lane};
 
   // STATE READ PORT
   // One registered read of a remote's state serves a leaving request first, else REMOTE_STATE.
@@ -142,7 +199,7 @@ module fcs_ledger_timers
   end
 
   always_ff @(posedge clk) begin
-    request_local <= {visit_group, chosen_lane};
+    request_local <= served_local;
   end
 
   assign selected = request_pending ? request_local : status_select;
