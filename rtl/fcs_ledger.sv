@@ -94,6 +94,8 @@ module fcs_ledger
   logic [LOCAL_BITS-3:0]                visit_group;
   logic [3:0][15:0]                     visit_timer;
   logic [3:0]                           visit_restarted;
+  logic                                 served_valid;
+  logic [LOCAL_BITS-1:0]                served_local;
 
   // RESET
   // The port comes from the top's first reset register, late in the cycle, so it
@@ -130,6 +132,7 @@ module fcs_ledger
   logic [1:0]                           engine_bank;
   logic                                 kill_valid;
   logic [LOCAL_BITS-1:0]                kill_local;
+  logic                                 audit_pause;
   logic                                 lost_valid;
   logic [LOCAL_BITS+1:0]                lost_address;
   logic [REISSUE_CREDITS-1:0]           slot_valid;
@@ -180,6 +183,8 @@ module fcs_ledger
     .drain_clear        (drain_clear),
     .drain_local        (drain_local),
     .drain_index        (drain_index),
+    .served_valid       (served_valid),
+    .served_local       (served_local),
     .visit_write        (visit_write),
     .visit_group        (visit_group),
     .visit_timer        (visit_timer),
@@ -306,6 +311,7 @@ module fcs_ledger
     .engine_bank         (engine_bank),
     .kill_valid          (kill_valid),
     .kill_local          (kill_local),
+    .pause               (audit_pause),
     .reissue_answered    (reissue_answered),
     .answered_local      (answered_local),
     .lost_valid          (lost_valid),
@@ -340,6 +346,7 @@ module fcs_ledger
     .engine_bank     (engine_bank),
     .kill_valid      (kill_valid),
     .kill_local      (kill_local),
+    .audit_pause     (audit_pause),
     .read_request    (read_request),
     .read_address    (read_address),
     .read_taken      (read_taken),
@@ -386,6 +393,8 @@ module fcs_ledger
     .visit_group            (visit_group),
     .visit_timer            (visit_timer),
     .visit_restarted        (visit_restarted),
+    .served_valid           (served_valid),
+    .served_local           (served_local),
     .timeout_enable         (timeout_enable),
     .timeout_limit          (timeout_limit),
     .status_select          (remote_select),
@@ -423,6 +432,8 @@ module fcs_ledger
     .status_ready   (status_ready),
     .status_audited (status_audited),
     .status_next    (status_next),
+    .open_write     (open_write),
+    .open_local     (open_local),
     .slot_valid     (slot_valid),
     .slot_local     (slot_local),
     .waiting_valid  (waiting_valid),
