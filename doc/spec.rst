@@ -389,9 +389,12 @@ bundle a cycle. Two rules are added here.
   record). The two reissue credits are shared by all the remotes of a slice,
   so the walk meets this whenever two reissue requests of the slice are not
   yet answered.
-- The audit timer raises its request when a request credit is free. An expired
-  timer with no free credit waits, and its request then carries the sequence
-  given in *Tsavorite-FCS interface, Transmit frames*.
+- An expired timer is marked due at its visit and stays due until its remote
+  restarts. A pointer steps through the remotes a group of four a cycle and
+  stops at each due timer until a request credit is free, so due timers are
+  served in turn whatever the phase at which credits return. The request
+  carries the sequence given in *Tsavorite-FCS interface, Transmit frames*
+  and restarts the timer, whose count is cleared at its next visit.
 
 Ledger pipeline
 ~~~~~~~~~~~~~~~
@@ -403,7 +406,8 @@ The ledger holds one word for each ``{local, class}``, 512 words in four
 corrects one error and detects two.
 
 Two lanes update the words. The audit lane does one read-modify-write a cycle
-and always has its bank. The drain lane writes the flagged increments of
+and has its bank in every cycle except one that it gives to a waiting register
+read. The drain lane writes the flagged increments of
 bundles that have closed, into a bank that the audit lane leaves free in that
 cycle. A notice sets its entry's increment-pending flag and does not touch the
 ledger. The drain lane clears the flag in the cycle it picks the entry, so an
