@@ -701,19 +701,19 @@ five minutes.
      - time (4 threads)
      - result
    * - bundle protocol, remote answers requests only
-     - 4,363,009
-     - 24,738,552
-     - 132 s
+     - 4,126,367
+     - 23,529,246
+     - 91 s
      - no error
    * - bundle protocol, remote also sends audits unasked
-     - 4,770,595
-     - 28,433,938
-     - 154 s
+     - 4,517,691
+     - 27,063,410
+     - 105 s
      - no error
    * - ledger pipeline
      - 2,886,247
      - 65,513,509
-     - 167 s
+     - 113 s
      - no error
 
 The bundle protocol model has one remote, its slice and the scheduler's window
