@@ -220,8 +220,11 @@ module fcs_bundle_builder
     give_back = place_valid && !add && !open;
     open_slot = hit_any ? hit : any_free ? first_free : yield_slot;
 
-    slot_close = |due && !need_close && !(|(due_first & hit)) && queue_low;
-    close_from_hit = need_new && hit_any;
+    // A due slot closes on its own in every cycle in which the grant closes no slot and adds
+    // nothing to it, so grants given back never hold it. While the close queue is low, need_close
+    // with window_room is a grant close, which keeps the queue term of open off this path.
+    slot_close = |due && queue_low && !(need_close && window_room) && !(add && |(due_first & hit));
+    close_from_hit = need_new && hit_any && window_room;
     close = grant_close || slot_close;
     close_slot = close_from_hit ? hit : yield_slot;
 
