@@ -170,7 +170,7 @@ module fcs_bundle_builder
   logic                   any_free;
   logic [OPEN_SLOTS-1:0]  first_free;
   logic [OPEN_SLOTS-1:0]  due;
-  logic [OPEN_SLOTS-1:0]  due_first;
+  logic [OPEN_SLOTS-1:0]  due_oldest;
   logic [OPEN_SLOTS-1:0]  oldest;
   logic [OPEN_SLOTS-1:0]  yield_slot;
   logic                   accept;
@@ -200,14 +200,16 @@ module fcs_bundle_builder
     any_free = !(&valid);
     first_free = ~valid & (valid + OPEN_SLOTS'(1));
 
-    // The slot given up next is one due to close, else the oldest. A grant that needs a slot
-    // when all are open takes it, and otherwise it closes on its own when its turn comes.
+    // The slot given up next is the oldest of those due to close, else the oldest. A grant that
+    // needs a slot when all are open takes it, and otherwise it closes on its own when its turn
+    // comes. Due slots close in the order they opened. With a fixed order by slot, a low slot
+    // reopened at every grant with a short age would keep the others open while grants came.
     due = valid & (~room | expired);
-    due_first = due & (~due + OPEN_SLOTS'(1));
     for (int slot = 0; slot < OPEN_SLOTS; slot++) begin
       oldest[slot] = &older[slot];
+      due_oldest[slot] = due[slot] && &(older[slot] | ~due);
     end
-    yield_slot = |due ? due_first : oldest;
+    yield_slot = |due ? due_oldest : oldest;
 
     // A grant joins its open bundle unless that would make a 17th record or a fifth flow.
     accept = place_valid && place_ready;
@@ -223,7 +225,7 @@ module fcs_bundle_builder
     // A due slot closes on its own in every cycle in which the grant closes no slot and adds
     // nothing to it, so grants given back never hold it. While the close queue is low, need_close
     // with window_room is a grant close, which keeps the queue term of open off this path.
-    slot_close = |due && queue_low && !(need_close && window_room) && !(add && |(due_first & hit));
+    slot_close = |due && queue_low && !(need_close && window_room) && !(add && |(due_oldest & hit));
     close_from_hit = need_new && hit_any && window_room;
     close = grant_close || slot_close;
     close_slot = close_from_hit ? hit : yield_slot;
