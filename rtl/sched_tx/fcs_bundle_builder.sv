@@ -399,8 +399,11 @@ module fcs_bundle_builder
     assign slot_class[slot*CLASS_BITS +: CLASS_BITS] = slot_key_class;
   end
 
+  // A bundle with four flows shows no room, even to a flow that it holds. Once its remote's
+  // window is full, a fifth flow is then passed over at its next room check rather than granted
+  // and given back until the bundle closes.
   assign slot_valid = valid;
-  assign slot_room = room;
+  assign slot_room = room & ~pairs_full;
 
   // CLOSE SELECT
   // A grant-driven close takes the slot that it reopens, so its contents are copied on the same edge.
