@@ -4,6 +4,7 @@
       request_order();
       room_refresh();
       requests_among_returns();
+      fifth_flows();
       final_checks("priority", 8);
     endtask
 
@@ -268,6 +269,136 @@
       set_flow(late_flow, 1'b0, late, 3, 255);
       set_bundle_age(32);
       set_sched_enable(1'b1);
+    endtask
+
+    // FIFTH FLOWS OF A FULL BUNDLE
+    // A silent remote holds three bundles, and a fourth is opened by one grant each for four
+    // flows. Eight more flows of the same remote and class, one on each of eight ports, then ask
+    // for grants every cycle while that bundle ages.
+    task automatic fifth_flows();
+      int silent = remote_of(3, 41);
+      int slice = silent % SLICES;
+      int traffic_class = 5;
+      int timeout = sb.audit_timeout[slice];
+      int age = 32;
+      int ports[4] = '{4, 5, 6, 7};
+      int flows[4];
+      int fifth_ports[8] = '{8, 9, 10, 11, 12, 13, 14, 15};
+      int fifths[8];
+      longint rose;
+      longint due;
+      longint frame_at = -1;
+      longint start;
+      longint returned[3];
+      set_audit_timeout(slice, 0);
+      sb.remotes[silent].withhold = 1'b1;
+      foreach (ports[i]) begin
+        flows[i] = ports[i] * FLOWS_PER_PORT + 7;
+        set_flow(flows[i], 1'b1, silent, traffic_class, 1);
+      end
+      foreach (fifth_ports[i]) begin
+        fifths[i] = fifth_ports[i] * FLOWS_PER_PORT + 7;
+        set_flow(fifths[i], 1'b1, silent, traffic_class, 255);
+      end
+
+      // three one-record bundles in flight
+      set_bundle_age(4);
+      for (int b = 1; b < WINDOW; b++) begin
+        sb.push_request(flows[0], 1);
+        wait_in_flight(silent, b, 200);
+      end
+      set_bundle_age(age);
+
+      // one credit for each of the four, plenty for the others
+      @(negedge clk);
+      foreach (ports[i]) begin
+        tm_port_ready[ports[i]] = 1'b0;
+      end
+      foreach (fifth_ports[i]) begin
+        tm_port_ready[fifth_ports[i]] = 1'b0;
+      end
+      foreach (flows[i]) begin
+        sb.push_request(flows[i], 1);
+      end
+      foreach (fifths[i]) begin
+        sb.push_request(fifths[i], 16);
+      end
+      wait_requests_taken();
+      cycles(40);
+      read_counter(EV_GRANT_RETURN, returned[0]);
+      @(negedge clk);
+      foreach (ports[i]) begin
+        tm_port_ready[ports[i]] = 1'b1;
+      end
+      rose = longint'(cycle);
+      while (longint'(cycle) < rose + 16) begin
+        @(posedge clk);
+      end
+      @(negedge clk);
+      foreach (fifth_ports[i]) begin
+        tm_port_ready[fifth_ports[i]] = 1'b1;
+      end
+
+      // The first of the four grants is picked within 4 cycles of the ports rising and placed
+      // within five more (three pick and two builder stages). The bundle it opens closes
+      // BUNDLE_AGE cycles later, and its frame is on mac_tx within 12 cycles after that. The
+      // remote then has neither room nor a window entry, each waiting head's room flag is at most
+      // 32 cycles old plus three for the check, and five grants can still be on their way, so from
+      // 40 cycles after the frame (or after its bound) nothing may be given back.
+      due = rose + 4 + 5 + age + 12;
+      while (longint'(cycle) <= due && frame_at < 0) begin
+        @(posedge clk);
+        if (sb.remotes[silent].in_flight.size() == WINDOW) begin
+          frame_at = longint'(cycle);
+        end
+      end
+      start = (frame_at < 0) ? due : frame_at;
+      while (longint'(cycle) < start + 40) begin
+        @(posedge clk);
+      end
+      read_counter(EV_GRANT_RETURN, returned[1]);
+      while (longint'(cycle) < start + 240) begin
+        @(posedge clk);
+      end
+      read_counter(EV_GRANT_RETURN, returned[2]);
+
+      if (frame_at < 0) begin
+        $display("fifth flows: no frame of the four-flow bundle within %0d cycles of its ports rising, %0d grants given back up to %0d cycles and %0d in the 200 after",
+                 due - rose, returned[1] - returned[0], start + 40 - rose, returned[2] - returned[1]);
+        fail($sformatf("the four-flow bundle of remote %0d class %0d was not on mac_tx within %0d cycles of its ports rising (BUNDLE_AGE %0d) while further flows of it were granted; Tsavorite-FCS interface, Bundle rules, closes it at BUNDLE_AGE",
+                       silent, traffic_class, due - rose, age));
+      end else begin
+        Bundle closed = sb.remotes[silent].in_flight[WINDOW - 1];
+        $display("fifth flows: four-flow bundle on mac_tx %0d cycles after its ports rose (bound %0d), %0d grants given back up to 40 cycles after it and %0d in the 200 after",
+                 frame_at - rose, due - rose, returned[1] - returned[0], returned[2] - returned[1]);
+        if (closed.count != 4 || closed.distinct_flows() != 4 || closed.traffic_class != traffic_class) begin
+          fail($sformatf("fifth flows: expected one record each of four flows, got %s", closed.describe()));
+        end
+      end
+      if (returned[2] != returned[1]) begin
+        fail($sformatf("ports %0d to %0d, each with one flow beyond remote %0d's full four-flow bundle, granted and given back %0d times in the 200 cycles from %0d after the bundle's ports rose; Tsavorite-FCS interface, Grants, passes over a flow whose remote has neither room nor a free window entry",
+                       fifth_ports[0], fifth_ports[7], silent, returned[2] - returned[1], start + 40 - rose));
+      end
+
+      // The eight ports are held while the remote answers, so that the open bundle closes first.
+      @(negedge clk);
+      foreach (fifth_ports[i]) begin
+        tm_port_ready[fifth_ports[i]] = 1'b0;
+      end
+      wait_in_flight(silent, WINDOW, 200);
+      sb.release_remote(silent);
+      wait_quiet("fifth flows", 1000);
+      @(negedge clk);
+      tm_port_ready = '1;
+      foreach (fifths[i]) begin
+        int waited = 0;
+        while (sb.flows[fifths[i]].new_records < sb.flows[fifths[i]].requested && waited < 2000) begin
+          @(posedge clk);
+          waited++;
+        end
+      end
+      wait_quiet("fifth flows", 2000);
+      set_audit_timeout(slice, timeout);
     endtask
 
     // SHAPER AT FULL RATE
