@@ -945,7 +945,8 @@ records sent, and the event counters against its own counts. Each run prints
    * - ``priority``
      - An audit request raised during a transmit stall, a loaded head whose
        remote fills its window while the other ports of its room checker keep
-       loading heads, and credit requests among grant returns.
+       loading heads, credit requests among grant returns, and a silent
+       remote's four-flow bundle closing by age as more flows are granted.
      - pass-over, dispatch, transmit order
 
 The twelve runs must take under 40 seconds together, because the sign-off
