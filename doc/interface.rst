@@ -283,8 +283,9 @@ Bundle rules
 - A bundle holds grants for one remote and one traffic class (the flow's
   class), at most 16 records and at most 4 different flows.
 - A bundle is closed when it has 16 records, when it has been open for
-  ``BUNDLE_AGE`` cycles, when a grant for a fifth flow arrives, or when its
-  open slot is needed for another remote and class. Eight bundles can be open.
+  ``BUNDLE_AGE`` cycles, when a grant for a fifth flow arrives while its
+  remote has a free window entry, or when its open slot is needed for another
+  remote and class. Eight bundles can be open.
   A bundle keeps the ``BUNDLE_AGE`` that was in force when it opened.
 - Each remote has a window of 4 bundles. A bundle takes a window entry when it
   opens and gives it back only when an audit shows it received. A lost bundle's
@@ -370,8 +371,8 @@ Flows are numbered ``{port[5:0], index[3:0]}``. Each egress port owns 16 flows.
   backlog is above zero.
 - A port is eligible when ``SCHED_CONTROL.enable`` is set, its
   ``tm_port_ready`` bit is high, its shaper holds a token, and it has an active
-  flow whose remote has a free window entry or room in an open bundle of the
-  flow's class.
+  flow whose remote has a free window entry or an open bundle of the flow's
+  class with fewer than 16 records and fewer than 4 flows.
 - One eligible port is granted a credit each cycle, round robin over ports.
   A port serves one flow for up to ``quantum`` credits (0 counts as 1) or
   until its backlog is 0, then moves to its next active flow by index, round

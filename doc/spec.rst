@@ -236,8 +236,9 @@ Pick
 A port is eligible when the scheduler is enabled, its ``tm_port_ready`` bit is
 high, it holds a token, and its loaded head is active and its remote has room.
 Room means an open bundle of the flow's remote and class that has fewer than
-16 records and either holds the flow already or holds fewer than 4 flows, or
-else a free window entry. A head flow without room is passed over with its
+16 records and fewer than 4 flows, or else a free window entry. A flow already
+in a four-flow bundle is passed over while its remote has no free window
+entry, until that bundle closes. A head flow without room is passed over with its
 backlog kept, and the port moves to its next active flow, so one remote that
 stops answering holds up no other remote.
 
@@ -272,9 +273,14 @@ Bundle builder and windows
 
 The builder has eight open slots, each matched by remote and class. A grant
 joins the open bundle of its remote and class. A bundle closes at 16 records,
-at the age limit (``BUNDLE_AGE``), when a grant for a fifth flow arrives, or
-when its slot is needed for another remote and class, in which case the oldest
-slot is closed. The grant for a fifth flow then opens a new bundle.
+at the age limit (``BUNDLE_AGE``), when a grant for a fifth flow arrives and
+its remote has a free window entry, or when its slot is needed for another
+remote and class, in which case the oldest bundle due to close gives up its
+slot, else the oldest bundle. The grant for a fifth flow then opens a new
+bundle. Bundles due to close otherwise close one a cycle, oldest first, in
+every cycle in which the grant closes no bundle and adds nothing to that one
+and the close queue holds fewer than two bundles. A grant that is given back
+changes no bundle.
 
 The builder owns the window of each remote: a 3-bit count of the entries that
 the remote holds, for each of the 256 remotes. A bundle takes an entry when it
