@@ -167,6 +167,23 @@
       wait_quiet("requests among returns", 1000);
       @(negedge clk);
       tm_port_ready = '1;
+
+      // The given-back credits wait in their flows' backlogs, which the quiet check cannot see,
+      // so the case ends only once every one of them has left on mac_tx.
+      for (int p = 0; p < PORTS; p++) begin
+        if (p % 4 != 3) begin
+          int f = p * FLOWS_PER_PORT + 13;
+          int waited = 0;
+          while (sb.flows[f].new_records < sb.flows[f].requested && waited < 2000) begin
+            @(posedge clk);
+            waited++;
+          end
+          if (sb.flows[f].new_records < sb.flows[f].requested) begin
+            fail($sformatf("requests among returns: flow %0d still holds %0d of its credits after 2000 cycles", f,
+                           sb.flows[f].requested - sb.flows[f].new_records));
+          end
+        end
+      end
       wait_quiet("requests among returns", 2000);
     endtask
 
