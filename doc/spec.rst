@@ -657,8 +657,31 @@ could only stand in the channel east of the scheduler, 216 ps of path between
 two pins 2.2 um apart. The scheduler now closes both on its ``rst_n`` port,
 with the same timing at the die pins (commit 48efb84), and its ``rst_n`` has
 a budget of its own. The scheduler's layout was redone from synthesis; the
-slices' RTL is unchanged. A later change of function goes in as an ECO on the
-frozen layouts.
+slices' RTL is unchanged.
+
+A second change followed the first full pass, when the top was driven at its
+ports against this specification and the interface note. Faults of function
+came to light, most of them a wait without a bound:
+
+- A loaded head's room was not refreshed while other ports of its group kept
+  loading heads (Pick), and an open bundle with four flows counted as room
+  for a fifth.
+- Given-back grants could hold a credit request at the receive register for
+  good (Flow table).
+- Expired audit timers were served at their own visit only, so some were
+  never served (Ledger slice).
+- Audit requests waited behind queued bundle frames (Frame buffer and
+  transmitter).
+- ``REMOTE_STATE`` mixed registered and live terms, and a ledger register read
+  could wait on the audit lane for good (Ledger pipeline).
+- A shaper with a bucket of 0 or 1 masked its port after every grant.
+- A bundle due to close could stay open without a bound, while a given-back
+  grant came in every cycle or while a lower slot reopened at every grant.
+
+Each mend is tested by a case of the testbench that fails without it. The
+mends change registers in both partitions, so both partitions and the top are
+laid out again from synthesis (RTL of commit fa7187a) rather than patched on
+the frozen layouts.
 
 The die outline changed once after the freeze, from the first sign-off run
 at the top: its 376 ports met the partitions' pins without a buffer, which
