@@ -3,6 +3,7 @@
       watchdog_cycles = 20000;
       request_order();
       room_refresh();
+      new_heads();
       requests_among_returns();
       fifth_flows();
       final_checks("priority", 8);
@@ -185,6 +186,71 @@
         end
       end
       wait_quiet("requests among returns", 2000);
+    endtask
+
+    // NEW HEADS IN EVERY ROOM CHECKER
+    // Two idle ports eight apart in one checker's group each load a head for one credit, and the
+    // pair is repeated in every group. A checker gives every other cycle to new heads, so the second
+    // head is checked two cycles after the first, while the ports' turns in the refresh come 16
+    // cycles apart.
+    task automatic new_heads();
+      int age = 4;
+      set_bundle_age(age);
+      for (int unit = 0; unit < 4; unit++) begin
+        int remote[2];
+        int f[2];
+        int port[2];
+        longint bundles[2];
+        longint sent[2];
+        RxMessage request[2];
+        for (int i = 0; i < 2; i++) begin
+          port[i] = 16 * unit + 2 + 8 * i;
+          remote[i] = remote_of(unit, 44 + i);
+          f[i] = port[i] * FLOWS_PER_PORT + 10;
+          remote_policy(remote[i], 1, 2, 4);
+          set_flow(f[i], 1'b1, remote[i], 0, 1);
+          bundles[i] = sb.remotes[remote[i]].sent_bundles;
+          sent[i] = -1;
+        end
+        for (int i = 0; i < 2; i++) begin
+          sb.push_request(f[i], 1);
+          request[i] = sb.last_request;
+        end
+        for (int waited = 0; waited < 200 && (sent[0] < 0 || sent[1] < 0); waited++) begin
+          @(posedge clk);
+          for (int i = 0; i < 2; i++) begin
+            if (sent[i] < 0 && sb.remotes[remote[i]].sent_bundles != bundles[i]) begin
+              sent[i] = longint'(cycle);
+            end
+          end
+        end
+
+        // A grant follows its request within 16 cycles on an idle scheduler, two more for the
+        // second head, and the frame leaves 12 cycles after the bundle closes.
+        if (sent[0] < 0 || sent[1] < 0) begin
+          fail($sformatf("new heads: no bundle for port %0d or %0d within 200 cycles of its request", port[0], port[1]));
+        end else begin
+          longint latency[2];
+          longint apart;
+          for (int i = 0; i < 2; i++) begin
+            latency[i] = sent[i] - request[i].accepted;
+            if (latency[i] > age + 28 + 2 * i) begin
+              fail($sformatf("port %0d: one-record bundle sent %0d cycles after its request on an idle scheduler, BUNDLE_AGE %0d", port[i],
+                             latency[i], age));
+            end
+          end
+          apart = (latency[1] > latency[0]) ? latency[1] - latency[0] : latency[0] - latency[1];
+          if (apart > 4) begin
+            fail($sformatf("new heads on ports %0d and %0d of one room checker granted %0d cycles apart; Tsavorite-FCS specification, Pick, checks a new head three or four cycles after it loads",
+                           port[0], port[1], apart));
+          end
+        end
+        wait_quiet("new heads", 1000);
+        for (int i = 0; i < 2; i++) begin
+          set_flow(f[i], 1'b0, remote[i], 0, 1);
+        end
+      end
+      set_bundle_age(32);
     endtask
 
     // ROOM REFRESH
