@@ -4,6 +4,7 @@
       request_order();
       room_refresh();
       new_heads();
+      opened_bundles();
       requests_among_returns();
       fifth_flows();
       final_checks("priority", 8);
@@ -251,6 +252,67 @@
         end
       end
       set_bundle_age(32);
+    endtask
+
+    // GRANTS AFTER OPENED BUNDLES
+    // A remote holds three bundles, and one port has one credit for it. Sixteen other ports, each with
+    // a remote of its own, open a bundle at every grant, since BUNDLE_AGE is 1 and each port's turn
+    // comes once in seventeen grants. No other port asks for the last entry, so no grant may be given
+    // back.
+    task automatic opened_bundles();
+      int last = remote_of(1, 46);
+      int slice = last % SLICES;
+      int timeout = sb.audit_timeout[slice];
+      int last_flow = 40 * FLOWS_PER_PORT + 11;
+      int openers[16];
+      longint returned[2];
+      longint start;
+      set_audit_timeout(slice, 0);
+      sb.remotes[last].withhold = 1'b1;
+      set_flow(last_flow, 1'b1, last, 3, 1);
+      set_bundle_age(1);
+      for (int b = 1; b < WINDOW; b++) begin
+        sb.push_request(last_flow, 1);
+        wait_in_flight(last, b, 200);
+      end
+
+      // every port held while the credits arrive
+      @(negedge clk);
+      tm_port_ready = '0;
+      for (int i = 0; i < 16; i++) begin
+        int port = (i < 8) ? 32 + i : 33 + i;
+        openers[i] = port * FLOWS_PER_PORT + 11;
+        remote_policy(128 + i, 1, 2, 4);
+        set_flow(openers[i], 1'b1, 128 + i, i % CLASSES, 1);
+        sb.flows[openers[i]].emptied = 1'b1;
+        sb.push_request(openers[i], 8);
+      end
+      sb.push_request(last_flow, 1);
+      wait_requests_taken();
+      cycles(20);
+      read_counter(EV_GRANT_RETURN, returned[0]);
+      @(negedge clk);
+      tm_port_ready = '1;
+      start = longint'(cycle);
+      foreach (openers[i]) begin
+        while (sb.flows[openers[i]].new_records < sb.flows[openers[i]].requested && longint'(cycle) < start + 400) begin
+          @(posedge clk);
+        end
+      end
+      cycles(20);
+      read_counter(EV_GRANT_RETURN, returned[1]);
+      $display("opened bundles: remote %0d has %0d bundles in flight, %0d grants given back", last, sb.remotes[last].in_flight.size(),
+               returned[1] - returned[0]);
+      if (sb.remotes[last].in_flight.size() != WINDOW || returned[1] != returned[0]) begin
+        fail($sformatf("remote %0d with one free window entry: %0d bundles in flight and %0d grants given back while other ports opened bundles of their own remotes; Tsavorite-FCS interface, Grants, gives a grant back only when it finds no room",
+                       last, sb.remotes[last].in_flight.size(), returned[1] - returned[0]));
+      end
+
+      sb.release_remote(last);
+      wait_quiet("opened bundles", 2000);
+      set_flow(last_flow, 1'b0, last, 3, 1);
+      set_bundle_age(32);
+      set_audit_timeout(slice, timeout);
     endtask
 
     // ROOM REFRESH
