@@ -75,6 +75,54 @@
       set_audit_timeout(slice, timeout);
     endtask
 
+    // TIMERS DUE IN EVERY GROUP
+    // One remote in each timer group of slice 1 never answers, in lane 3 of even groups and in lane 2
+    // of odd ones. Their timers expire at every period and share the slice's two request credits. Lane 2
+    // of even groups and lane 3 of odd ones have never sent a bundle, so an audit request for one of
+    // them fails at once.
+    task automatic timer_groups();
+      int slice = 1;
+      int timeout = sb.audit_timeout[slice];
+      int groups = REMOTES_PER_SLICE / 4;
+      int dead[$];
+      int asked[$];
+      int least;
+      int most;
+      set_audit_timeout(slice, 1);
+      for (int g = 0; g < groups; g++) begin
+        int r = remote_of(slice, 4 * g + ((g % 2 == 0) ? 3 : 2));
+        int f = (24 + g) * FLOWS_PER_PORT + 9;
+        sb.remotes[r].withhold = 1'b1;
+        set_flow(f, 1'b1, r, g % CLASSES, 1);
+        sb.push_request(f, 1);
+        dead.push_back(r);
+      end
+      foreach (dead[i]) begin
+        wait_in_flight(dead[i], 1, 400);
+      end
+      foreach (dead[i]) begin
+        asked.push_back(sb.remotes[dead[i]].audit_requests);
+      end
+      cycles(600);
+      least = 1 << 30;
+      most = 0;
+      foreach (dead[i]) begin
+        int count = sb.remotes[dead[i]].audit_requests - asked[i];
+        least = (count < least) ? count : least;
+        most = (count > most) ? count : most;
+      end
+      $display("timer groups: %0d to %0d audit requests for each of %0d silent remotes in 600 cycles", least, most, groups);
+      if (most - least > 2) begin
+        fail($sformatf("timers of %0d silent remotes of slice %0d served %0d to %0d times in 600 cycles, AUDIT_TIMEOUT 1; Tsavorite-FCS interface, Audit handling, serves expired timers in turn",
+                       groups, slice, least, most));
+      end
+      foreach (dead[i]) begin
+        sb.release_remote(dead[i]);
+      end
+      wait_quiet("timer groups", 2000);
+      set_audit_timeout(slice, timeout);
+    endtask
+
     // HELD ENTRIES AROUND A LOSS
     // A read of a remote whose audit covers four bundles, one of them lost. Until the audit shows, all four are
     // in flight and held. Once it shows, at most the reissue is in flight, the lost bundle holds its entry

@@ -556,6 +556,7 @@
       sb.watched.delete();
       held_walks();
       timer_turns();
+      timer_groups();
       held_count_reads();
       final_checks("loss", 8);
     endtask
