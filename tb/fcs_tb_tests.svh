@@ -554,17 +554,18 @@
         fail($sformatf("%0d bundles reissued for four lost windows, expected %0d", sb.reissues_seen - reissues - 5, SLICES * WINDOW));
       end
       sb.watched.delete();
-      held_walks();
+      held_walks(0);
       timer_turns();
       timer_groups();
+      held_walks(1);
       held_count_reads();
       final_checks("loss", 8);
     endtask
 
-    // Audits that find every bundle lost queue up behind the two reissue credits of slice 0. Each bundle
+    // Audits that find every bundle lost queue up behind the two reissue credits of a slice. Each bundle
     // holds its window entry while the walk waits for a credit, while its reissue is requested and once the
     // reissue is sent, so the last remote's REMOTE_STATE count stays at its number of bundles throughout.
-    task automatic held_walks();
+    task automatic held_walks(input int slice);
       int held_remote[3];
       int held_flow[3] = '{20 * FLOWS_PER_PORT + 5, 21 * FLOWS_PER_PORT + 5, 22 * FLOWS_PER_PORT + 5};
       int lost[3] = '{WINDOW, WINDOW, WINDOW - 1};
@@ -572,7 +573,7 @@
       int reads = 0;
       logic [31:0] data;
       for (int i = 0; i < 3; i++) begin
-        held_remote[i] = remote_of(0, 5 + i);
+        held_remote[i] = remote_of(slice, 5 + i);
       end
       last = held_remote[2];
       for (int i = 0; i < 3; i++) begin
@@ -600,7 +601,7 @@
         void'(sb.push_audit(remote.id, remote.audited + lost[i], 0, remote.audit_total));
       end
       do begin
-        reg_read(slice_register(0, SLICE_REMOTE_STATE), data);
+        reg_read(slice_register(slice, SLICE_REMOTE_STATE), data);
         reads++;
         if (int'(data[31:24]) != lost[2]) begin
           fail($sformatf("remote %0d: REMOTE_STATE 0x%08h while its lost bundles are reconciled and reissued, expected %0d entries held", last,
