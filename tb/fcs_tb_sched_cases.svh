@@ -315,6 +315,67 @@
       set_audit_timeout(slice, timeout);
     endtask
 
+    // LONG QUANTUM
+    // One port alone with a flow of quantum 200 and 250 credits and a flow of quantum 1 and 2 credits,
+    // both loaded while the port is held. Their remote's records are the port's grants in order.
+    task automatic long_quantum();
+      int port = 10;
+      int remote = 150;
+      int quantum[2] = '{200, 1};
+      int credits[2] = '{250, 2};
+      int f[2];
+      int left[2];
+      int runs = 0;
+      int at = 0;
+      int last = -1;
+      Remote logged = sb.remotes[remote];
+      wait_quiet("long quantum", 2000);
+      port_ready(port, 1'b0);
+      remote_policy(remote, 1, 8, 16);
+      logged.records.delete();
+      logged.log_records = 1'b1;
+      for (int i = 0; i < 2; i++) begin
+        f[i] = port * FLOWS_PER_PORT + 3 + 3 * i;
+        left[i] = credits[i];
+        set_flow(f[i], 1'b1, remote, 2, quantum[i]);
+        sb.flows[f[i]].emptied = 1'b1;
+        sb.push_request(f[i], credits[i]);
+      end
+      wait_requests_taken();
+      cycles(10);
+      port_ready(port, 1'b1);
+      wait_quiet("long quantum", 3000);
+
+      // Each turn runs for the quantum or the rest of the backlog, and the two flows alternate while both
+      // have credits.
+      while (at < logged.records.size()) begin
+        int i = (logged.records[at] == f[0]) ? 0 : 1;
+        int length = 0;
+        int expected;
+        while (at < logged.records.size() && logged.records[at] == f[i]) begin
+          at++;
+          length++;
+        end
+        expected = (left[i] < quantum[i]) ? left[i] : quantum[i];
+        if (last >= 0 && left[1 - i] == 0) begin
+          expected = left[i];
+        end
+        if (length != expected || i == last) begin
+          fail($sformatf("port %0d served flow %0d (quantum %0d, %0d credits left) for %0d credits in a row, expected %0d", port, f[i], quantum[i],
+                         left[i], length, expected));
+          break;
+        end
+        left[i] -= length;
+        last = i;
+        runs++;
+      end
+      $display("long quantum: %0d records in %0d turns on port %0d", logged.records.size(), runs, port);
+      if (logged.records.size() != credits[0] + credits[1]) begin
+        fail($sformatf("long quantum: %0d records from port %0d, expected %0d", logged.records.size(), port, credits[0] + credits[1]));
+      end
+      logged.log_records = 1'b0;
+    endtask
+
     // ROOM REFRESH
     // Ports of one room checker keep loading heads of two full remotes, which are checked and
     // passed over. A port of the same checker then fills its own remote's window, and its loaded

@@ -747,7 +747,7 @@
 
     // FLOWS
     function automatic int pair_quantum(int port, int j);
-      return (j == 0) ? port % 3 : 2 + port % 2;
+      return (j == 0) ? port % 3 : 4 + port % 4;
     endfunction
 
     function automatic int quantum_served(int quantum);
@@ -932,6 +932,7 @@
         remote.log_records = 1'b0;
       end
       index_order();
+      long_quantum();
 
       // bundle age on an idle scheduler, 0 counting as 1
       wait_quiet("quantum order", 2000);
