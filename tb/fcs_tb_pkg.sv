@@ -471,7 +471,8 @@ package fcs_tb_pkg;
       last_request = message;
     endfunction
 
-    function void push_bad(logic [127:0] data, logic [15:0] keep, logic last, logic user, int error_event);
+    // A bad beat may also queue among the audits, to follow one that waits for its slice's credit.
+    function void push_bad(logic [127:0] data, logic [15:0] keep, logic last, logic user, int error_event, bit among_audits = 0);
       RxMessage message = new;
       message.kind = MESSAGE_BAD;
       message.data = data;
@@ -479,7 +480,11 @@ package fcs_tb_pkg;
       message.last = last;
       message.user = user;
       message.error_event = error_event;
-      others.push_back(message);
+      if (among_audits) begin
+        audits.push_back(message);
+      end else begin
+        others.push_back(message);
+      end
     endfunction
 
     function RxMessage push_audit(int remote, int sequence_number, int map, int credits, longint not_before = 0);

@@ -1391,6 +1391,7 @@
       RxMessage last_audit[SLICES];
       longint reissues;
       longint returned_before;
+      longint format_errors;
       watchdog_cycles = 40000;
 
       // sixteen flows of one remote and class: bundles of four flows, one lost
@@ -1493,10 +1494,15 @@
       for (int r = 0; r < REMOTES; r++) begin
         wait_in_flight(r, WINDOW, 1000);
       end
+      // Once each audit waits for its credit, the beat after it waits in the skid register. Four of
+      // those beats in each slice's run are requests with one keep bit clear, a different bit each.
       cycles(20);
       for (int k = 0; k < SLICES; k++) begin
         for (int l = 0; l < REMOTES_PER_SLICE; l++) begin
           slice_audit[l] = sb.send_device_audit(sb.remotes[remote_of(k, l)]);
+          if (l >= 20 && l < 24) begin
+            sb.push_bad(request_beat(17, 5), ~(16'd1 << (4 * k + l - 20)), 1'b1, 1'b0, EV_FORMAT_ERROR, 1'b1);
+          end
         end
         first_audit[k] = slice_audit[0];
         last_audit[k] = slice_audit[REMOTES_PER_SLICE - 1];
@@ -1506,6 +1512,11 @@
         sb.release_remote(r);
       end
       wait_quiet("full audit queues", 3000);
+      read_counter(EV_FORMAT_ERROR, format_errors);
+      if (format_errors != sb.expected[EV_FORMAT_ERROR]) begin
+        fail($sformatf("format_error counter %0d, expected %0d, after requests with one keep bit clear followed audits waiting for their credit; Tsavorite-FCS interface, Receive messages",
+                       format_errors, sb.expected[EV_FORMAT_ERROR]));
+      end
       // The audit lane reconciles one bundle a cycle, so beyond the queue's entries, and the audit in the
       // engine and one on its way, each four-bundle audit waits four cycles for its credit.
       for (int k = 0; k < SLICES; k++) begin
