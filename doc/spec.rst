@@ -954,7 +954,7 @@ records sent, and the event counters against its own counts. Each run prints
        slice losing three bundles each at once, and reissues of reissues. Lost
        bundles found by audit requests beside a dead remote whose timer expires
        every period, and REMOTE_STATE read in every cycle around audits with a
-       loss.
+       loss. Silent remotes in every timer group of one slice served in turn.
      - R4, S2, S3, M1
    * - ``errors``
      - CRC, ``tuser``, format and stale audits, and a credit mismatch with
@@ -964,8 +964,9 @@ records sent, and the event counters against its own counts. Each run prints
    * - ``flows``
      - Requests for the served flow, quantum order on one port with three
        flows and on every port at once with two flows of one remote (quantum 0
-       included), one-credit quanta and requests with the rate reported,
-       flow-table writes while running, backlog saturation.
+       included), a quantum of 200 on one port, one-credit quanta and requests
+       with the rate reported, flow-table writes while running, backlog
+       saturation.
      - R5, R6
    * - ``shaper``
      - One eligible port holding one token, and the shaper bounds from both
@@ -981,13 +982,17 @@ records sent, and the event counters against its own counts. Each run prints
      - A dead remote at the head of every port, a lost four-flow bundle, all
        bundles on one ledger word (both lanes on one bank, reconciles while
        flagged), two ports taking one remote's last place, and every remote
-       filling its window before four-bundle audits arrive back to back.
+       filling its window before four-bundle audits arrive back to back, with
+       beats that have one keep bit clear waiting behind them in the skid
+       register.
      - S1, S4, S5, S6, M2, M3
    * - ``priority``
      - An audit request raised during a transmit stall, a loaded head whose
        remote fills its window while the other ports of its room checker keep
-       loading heads, credit requests among grant returns, and a silent
-       remote's four-flow bundle closing by age as more flows are granted.
+       loading heads, new heads in every room checker, a remote's last entry
+       taken just after other ports opened bundles, credit requests among grant
+       returns, and a silent remote's four-flow bundle closing by age as more
+       flows are granted.
      - pass-over, dispatch, transmit order
 
 The twelve runs must take under 40 seconds together, because the sign-off
