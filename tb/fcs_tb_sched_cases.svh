@@ -121,6 +121,7 @@
       wait_requests_taken();
       cycles(20);
       read_counter(EV_GRANT_RETURN, returned_before);
+      $display("T4 %0d", cycle);
       @(negedge clk);
       tm_port_ready = '1;
       start = longint'(cycle);
@@ -467,4 +468,109 @@
       @(negedge clk);
       tm_port_ready = '1;
       wait_quiet("full-rate shaper", 2000);
+    endtask
+
+    // ROOM FLAGS ON EVERY PORT
+    // Every port holds a flow of a remote whose window is full (index 13) and a flow of its own
+    // answering remote (index 14), so each turn of the live flow comes after a head that is
+    // checked and passed over. Eight ports are ready at a time, two of each flow bank and room
+    // checker, so no new head waits long for its bank or its check.
+    task automatic room_flags_every_port();
+      int full = remote_of(1, 44);
+      int turns = 4;
+      int dead_flows[PORTS];
+      int live_flows[PORTS];
+      int base[PORTS];
+      int margin = 1000;
+      longint returned_before;
+      longint returned;
+      set_bundle_age(4);
+      sb.remotes[full].withhold = 1'b1;
+      @(negedge clk);
+      tm_port_ready = '0;
+      for (int p = 0; p < PORTS; p++) begin
+        dead_flows[p] = p * FLOWS_PER_PORT + 13;
+        live_flows[p] = p * FLOWS_PER_PORT + 14;
+        set_flow(dead_flows[p], 1'b1, full, 6, 1);
+        sb.flows[dead_flows[p]].emptied = 1'b1;
+      end
+
+      // the full remote's window, from one port
+      port_ready(0, 1'b1);
+      for (int b = 1; b <= WINDOW; b++) begin
+        sb.push_request(dead_flows[0], 1);
+        wait_in_flight(full, b, 200);
+      end
+      port_ready(0, 1'b0);
+
+      for (int p = 0; p < PORTS; p++) begin
+        sb.push_request(dead_flows[p], 2);
+        sb.push_request(live_flows[p], turns * quantum_served(pair_quantum(p, 0)));
+        base[p] = sb.flows[live_flows[p]].new_records;
+      end
+      wait_requests_taken();
+      cycles(40);
+      read_counter(EV_GRANT_RETURN, returned_before);
+
+      // Each live head is loaded and checked before its port rises, so its first grant comes
+      // within 4 cycles. Every later turn waits for two heads, each loaded about ten cycles after
+      // the head before it is given up, checked three or four cycles after it loads and seen by
+      // the pick two cycles later. The last grant's bundle closes BUNDLE_AGE cycles later and its
+      // frame leaves within 12.
+      for (int set = 0; set < 8; set++) begin
+        int ports[8];
+        longint done[8];
+        longint start;
+        int bound[8];
+        int left = 8;
+        foreach (ports[i]) begin
+          ports[i] = 16 * (i % 4) + (set + i % 4 + 8 * (i / 4)) % 16;
+          bound[i] = 4 + (turns - 1) * 2 * 16 + turns * quantum_served(pair_quantum(ports[i], 0)) + sb.bundle_age + 12;
+          done[i] = -1;
+        end
+        @(negedge clk);
+        foreach (ports[i]) begin
+          tm_port_ready[ports[i]] = 1'b1;
+        end
+        start = longint'(cycle);
+        while (left > 0 && longint'(cycle) < start + 400) begin
+          @(posedge clk);
+          foreach (ports[i]) begin
+            Flow flow = sb.flows[live_flows[ports[i]]];
+            if (done[i] < 0 && flow.new_records == flow.requested) begin
+              done[i] = longint'(cycle) - start;
+              left--;
+            end
+          end
+        end
+        @(negedge clk);
+        foreach (ports[i]) begin
+          tm_port_ready[ports[i]] = 1'b0;
+          if (done[i] < 0 || done[i] > bound[i]) begin
+            fail($sformatf("port %0d sent %0d of its live flow's %0d credits in %0d cycles, %0d allowed, while its other flow's remote had a full window; Tsavorite-FCS specification, Pick, knows a new head's room three or four cycles after it loads",
+                           ports[i], sb.flows[live_flows[ports[i]]].new_records - base[ports[i]],
+                           turns * quantum_served(pair_quantum(ports[i], 0)), (done[i] < 0) ? 400 : done[i], bound[i]));
+          end else if (bound[i] - int'(done[i]) < margin) begin
+            margin = bound[i] - int'(done[i]);
+          end
+        end
+      end
+      read_counter(EV_GRANT_RETURN, returned);
+      $display("room flags: each port's live flow done at least %0d cycles inside its bound, %0d grants given back", margin, returned - returned_before);
+      if (returned != returned_before) begin
+        fail($sformatf("%0d grants given back while every flow of remote %0d was passed over for its full window; Tsavorite-FCS interface, Grants",
+                       returned - returned_before, full));
+      end
+
+      sb.release_remote(full);
+      @(negedge clk);
+      tm_port_ready = '1;
+      foreach (dead_flows[p]) begin
+        int waited = 0;
+        while (sb.flows[dead_flows[p]].new_records < sb.flows[dead_flows[p]].requested && waited < 2000) begin
+          @(posedge clk);
+          waited++;
+        end
+      end
+      set_bundle_age(32);
     endtask

@@ -930,6 +930,7 @@
         remote.log_records = 1'b0;
       end
       index_order();
+      room_flags_every_port();
 
       // bundle age on an idle scheduler, 0 counting as 1
       wait_quiet("quantum order", 2000);
