@@ -574,3 +574,14 @@
       end
       set_bundle_age(32);
     endtask
+
+    // FULL WINDOWS HOLD
+    // Every remote holds a full window of one-record bundles. One more credit for each of them
+    // must wait, and the bench fails any bundle beyond the window.
+    task automatic full_windows_hold();
+      for (int r = 0; r < REMOTES; r++) begin
+        sb.push_request(sweep_flow(r), 1);
+      end
+      wait_requests_taken();
+      cycles(sb.bundle_age + 40);
+    endtask

@@ -1491,6 +1491,7 @@
       for (int r = 0; r < REMOTES; r++) begin
         wait_in_flight(r, WINDOW, 1000);
       end
+      full_windows_hold();
       cycles(20);
       for (int k = 0; k < SLICES; k++) begin
         for (int l = 0; l < REMOTES_PER_SLICE; l++) begin
