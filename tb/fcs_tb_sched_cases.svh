@@ -585,3 +585,88 @@
       wait_requests_taken();
       cycles(sb.bundle_age + 40);
     endtask
+
+    // AUDIT REQUESTS OF EVERY SLICE
+    // Four remotes each of slices 0 and 3 never answer, so their timers expire at every period and
+    // those slices always have audit requests waiting. mac_tx takes one beat in nine cycles, so the
+    // requests wait for the transmitter's request entries. One remote each of slices 1 and 2 then
+    // loses a bundle, which only an audit request brings to light.
+    task automatic request_slices();
+      int period = 9;
+      int busy[$];
+      int lost_remote[2];
+      int audited[2];
+      longint sent[2];
+      longint found[2];
+      int timeout[SLICES];
+      longint start;
+      int bound;
+      foreach (timeout[k]) begin
+        timeout[k] = sb.audit_timeout[k];
+        set_audit_timeout(k, 1);
+      end
+      for (int l = 0; l < 4; l++) begin
+        busy.push_back(remote_of(0, 16 + l));
+        busy.push_back(remote_of(3, 16 + l));
+      end
+      foreach (busy[i]) begin
+        sb.remotes[busy[i]].withhold = 1'b1;
+        sb.push_request(timer_flow(busy[i]), 1);
+      end
+      foreach (busy[i]) begin
+        wait_in_flight(busy[i], 1, 400);
+      end
+
+      // paced transmit, the lost bundles three timer periods in
+      start = longint'(cycle);
+      foreach (lost_remote[i]) begin
+        lost_remote[i] = remote_of(1 + i, 16);
+        audited[i] = sb.remotes[lost_remote[i]].audited;
+        sent[i] = -1;
+        found[i] = -1;
+      end
+      while ((found[0] < 0 || found[1] < 0) && longint'(cycle) < start + 1000) begin
+        @(negedge clk);
+        mac_tx.stall_until = (cycle % period == 0) ? longint'(cycle) : longint'(cycle) + 1;
+        if (longint'(cycle) == start + 48) begin
+          foreach (lost_remote[i]) begin
+            sb.remotes[lost_remote[i]].drop_ahead(1);
+            sb.push_request(timer_flow(lost_remote[i]), 1);
+          end
+        end
+        foreach (lost_remote[i]) begin
+          if (sent[i] < 0 && sb.remotes[lost_remote[i]].in_flight.size() != 0) begin
+            sent[i] = sb.remotes[lost_remote[i]].timer_event;
+          end
+          if (sent[i] >= 0 && found[i] < 0 && sb.remotes[lost_remote[i]].audited != audited[i]) begin
+            found[i] = longint'(cycle) - sent[i];
+          end
+        end
+      end
+      mac_tx.stall_until = longint'(cycle);
+
+      // The timer expires within two periods of the bundle leaving. The request then waits for the
+      // other slices' requests, at most two each, and leaves behind the four request entries and
+      // five beats already in the transmitter, one beat a pace. The slices' turns come from a
+      // free-running pointer rather than from the paces, so the bound allows twice that many. The
+      // remote answers within its audit delay, and 40 cycles cover the request and audit paths.
+      bound = 2 * 16 + 2 * (3 * 2 + 4 + 5) * period + sb.remotes[lost_remote[0]].audit_delay_max + 40;
+      foreach (lost_remote[i]) begin
+        $display("request slices: the lost bundle of remote %0d (slice %0d) found %0d cycles after it left, bound %0d", lost_remote[i],
+                 lost_remote[i] % SLICES, found[i], bound);
+        if (found[i] < 0 || found[i] > bound) begin
+          fail($sformatf("remote %0d of slice %0d: lost bundle not found within %0d cycles while slices 0 and 3 kept raising audit requests; Tsavorite-FCS interface, Audit handling, serves every expired timer",
+                         lost_remote[i], lost_remote[i] % SLICES, bound));
+        end
+      end
+
+      // The timeouts are restored once the remotes have answered, so that no request raised
+      // under the short timeout is judged by the long one.
+      foreach (busy[i]) begin
+        sb.release_remote(busy[i]);
+      end
+      wait_quiet("request slices", 3000);
+      foreach (timeout[k]) begin
+        set_audit_timeout(k, timeout[k]);
+      end
+    endtask

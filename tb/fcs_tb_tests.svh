@@ -1294,6 +1294,7 @@
           fail($sformatf("remote %0d was never asked for an audit", r));
         end
       end
+      request_slices();
       ledger_read_under_audits();
       final_checks("ecc", 16);
     endtask
