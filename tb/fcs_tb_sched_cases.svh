@@ -123,6 +123,7 @@
       wait_requests_taken();
       cycles(20);
       read_counter(EV_GRANT_RETURN, returned_before);
+      $display("T4 %0d", cycle);
       @(negedge clk);
       tm_port_ready = '1;
       start = longint'(cycle);
@@ -656,4 +657,205 @@
       @(negedge clk);
       tm_port_ready = '1;
       wait_quiet("full-rate shaper", 2000);
+    endtask
+
+    // ROOM FLAGS ON EVERY PORT
+    // Every port holds a flow of a remote whose window is full (index 13) and a flow of its own
+    // answering remote (index 14), so each turn of the live flow comes after a head that is
+    // checked and passed over. Eight ports are ready at a time, two of each flow bank and room
+    // checker, so no new head waits long for its bank or its check.
+    task automatic room_flags_every_port();
+      int full = remote_of(1, 44);
+      int turns = 4;
+      int dead_flows[PORTS];
+      int live_flows[PORTS];
+      int base[PORTS];
+      int margin = 1000;
+      longint returned_before;
+      longint returned;
+      set_bundle_age(4);
+      sb.remotes[full].withhold = 1'b1;
+      @(negedge clk);
+      tm_port_ready = '0;
+      for (int p = 0; p < PORTS; p++) begin
+        dead_flows[p] = p * FLOWS_PER_PORT + 13;
+        live_flows[p] = p * FLOWS_PER_PORT + 14;
+        set_flow(dead_flows[p], 1'b1, full, 6, 1);
+        sb.flows[dead_flows[p]].emptied = 1'b1;
+      end
+
+      // the full remote's window, from one port
+      port_ready(0, 1'b1);
+      for (int b = 1; b <= WINDOW; b++) begin
+        sb.push_request(dead_flows[0], 1);
+        wait_in_flight(full, b, 200);
+      end
+      port_ready(0, 1'b0);
+
+      for (int p = 0; p < PORTS; p++) begin
+        sb.push_request(dead_flows[p], 2);
+        sb.push_request(live_flows[p], turns * quantum_served(pair_quantum(p, 0)));
+        base[p] = sb.flows[live_flows[p]].new_records;
+      end
+      wait_requests_taken();
+      cycles(40);
+      read_counter(EV_GRANT_RETURN, returned_before);
+
+      // Each live head is loaded and checked before its port rises, so its first grant comes
+      // within 4 cycles. Every later turn waits for two heads, each loaded about ten cycles after
+      // the head before it is given up, checked three or four cycles after it loads and seen by
+      // the pick two cycles later. The last grant's bundle closes BUNDLE_AGE cycles later and its
+      // frame leaves within 12.
+      for (int set = 0; set < 8; set++) begin
+        int ports[8];
+        longint done[8];
+        longint start;
+        int bound[8];
+        int left = 8;
+        foreach (ports[i]) begin
+          ports[i] = 16 * (i % 4) + (set + i % 4 + 8 * (i / 4)) % 16;
+          bound[i] = 4 + (turns - 1) * 2 * 16 + turns * quantum_served(pair_quantum(ports[i], 0)) + sb.bundle_age + 12;
+          done[i] = -1;
+        end
+        @(negedge clk);
+        foreach (ports[i]) begin
+          tm_port_ready[ports[i]] = 1'b1;
+        end
+        start = longint'(cycle);
+        while (left > 0 && longint'(cycle) < start + 400) begin
+          @(posedge clk);
+          foreach (ports[i]) begin
+            Flow flow = sb.flows[live_flows[ports[i]]];
+            if (done[i] < 0 && flow.new_records == flow.requested) begin
+              done[i] = longint'(cycle) - start;
+              left--;
+            end
+          end
+        end
+        @(negedge clk);
+        foreach (ports[i]) begin
+          tm_port_ready[ports[i]] = 1'b0;
+          if (done[i] < 0 || done[i] > bound[i]) begin
+            fail($sformatf("port %0d sent %0d of its live flow's %0d credits in %0d cycles, %0d allowed, while its other flow's remote had a full window; Tsavorite-FCS specification, Pick, knows a new head's room three or four cycles after it loads",
+                           ports[i], sb.flows[live_flows[ports[i]]].new_records - base[ports[i]],
+                           turns * quantum_served(pair_quantum(ports[i], 0)), (done[i] < 0) ? 400 : done[i], bound[i]));
+          end else if (bound[i] - int'(done[i]) < margin) begin
+            margin = bound[i] - int'(done[i]);
+          end
+        end
+      end
+      read_counter(EV_GRANT_RETURN, returned);
+      $display("room flags: each port's live flow done at least %0d cycles inside its bound, %0d grants given back", margin, returned - returned_before);
+      if (returned != returned_before) begin
+        fail($sformatf("%0d grants given back while every flow of remote %0d was passed over for its full window; Tsavorite-FCS interface, Grants",
+                       returned - returned_before, full));
+      end
+
+      sb.release_remote(full);
+      @(negedge clk);
+      tm_port_ready = '1;
+      foreach (dead_flows[p]) begin
+        int waited = 0;
+        while (sb.flows[dead_flows[p]].new_records < sb.flows[dead_flows[p]].requested && waited < 2000) begin
+          @(posedge clk);
+          waited++;
+        end
+      end
+      set_bundle_age(32);
+    endtask
+
+    // FULL WINDOWS HOLD
+    // Every remote holds a full window of one-record bundles. One more credit for each of them
+    // must wait, and the bench fails any bundle beyond the window.
+    task automatic full_windows_hold();
+      for (int r = 0; r < REMOTES; r++) begin
+        sb.push_request(sweep_flow(r), 1);
+      end
+      wait_requests_taken();
+      cycles(sb.bundle_age + 40);
+    endtask
+
+    // AUDIT REQUESTS OF EVERY SLICE
+    // Four remotes each of slices 0 and 3 never answer, so their timers expire at every period and
+    // those slices always have audit requests waiting. mac_tx takes one beat in nine cycles, so the
+    // requests wait for the transmitter's request entries. One remote each of slices 1 and 2 then
+    // loses a bundle, which only an audit request brings to light.
+    task automatic request_slices();
+      int period = 9;
+      int busy[$];
+      int lost_remote[2];
+      int audited[2];
+      longint sent[2];
+      longint found[2];
+      int timeout[SLICES];
+      longint start;
+      int bound;
+      foreach (timeout[k]) begin
+        timeout[k] = sb.audit_timeout[k];
+        set_audit_timeout(k, 1);
+      end
+      for (int l = 0; l < 4; l++) begin
+        busy.push_back(remote_of(0, 16 + l));
+        busy.push_back(remote_of(3, 16 + l));
+      end
+      foreach (busy[i]) begin
+        sb.remotes[busy[i]].withhold = 1'b1;
+        sb.push_request(timer_flow(busy[i]), 1);
+      end
+      foreach (busy[i]) begin
+        wait_in_flight(busy[i], 1, 400);
+      end
+
+      // paced transmit, the lost bundles three timer periods in
+      start = longint'(cycle);
+      foreach (lost_remote[i]) begin
+        lost_remote[i] = remote_of(1 + i, 16);
+        audited[i] = sb.remotes[lost_remote[i]].audited;
+        sent[i] = -1;
+        found[i] = -1;
+      end
+      while ((found[0] < 0 || found[1] < 0) && longint'(cycle) < start + 1000) begin
+        @(negedge clk);
+        mac_tx.stall_until = (cycle % period == 0) ? longint'(cycle) : longint'(cycle) + 1;
+        if (longint'(cycle) == start + 48) begin
+          foreach (lost_remote[i]) begin
+            sb.remotes[lost_remote[i]].drop_ahead(1);
+            sb.push_request(timer_flow(lost_remote[i]), 1);
+          end
+        end
+        foreach (lost_remote[i]) begin
+          if (sent[i] < 0 && sb.remotes[lost_remote[i]].in_flight.size() != 0) begin
+            sent[i] = sb.remotes[lost_remote[i]].timer_event;
+          end
+          if (sent[i] >= 0 && found[i] < 0 && sb.remotes[lost_remote[i]].audited != audited[i]) begin
+            found[i] = longint'(cycle) - sent[i];
+          end
+        end
+      end
+      mac_tx.stall_until = longint'(cycle);
+
+      // The timer expires within two periods of the bundle leaving. The request then waits for the
+      // other slices' requests, at most two each, and leaves behind the four request entries and
+      // five beats already in the transmitter, one beat a pace. The slices' turns come from a
+      // free-running pointer rather than from the paces, so the bound allows twice that many. The
+      // remote answers within its audit delay, and 40 cycles cover the request and audit paths.
+      bound = 2 * 16 + 2 * (3 * 2 + 4 + 5) * period + sb.remotes[lost_remote[0]].audit_delay_max + 40;
+      foreach (lost_remote[i]) begin
+        $display("request slices: the lost bundle of remote %0d (slice %0d) found %0d cycles after it left, bound %0d", lost_remote[i],
+                 lost_remote[i] % SLICES, found[i], bound);
+        if (found[i] < 0 || found[i] > bound) begin
+          fail($sformatf("remote %0d of slice %0d: lost bundle not found within %0d cycles while slices 0 and 3 kept raising audit requests; Tsavorite-FCS interface, Audit handling, serves every expired timer",
+                         lost_remote[i], lost_remote[i] % SLICES, bound));
+        end
+      end
+
+      // The timeouts are restored once the remotes have answered, so that no request raised
+      // under the short timeout is judged by the long one.
+      foreach (busy[i]) begin
+        sb.release_remote(busy[i]);
+      end
+      wait_quiet("request slices", 3000);
+      foreach (timeout[k]) begin
+        set_audit_timeout(k, timeout[k]);
+      end
     endtask

@@ -933,6 +933,7 @@
       end
       index_order();
       long_quantum();
+      room_flags_every_port();
 
       // bundle age on an idle scheduler, 0 counting as 1
       wait_quiet("quantum order", 2000);
@@ -1296,6 +1297,7 @@
           fail($sformatf("remote %0d was never asked for an audit", r));
         end
       end
+      request_slices();
       ledger_read_under_audits();
       final_checks("ecc", 16);
     endtask
@@ -1494,6 +1496,8 @@
       for (int r = 0; r < REMOTES; r++) begin
         wait_in_flight(r, WINDOW, 1000);
       end
+      full_windows_hold();
+
       // Once each audit waits for its credit, the beat after it waits in the skid register. Four of
       // those beats in each slice's run are requests with one keep bit clear, a different bit each.
       cycles(20);
