@@ -966,7 +966,8 @@ records sent, and the event counters against its own counts. Each run prints
        flows and on every port at once with two flows of one remote (quantum 0
        included), a quantum of 200 on one port, one-credit quanta and requests
        with the rate reported, flow-table writes while running, backlog
-       saturation.
+       saturation, and every port's live flow beside a flow of a full remote,
+       eight ports at a time.
      - R5, R6
    * - ``shaper``
      - One eligible port holding one token, and the shaper bounds from both
@@ -975,14 +976,16 @@ records sent, and the event counters against its own counts. Each run prints
      - R7
    * - ``ecc``
      - Single and double errors planted with ``ECC_INVERT``, ledger reads
-       while the word is updated, and a ledger read while a run of audits holds
-       its bank.
+       while the word is updated, a ledger read while a run of audits holds
+       its bank, and lost bundles of two slices found by audit requests while
+       the other two slices keep requests waiting on a slow ``mac_tx``.
      - SEC-DED
    * - ``stress``
      - A dead remote at the head of every port, a lost four-flow bundle, all
        bundles on one ledger word (both lanes on one bank, reconciles while
        flagged), two ports taking one remote's last place, and every remote
-       filling its window before four-bundle audits arrive back to back, with
+       filling its window and taking one more credit each before four-bundle
+       audits arrive back to back, with
        beats that have one keep bit clear waiting behind them in the skid
        register.
      - S1, S4, S5, S6, M2, M3
