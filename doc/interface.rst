@@ -346,10 +346,11 @@ The audit timer of a remote runs while n > 0. It restarts when a bundle of
 the remote is transmitted, when an audit of case 1 or 2 arrives and when its
 audit request is raised. The timer counts in steps of 16 cycles, so it
 expires from ``AUDIT_TIMEOUT`` times 16 cycles after its last restart to 16
-cycles later. An expired timer waits for a free request credit, and expired
-timers are served in turn by local remote number, so none is served twice
-while another waits. Serving a timer raises an audit request and counts a
-``timeout`` event. Nothing is reclaimed on a timeout.
+cycles later. While ``AUDIT_TIMEOUT`` is 0 a timer keeps its count, and a
+restart still clears it. An expired timer waits for a free request credit,
+and expired timers are served in turn by local remote number, so none is
+served twice while another waits. Serving a timer raises an audit request
+and counts a ``timeout`` event. Nothing is reclaimed on a timeout.
 
 Latency: an audit that reaches the receive register at edge 0 has its first
 bundle's ledger word written by edge 6 and its fourth by edge 9, in every

@@ -264,3 +264,40 @@
       set_bundle_age(32);
       set_audit_timeout(slice, timeout);
     endtask
+
+    // TIMER KEPT WHILE OFF
+    // A remote that never answers sends its bundle while AUDIT_TIMEOUT is 0, which clears its timer, and the
+    // timer then keeps that count for many periods. Once the timeout is set, the first audit request must wait
+    // for the whole timeout again, less a period for the write's way to the slice.
+    task automatic timer_kept_while_off();
+      int slice = 1;
+      int timeout = sb.audit_timeout[slice];
+      int units = 6;
+      int remote = remote_of(slice, 17);
+      int flow = 50 * FLOWS_PER_PORT + 7;
+      longint enabled;
+      longint asked = -1;
+      set_audit_timeout(slice, 0);
+      sb.remotes[remote].withhold = 1'b1;
+      set_flow(flow, 1'b1, remote, 2, 1);
+      sb.push_request(flow, 1);
+      wait_in_flight(remote, 1, 200);
+      cycles(16 * 2 * units);
+      set_audit_timeout(slice, units);
+      enabled = longint'(cycle);
+      while (asked < 0 && longint'(cycle) <= enabled + 16 * units + TIMER_SLACK) begin
+        @(posedge clk);
+        if (sb.remotes[remote].audit_requests != 0) begin
+          asked = longint'(cycle);
+        end
+      end
+      if (asked < 0) begin
+        fail($sformatf("remote %0d: no audit request within %0d cycles of AUDIT_TIMEOUT set to %0d", remote, 16 * units + TIMER_SLACK, units));
+      end else if (asked < enabled + 16 * (units - 2)) begin
+        fail($sformatf("remote %0d: audit request %0d cycles after AUDIT_TIMEOUT went from 0 to %0d, its bundle sent %0d cycles before that; a timer that is off must keep its count",
+                       remote, asked - enabled, units, enabled - sb.remotes[remote].timer_event));
+      end
+      sb.release_remote(remote);
+      wait_quiet("timer kept while off", 2000);
+      set_audit_timeout(slice, timeout);
+    endtask
