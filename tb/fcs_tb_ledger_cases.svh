@@ -301,3 +301,51 @@
       wait_quiet("timer kept while off", 2000);
       set_audit_timeout(slice, timeout);
     endtask
+
+    // RECONCILES WHILE FLAGGED ON BANK 1
+    // Eleven remotes of slice 2 whose words are in ledger bank 1 fill their windows and are then audited back to
+    // back, while the bundles of a twelfth close on one word of that bank. The drain lane cannot take their
+    // increments, so the twelfth remote's own audits, queued behind the run, cancel them on every window entry.
+    // A cancel that leaves its flag set adds the count twice, and one that clears another remote's flag loses it.
+    task automatic flagged_reconciles();
+      int slice = 2;
+      int age = sb.bundle_age;
+      int traffic_class = 4;
+      int word_remote = remote_of(slice, 41);
+      int run_remote[11];
+      int run_flow[11];
+      for (int i = 0; i < 11; i++) begin
+        run_remote[i] = remote_of(slice, 4 * (i + (i >= 10)) + 1);
+        run_flow[i] = (20 + i) * FLOWS_PER_PORT + 10;
+        sb.remotes[run_remote[i]].withhold = 1'b1;
+        set_flow(run_flow[i], 1'b1, run_remote[i], i % CLASSES, 1);
+      end
+      set_bundle_age(1);
+      for (int round = 0; round < WINDOW; round++) begin
+        for (int i = 0; i < 11; i++) begin
+          sb.push_request(run_flow[i], 1);
+        end
+        wait_requests_taken();
+        cycles(40);
+      end
+      for (int i = 0; i < 11; i++) begin
+        wait_in_flight(run_remote[i], WINDOW, 1000);
+      end
+      remote_policy(word_remote, 1, 2, 2);
+      for (int p = 40; p < 44; p++) begin
+        set_flow(p * FLOWS_PER_PORT + 10, 1'b1, word_remote, traffic_class, 1);
+      end
+      cycles(20);
+      for (int i = 0; i < 11; i++) begin
+        void'(sb.send_device_audit(sb.remotes[run_remote[i]]));
+      end
+      for (int p = 40; p < 44; p++) begin
+        sb.push_request(p * FLOWS_PER_PORT + 10, 3);
+      end
+      for (int i = 0; i < 11; i++) begin
+        sb.release_remote(run_remote[i]);
+      end
+      wait_quiet("reconciles while flagged", 3000);
+      check_ledger(word_remote, traffic_class);
+      set_bundle_age(age);
+    endtask

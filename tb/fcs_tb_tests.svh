@@ -1550,6 +1550,7 @@
       end
       wait_quiet("one ledger word", 3000);
       check_ledger(word_remote, 5);
+      flagged_reconciles();
 
       // a dead remote with a flow on every port, and the timers of its slice off
       set_bundle_age(32);
