@@ -953,8 +953,8 @@ records sent, and the event counters against its own counts. Each run prints
        burst lost, one bundle lost in the middle of three, three remotes of one
        slice losing three bundles each at once, and reissues of reissues. Lost
        bundles found by audit requests beside a dead remote whose timer expires
-       every period, and REMOTE_STATE read in every cycle around audits with a
-       loss.
+       every period, REMOTE_STATE read in every cycle around audits with a
+       loss, and timers turned on long after a silent remote's bundle left.
      - R4, S2, S3, M1
    * - ``errors``
      - CRC, ``tuser``, format and stale audits, and a credit mismatch with
@@ -980,8 +980,9 @@ records sent, and the event counters against its own counts. Each run prints
    * - ``stress``
      - A dead remote at the head of every port, a lost four-flow bundle, all
        bundles on one ledger word (both lanes on one bank, reconciles while
-       flagged), two ports taking one remote's last place, and every remote
-       filling its window before four-bundle audits arrive back to back.
+       flagged, on banks 0 and 1), two ports taking one remote's last place,
+       and every remote filling its window before four-bundle audits arrive
+       back to back.
      - S1, S4, S5, S6, M2, M3
    * - ``priority``
      - An audit request raised during a transmit stall, a loaded head whose
