@@ -304,13 +304,14 @@
 
     // RECONCILES WHILE FLAGGED ON BANK 1
     // Eleven remotes of slice 2 whose words are in ledger bank 1 fill their windows and are then audited back to
-    // back, while the bundles of a twelfth close on one word of that bank. The drain lane cannot take their
-    // increments, so the twelfth remote's own audits, queued behind the run, cancel them on every window entry.
-    // A cancel that leaves its flag set adds the count twice, and one that clears another remote's flag loses it.
+    // back, while a twelfth remote of that bank closes one bundle in each of four classes. The drain lane cannot
+    // take their increments, so the twelfth remote's own audits, queued behind the run, cancel them on all four
+    // window entries. A cancel that leaves its flag set adds the count twice, and a flag cleared by another
+    // remote's audit loses its count.
     task automatic flagged_reconciles();
       int slice = 2;
       int age = sb.bundle_age;
-      int traffic_class = 4;
+      int first_class = 4;
       int word_remote = remote_of(slice, 41);
       int run_remote[11];
       int run_flow[11];
@@ -333,7 +334,7 @@
       end
       remote_policy(word_remote, 1, 2, 2);
       for (int p = 40; p < 44; p++) begin
-        set_flow(p * FLOWS_PER_PORT + 10, 1'b1, word_remote, traffic_class, 1);
+        set_flow(p * FLOWS_PER_PORT + 10, 1'b1, word_remote, first_class + p - 40, 1);
       end
       cycles(20);
       for (int i = 0; i < 11; i++) begin
@@ -346,6 +347,8 @@
         sb.release_remote(run_remote[i]);
       end
       wait_quiet("reconciles while flagged", 3000);
-      check_ledger(word_remote, traffic_class);
+      for (int c = 0; c < WINDOW; c++) begin
+        check_ledger(word_remote, first_class + c);
+      end
       set_bundle_age(age);
     endtask
