@@ -954,7 +954,7 @@ records sent, and the event counters against its own counts. Each run prints
        slice losing three bundles each at once, and reissues of reissues. Lost
        bundles found by audit requests beside a dead remote whose timer expires
        every period, REMOTE_STATE read in every cycle around audits with a
-       loss, and timers turned on long after a silent remote's bundle left.
+       loss, and timers turned on long after four silent remotes sent bundles.
      - R4, S2, S3, M1
    * - ``errors``
      - CRC, ``tuser``, format and stale audits, and a credit mismatch with

@@ -265,40 +265,58 @@
       set_audit_timeout(slice, timeout);
     endtask
 
-    // TIMER KEPT WHILE OFF
-    // A remote that never answers sends its bundle while AUDIT_TIMEOUT is 0, which clears its timer, and the
-    // timer then keeps that count for many periods. Once the timeout is set, the first audit request must wait
-    // for the whole timeout again, less a period for the write's way to the slice.
-    task automatic timer_kept_while_off();
+    // TIMERS KEPT WHILE OFF
+    // Four remotes that never answer, one in each lane of a timer group, send a bundle each while AUDIT_TIMEOUT
+    // is 0, which clears their timers, and the timers then keep that count for many periods. Once the timeout is
+    // set, each first audit request must wait for the whole timeout again, less a period for the write's way to
+    // the slice.
+    task automatic timers_kept_while_off();
       int slice = 1;
       int timeout = sb.audit_timeout[slice];
       int units = 6;
-      int remote = remote_of(slice, 17);
-      int flow = 50 * FLOWS_PER_PORT + 7;
+      int remote[4];
+      int flow[4];
       longint enabled;
-      longint asked = -1;
+      longint asked[4];
+      bit waiting;
       set_audit_timeout(slice, 0);
-      sb.remotes[remote].withhold = 1'b1;
-      set_flow(flow, 1'b1, remote, 2, 1);
-      sb.push_request(flow, 1);
-      wait_in_flight(remote, 1, 200);
+      for (int lane = 0; lane < 4; lane++) begin
+        remote[lane] = remote_of(slice, 16 + lane);
+        flow[lane] = (50 + lane) * FLOWS_PER_PORT + 7;
+        asked[lane] = -1;
+        sb.remotes[remote[lane]].withhold = 1'b1;
+        set_flow(flow[lane], 1'b1, remote[lane], 2, 1);
+        sb.push_request(flow[lane], 1);
+      end
+      for (int lane = 0; lane < 4; lane++) begin
+        wait_in_flight(remote[lane], 1, 200);
+      end
       cycles(16 * 2 * units);
       set_audit_timeout(slice, units);
       enabled = longint'(cycle);
-      while (asked < 0 && longint'(cycle) <= enabled + 16 * units + TIMER_SLACK) begin
+      do begin
         @(posedge clk);
-        if (sb.remotes[remote].audit_requests != 0) begin
-          asked = longint'(cycle);
+        waiting = 1'b0;
+        for (int lane = 0; lane < 4; lane++) begin
+          if (asked[lane] < 0 && sb.remotes[remote[lane]].audit_requests != 0) begin
+            asked[lane] = longint'(cycle);
+          end
+          waiting |= asked[lane] < 0;
+        end
+      end while (waiting && longint'(cycle) <= enabled + 16 * units + TIMER_SLACK);
+      for (int lane = 0; lane < 4; lane++) begin
+        if (asked[lane] < 0) begin
+          fail($sformatf("remote %0d: no audit request within %0d cycles of AUDIT_TIMEOUT set to %0d", remote[lane], 16 * units + TIMER_SLACK,
+                         units));
+        end else if (asked[lane] < enabled + 16 * (units - 2)) begin
+          fail($sformatf("remote %0d: audit request %0d cycles after AUDIT_TIMEOUT went from 0 to %0d, its bundle sent %0d cycles before that; a timer that is off must keep its count",
+                         remote[lane], asked[lane] - enabled, units, enabled - sb.remotes[remote[lane]].timer_event));
         end
       end
-      if (asked < 0) begin
-        fail($sformatf("remote %0d: no audit request within %0d cycles of AUDIT_TIMEOUT set to %0d", remote, 16 * units + TIMER_SLACK, units));
-      end else if (asked < enabled + 16 * (units - 2)) begin
-        fail($sformatf("remote %0d: audit request %0d cycles after AUDIT_TIMEOUT went from 0 to %0d, its bundle sent %0d cycles before that; a timer that is off must keep its count",
-                       remote, asked - enabled, units, enabled - sb.remotes[remote].timer_event));
+      for (int lane = 0; lane < 4; lane++) begin
+        sb.release_remote(remote[lane]);
       end
-      sb.release_remote(remote);
-      wait_quiet("timer kept while off", 2000);
+      wait_quiet("timers kept while off", 2000);
       set_audit_timeout(slice, timeout);
     endtask
 

@@ -557,7 +557,7 @@
       held_walks();
       timer_turns();
       held_count_reads();
-      timer_kept_while_off();
+      timers_kept_while_off();
       final_checks("loss", 8);
     endtask
 
