@@ -953,8 +953,9 @@ records sent, and the event counters against its own counts. Each run prints
        burst lost, one bundle lost in the middle of three, three remotes of one
        slice losing three bundles each at once, and reissues of reissues. Lost
        bundles found by audit requests beside a dead remote whose timer expires
-       every period, and REMOTE_STATE read in every cycle around audits with a
-       loss. Silent remotes in every timer group of one slice served in turn.
+       every period, REMOTE_STATE read in every cycle around audits with a
+       loss, silent remotes in every timer group of one slice served in turn,
+       and timers turned on long after four silent remotes sent bundles.
      - R4, S2, S3, M1
    * - ``errors``
      - CRC, ``tuser``, format and stale audits, and a credit mismatch with
@@ -983,11 +984,10 @@ records sent, and the event counters against its own counts. Each run prints
    * - ``stress``
      - A dead remote at the head of every port, a lost four-flow bundle, all
        bundles on one ledger word (both lanes on one bank, reconciles while
-       flagged), two ports taking one remote's last place, and every remote
-       filling its window and taking one more credit each before four-bundle
-       audits arrive back to back, with
-       beats that have one keep bit clear waiting behind them in the skid
-       register.
+       flagged, on banks 0 and 1), two ports taking one remote's last place,
+       and every remote filling its window and taking one more credit each
+       before four-bundle audits arrive back to back, with beats that have one
+       keep bit clear waiting behind them in the skid register.
      - S1, S4, S5, S6, M2, M3
    * - ``priority``
      - An audit request raised during a transmit stall, a loaded head whose

@@ -312,3 +312,109 @@
       set_bundle_age(32);
       set_audit_timeout(slice, timeout);
     endtask
+
+    // TIMERS KEPT WHILE OFF
+    // Four remotes that never answer, one in each lane of a timer group, send a bundle each while AUDIT_TIMEOUT
+    // is 0, which clears their timers, and the timers then keep that count for many periods. Once the timeout is
+    // set, each first audit request must wait for the whole timeout again, less a period for the write's way to
+    // the slice.
+    task automatic timers_kept_while_off();
+      int slice = 1;
+      int timeout = sb.audit_timeout[slice];
+      int units = 6;
+      int remote[4];
+      int flow[4];
+      longint enabled;
+      longint asked[4];
+      bit waiting;
+      set_audit_timeout(slice, 0);
+      for (int lane = 0; lane < 4; lane++) begin
+        remote[lane] = remote_of(slice, 16 + lane);
+        flow[lane] = (50 + lane) * FLOWS_PER_PORT + 7;
+        asked[lane] = -1;
+        sb.remotes[remote[lane]].withhold = 1'b1;
+        set_flow(flow[lane], 1'b1, remote[lane], 2, 1);
+        sb.push_request(flow[lane], 1);
+      end
+      for (int lane = 0; lane < 4; lane++) begin
+        wait_in_flight(remote[lane], 1, 200);
+      end
+      cycles(16 * 2 * units);
+      set_audit_timeout(slice, units);
+      enabled = longint'(cycle);
+      do begin
+        @(posedge clk);
+        waiting = 1'b0;
+        for (int lane = 0; lane < 4; lane++) begin
+          if (asked[lane] < 0 && sb.remotes[remote[lane]].audit_requests != 0) begin
+            asked[lane] = longint'(cycle);
+          end
+          waiting |= asked[lane] < 0;
+        end
+      end while (waiting && longint'(cycle) <= enabled + 16 * units + TIMER_SLACK);
+      for (int lane = 0; lane < 4; lane++) begin
+        if (asked[lane] < 0) begin
+          fail($sformatf("remote %0d: no audit request within %0d cycles of AUDIT_TIMEOUT set to %0d", remote[lane], 16 * units + TIMER_SLACK,
+                         units));
+        end else if (asked[lane] < enabled + 16 * (units - 2)) begin
+          fail($sformatf("remote %0d: audit request %0d cycles after AUDIT_TIMEOUT went from 0 to %0d, its bundle sent %0d cycles before that; a timer that is off must keep its count",
+                         remote[lane], asked[lane] - enabled, units, enabled - sb.remotes[remote[lane]].timer_event));
+        end
+      end
+      for (int lane = 0; lane < 4; lane++) begin
+        sb.release_remote(remote[lane]);
+      end
+      wait_quiet("timers kept while off", 2000);
+      set_audit_timeout(slice, timeout);
+    endtask
+
+    // RECONCILES WHILE FLAGGED ON BANK 1
+    // Eleven remotes of slice 2 whose words are in ledger bank 1 fill their windows and are then audited back to
+    // back, while a twelfth remote of that bank closes one bundle in each of four classes. The drain lane cannot
+    // take their increments, so the twelfth remote's own audits, queued behind the run, cancel them on all four
+    // window entries. A cancel that leaves its flag set adds the count twice, and a flag cleared by another
+    // remote's audit loses its count.
+    task automatic flagged_reconciles();
+      int slice = 2;
+      int age = sb.bundle_age;
+      int first_class = 4;
+      int word_remote = remote_of(slice, 41);
+      int run_remote[11];
+      int run_flow[11];
+      for (int i = 0; i < 11; i++) begin
+        run_remote[i] = remote_of(slice, 4 * (i + (i >= 10)) + 1);
+        run_flow[i] = (20 + i) * FLOWS_PER_PORT + 10;
+        sb.remotes[run_remote[i]].withhold = 1'b1;
+        set_flow(run_flow[i], 1'b1, run_remote[i], i % CLASSES, 1);
+      end
+      set_bundle_age(1);
+      for (int round = 0; round < WINDOW; round++) begin
+        for (int i = 0; i < 11; i++) begin
+          sb.push_request(run_flow[i], 1);
+        end
+        wait_requests_taken();
+        cycles(40);
+      end
+      for (int i = 0; i < 11; i++) begin
+        wait_in_flight(run_remote[i], WINDOW, 1000);
+      end
+      remote_policy(word_remote, 1, 2, 2);
+      for (int p = 40; p < 44; p++) begin
+        set_flow(p * FLOWS_PER_PORT + 10, 1'b1, word_remote, first_class + p - 40, 1);
+      end
+      cycles(20);
+      for (int i = 0; i < 11; i++) begin
+        void'(sb.send_device_audit(sb.remotes[run_remote[i]]));
+      end
+      for (int p = 40; p < 44; p++) begin
+        sb.push_request(p * FLOWS_PER_PORT + 10, 3);
+      end
+      for (int i = 0; i < 11; i++) begin
+        sb.release_remote(run_remote[i]);
+      end
+      wait_quiet("reconciles while flagged", 3000);
+      for (int c = 0; c < WINDOW; c++) begin
+        check_ledger(word_remote, first_class + c);
+      end
+      set_bundle_age(age);
+    endtask

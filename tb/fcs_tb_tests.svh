@@ -559,6 +559,7 @@
       timer_groups();
       held_walks(1);
       held_count_reads();
+      timers_kept_while_off();
       final_checks("loss", 8);
     endtask
 
@@ -1567,6 +1568,7 @@
       end
       wait_quiet("one ledger word", 3000);
       check_ledger(word_remote, 5);
+      flagged_reconciles();
 
       // a dead remote with a flow on every port, and the timers of its slice off
       set_bundle_age(32);
