@@ -106,6 +106,49 @@ proc fcs_upsize_slew_drivers {rounds} {
   }
 }
 
+# A driver that is already the largest of its kind can still miss the slew
+# limit at loads far along its wire: on L18 a BUFx12f repeater stood 60 um
+# from its 24 loads and a BUFx16f drove 55, up to 397 ps against 320 after
+# routing. The loads over the limit move to a new buffer halfway between the
+# driver and their centre, so that each half of the wire carries part of the
+# load.
+proc fcs_split_slew_loads {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set nets {}
+  foreach name [fcs_slew_violators] {
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [$net getSigType] eq "CLOCK" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    dict lappend nets [$net getName] $iterm
+  }
+  set split 0
+  dict for {net_name loads} $nets {
+    set net [$block findNet $net_name]
+    lassign [[$net getFirstOutput] getAvgXY] found x0 y0
+    set x1 0.0
+    set y1 0.0
+    set pins {}
+    foreach load $loads {
+      lassign [$load getAvgXY] found x y
+      set x1 [expr {$x1 + $x / double([llength $loads])}]
+      set y1 [expr {$y1 + $y / double([llength $loads])}]
+      lappend pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+    }
+    incr split
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets $net_name] -load_pins $pins \
+      -location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]] \
+      -buffer_name eco_split_$split -net_name eco_split_${split}_net
+  }
+  utl::info FLW 936 "ECO: $split nets over the slew limit after upsizing take a buffer halfway to their far loads."
+}
+
 # Repair runs on the routed database: cells that it leaves alone keep their
 # place and their wires, and only the nets that it changes, and those of the
 # cells beside them, are routed again (flow/hooks/eco_route.tcl). A database
@@ -313,6 +356,7 @@ if {$setup_wns >= 0 && $hold_wns >= 0 && $slew_misses == 0 && [llength $clock_pi
   # Their drivers take the next larger cell of their kind and threshold
   # voltage, up to three times.
   fcs_upsize_slew_drivers 3
+  fcs_split_slew_loads
   # A level may give some inputs more hold for this repair (FCS_ECO_HOLD_SDC);
   # the stage's constraints, written above, keep the budgets.
   if {[env_var_exists_and_non_empty FCS_ECO_HOLD_SDC]} {
