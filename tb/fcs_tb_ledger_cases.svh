@@ -326,12 +326,14 @@
       int flow[4];
       longint enabled;
       longint asked[4];
+      int requests_before[4];
       bit waiting;
       set_audit_timeout(slice, 0);
       for (int lane = 0; lane < 4; lane++) begin
         remote[lane] = remote_of(slice, 16 + lane);
         flow[lane] = (50 + lane) * FLOWS_PER_PORT + 7;
         asked[lane] = -1;
+        requests_before[lane] = sb.remotes[remote[lane]].audit_requests;
         sb.remotes[remote[lane]].withhold = 1'b1;
         set_flow(flow[lane], 1'b1, remote[lane], 2, 1);
         sb.push_request(flow[lane], 1);
@@ -346,7 +348,7 @@
         @(posedge clk);
         waiting = 1'b0;
         for (int lane = 0; lane < 4; lane++) begin
-          if (asked[lane] < 0 && sb.remotes[remote[lane]].audit_requests != 0) begin
+          if (asked[lane] < 0 && sb.remotes[remote[lane]].audit_requests != requests_before[lane]) begin
             asked[lane] = longint'(cycle);
           end
           waiting |= asked[lane] < 0;
