@@ -76,11 +76,13 @@
     endtask
 
     // TIMERS DUE IN EVERY GROUP
-    // One remote in each timer group of slice 1 never answers, in lane 3 of even groups and in lane 2
-    // of odd ones. Their timers expire at every period and share the slice's two request credits. Lane 2
-    // of even groups and lane 3 of odd ones have never sent a bundle, so an audit request for one of
-    // them fails at once.
-    task automatic timer_groups();
+    // One remote in each timer group of slice 1 never answers, in one lane of even groups and in
+    // another of odd ones. Their timers expire at every period and share the slice's two request
+    // credits. The same two lanes of the other groups have never sent a bundle, so an audit request
+    // for one of them fails at once. A due flag that does not hold until its remote is served shows
+    // reliably only as that remote falling behind the others, so the case runs four times and each due
+    // flag of the slice belongs to a silent remote in one of them.
+    task automatic timer_groups(input int even_lane, input int odd_lane, input int flow_index);
       int slice = 1;
       int timeout = sb.audit_timeout[slice];
       int groups = REMOTES_PER_SLICE / 4;
@@ -90,8 +92,8 @@
       int most;
       set_audit_timeout(slice, 1);
       for (int g = 0; g < groups; g++) begin
-        int r = remote_of(slice, 4 * g + ((g % 2 == 0) ? 3 : 2));
-        int f = (24 + g) * FLOWS_PER_PORT + 9;
+        int r = remote_of(slice, 4 * g + ((g % 2 == 0) ? even_lane : odd_lane));
+        int f = (24 + g) * FLOWS_PER_PORT + flow_index;
         sb.remotes[r].withhold = 1'b1;
         set_flow(f, 1'b1, r, g % CLASSES, 1);
         sb.push_request(f, 1);
@@ -111,10 +113,11 @@
         least = (count < least) ? count : least;
         most = (count > most) ? count : most;
       end
-      $display("timer groups: %0d to %0d audit requests for each of %0d silent remotes in 600 cycles", least, most, groups);
+      $display("timer groups, lanes %0d and %0d: %0d to %0d audit requests for each of %0d silent remotes in 600 cycles", even_lane, odd_lane,
+               least, most, groups);
       if (most - least > 2) begin
-        fail($sformatf("timers of %0d silent remotes of slice %0d served %0d to %0d times in 600 cycles, AUDIT_TIMEOUT 1; Tsavorite-FCS interface, Audit handling, serves expired timers in turn",
-                       groups, slice, least, most));
+        fail($sformatf("timers of %0d silent remotes of slice %0d, lanes %0d and %0d, served %0d to %0d times in 600 cycles, AUDIT_TIMEOUT 1; Tsavorite-FCS interface, Audit handling, serves expired timers in turn",
+                       groups, slice, even_lane, odd_lane, least, most));
       end
       foreach (dead[i]) begin
         sb.release_remote(dead[i]);

@@ -556,7 +556,10 @@
       sb.watched.delete();
       held_walks(0);
       timer_turns();
-      timer_groups();
+      timer_groups(3, 2, 9);
+      timer_groups(2, 3, 14);
+      timer_groups(1, 0, 9);
+      timer_groups(0, 1, 14);
       held_walks(1);
       held_count_reads();
       timers_kept_while_off();
