@@ -423,3 +423,80 @@
       end
       set_bundle_age(age);
     endtask
+
+    // MISCORRECTED LEDGER WORD
+    // Three inverted check bits look to the decoder like a single error in a data bit, which it then flips at
+    // every read, register reads included, until an update writes the word back with fresh check bits. The
+    // bench takes the word as its first register read shows it, so a lane that decodes the word otherwise than
+    // the register read is seen at the end. Masks 0x70 and 0x2C stand for data bits 41 and 37 (reclaimed bit 1
+    // and granted bit 21), which no count in a run can reach.
+    task automatic miscorrected_word();
+      int slice = 2;
+      int remote = remote_of(slice, 30);
+      int traffic_class = 3;
+      int pair = remote * CLASSES + traffic_class;
+      int f = 60 * FLOWS_PER_PORT + 2;
+      int masks[2] = '{32'h70, 32'h2C};
+      int age = sb.bundle_age;
+      int timeout = sb.audit_timeout[slice];
+      logic [31:0] outstanding;
+      logic [31:0] granted;
+      logic [31:0] reclaimed;
+      logic [56:0] expected;
+      logic [56:0] shown;
+      set_audit_timeout(slice, 0);
+      remote_policy(remote, 1, 12, 20);
+      set_flow(f, 1'b1, remote, traffic_class, 8);
+      foreach (masks[i]) begin
+        reg_write(slice_register(slice, SLICE_ECC_INVERT), 32'(masks[i]));
+        sb.remotes[remote].withhold = 1'b1;
+        sb.push_request(f, 3);
+        wait_in_flight(remote, 1, 400);
+        cycles(20);
+        reg_write(slice_register(slice, SLICE_ECC_INVERT), 0);
+        read_ledger(remote, traffic_class, outstanding, granted, reclaimed);
+        expected = {16'(sb.reclaimed[pair]), 24'(sb.granted[pair]), 17'(sb.outstanding[pair])};
+        shown = {reclaimed[15:0], granted[23:0], outstanding[16:0]};
+        $display("miscorrected word: ECC_INVERT 0x%02h, remote %0d class %0d reads 0x%015h against 0x%015h", masks[i], remote, traffic_class,
+                 shown, expected);
+        // only check bits were inverted, so the decoder can change one data bit at most
+        if ($countones(shown ^ expected) > 1) begin
+          fail($sformatf("ECC_INVERT 0x%02h: remote %0d class %0d reads outstanding 0x%08h granted %0d reclaimed %0d, more than one bit from outstanding %0d granted %0d reclaimed %0d",
+                         masks[i], remote, traffic_class, outstanding, granted[23:0], reclaimed[15:0], sb.outstanding[pair], sb.granted[pair],
+                         sb.reclaimed[pair]));
+        end
+        sb.outstanding[pair] = int'(outstanding[15:0]);
+        sb.granted[pair] = int'(granted[23:0]);
+        sb.reclaimed[pair] = int'(reclaimed[15:0]);
+        sb.expect_event(EV_ECC_CORRECTED);
+        sb.release_remote(remote);
+        wait_quiet("miscorrected word", 2000);
+        check_ledger(remote, traffic_class);
+      end
+
+      // Three bundles are in flight when a fourth closes and the audit of the three arrives, a cycle later in
+      // each round. In one round (offset 16 now) the audit lane reads the word at the edge at which the drain
+      // lane writes the fourth bundle's increment, and must take the word from that write. The rounds on
+      // either side leave room for the design's latencies to move.
+      set_bundle_age(1);
+      for (int offset = 13; offset < 20; offset++) begin
+        RxMessage audit;
+        sb.remotes[remote].withhold = 1'b1;
+        for (int b = 1; b < WINDOW; b++) begin
+          sb.push_request(f, 1);
+          wait_in_flight(remote, b, 400);
+          cycles(4);
+        end
+        cycles(20);
+        audit = sb.send_device_audit(sb.remotes[remote], longint'(cycle) + offset);
+        sb.push_request(f, 1);
+        while (audit.accepted < 0) begin
+          @(posedge clk);
+        end
+        sb.release_remote(remote);
+        wait_quiet("miscorrected word", 2000);
+      end
+      check_ledger(remote, traffic_class);
+      set_bundle_age(age);
+      set_audit_timeout(slice, timeout);
+    endtask

@@ -1303,6 +1303,7 @@
       end
       request_slices();
       ledger_read_under_audits();
+      miscorrected_word();
       final_checks("ecc", 16);
     endtask
 
