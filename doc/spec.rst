@@ -955,7 +955,8 @@ records sent, and the event counters against its own counts. Each run prints
        bundles found by audit requests beside a dead remote whose timer expires
        every period, REMOTE_STATE read in every cycle around audits with a
        loss, silent remotes in every timer group of one slice served in turn,
-       and timers turned on long after four silent remotes sent bundles.
+       once for each lane of the groups, and timers turned on long after four
+       silent remotes sent bundles.
      - R4, S2, S3, M1
    * - ``errors``
      - CRC, ``tuser``, format and stale audits, and a credit mismatch with
@@ -979,7 +980,10 @@ records sent, and the event counters against its own counts. Each run prints
      - Single and double errors planted with ``ECC_INVERT``, ledger reads
        while the word is updated, a ledger read while a run of audits holds
        its bank, and lost bundles of two slices found by audit requests while
-       the other two slices keep requests waiting on a slow ``mac_tx``.
+       the other two slices keep requests waiting on a slow ``mac_tx``. Three
+       inverted check bits, which the decoder takes for an error in a data
+       bit, then set two high bits of one word, and the word must keep them
+       through both lanes and the bypass from the drain lane's write.
      - SEC-DED
    * - ``stress``
      - A dead remote at the head of every port, a lost four-flow bundle, all
