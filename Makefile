@@ -207,6 +207,13 @@ $(call results,%)/5_4_routed.odb: $(call results,%)/5_1_grt.odb
 # an access point (DRT-1231), that pin is listed and routing runs again, at
 # most four times. A database that meets setup, hold and slew goes on
 # unchanged. The result stands in for 5_route.odb, which the final stages read.
+# The stage runs twice. Repair judges the nets that it changes on placement
+# estimates, and the router can lay them out much longer: on L18b a repeater
+# that the first pass added drove 24 loads 60 um away, estimated at 13.9 fF of
+# wire and 94 ps of slew at the loads, and routed at 33.8 fF and 413 ps. The
+# second pass repairs the first pass's routed result (5_5_eco_1.odb) on its
+# own extraction, so that what the first pass's routing left is seen as
+# routed; a result that meets setup, hold and slew goes on unchanged.
 # The scheduler's die-facing inputs take more hold in its ECO repair
 # (flow/constraints/eco_port_hold.sdc).
 eco_hooks_fcs_sched := flow/constraints/eco_port_hold.sdc
@@ -231,9 +238,9 @@ define eco_route
 	  for round in 1 2 3 4 5; do \
 	    if [ $$round = 5 ]; then echo "ECO routing: four pins without access; stopping." >&2; exit 1; fi; \
 	    $(call ORFS,$(1)) NUM_CORES=$(route_cores_$(1)) RUN_SCRIPT=$(CURDIR)/flow/hooks/eco_route.tcl \
-	      RUN_LOG_NAME_STEM=5_5_eco_route_$$round run && break; \
+	      RUN_LOG_NAME_STEM=$(2)_route_$$round run && break; \
 	    pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' \
-	      $(call logs,$(1))/5_5_eco_route_$$round.log | head -n 1); \
+	      $(call logs,$(1))/$(2)_route_$$round.log | head -n 1); \
 	    [ -n "$$pin" ] || exit 1; \
 	    echo "$$pin" >> $(call results,$(1))/5_5_eco_access.txt; \
 	  done; \
@@ -273,7 +280,13 @@ $(call results,%)/5_5_eco.odb: $(call results,%)/5_4_routed.odb $(STAMPS)/%.eco
 	$(call ORFS,$*) RUN_SCRIPT=$(CURDIR)/flow/hooks/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_extract run
 	$(call ORFS,$*) NUM_CORES=$(route_cores_$*) $(eco_args_$*) FCS_ECO_REPAIR=$(ECO_REPAIR) \
 	  RUN_SCRIPT=$(CURDIR)/flow/hooks/eco.tcl RUN_LOG_NAME_STEM=5_5_eco run
-	$(call eco_route,$*)
+	$(call eco_route,$*,5_5_eco)
+	cp $(call results,$*)/5_5_eco.odb $(call results,$*)/5_5_eco_1.odb
+	$(call ORFS,$*) FCS_EXTRACT_STEM=5_5_eco_1 RUN_SCRIPT=$(CURDIR)/flow/hooks/eco_extract.tcl \
+	  RUN_LOG_NAME_STEM=5_5_eco2_extract run
+	$(call ORFS,$*) NUM_CORES=$(route_cores_$*) $(eco_args_$*) FCS_ECO_REPAIR=$(ECO_REPAIR) FCS_ECO_STEM=5_5_eco_1 \
+	  RUN_SCRIPT=$(CURDIR)/flow/hooks/eco.tcl RUN_LOG_NAME_STEM=5_5_eco2 run
+	$(call eco_route,$*,5_5_eco2)
 	$(call vt_swap,$*)
 	cp $(call results,$*)/5_5_eco.sdc $(call results,$*)/5_route.sdc
 

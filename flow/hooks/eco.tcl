@@ -1,5 +1,9 @@
+# FCS_ECO_STEM names the routed database that the pass repairs, with its
+# extraction beside it: 5_4_routed for the first pass, 5_5_eco_1 (the first
+# pass's routed result) for the second (see the Makefile, ECO).
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_4_routed.odb 5_route.sdc
+set stem [expr {[env_var_exists_and_non_empty FCS_ECO_STEM] ? $::env(FCS_ECO_STEM) : "5_4_routed"}]
+load_design $stem.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -12,7 +16,7 @@ orfs_write_sdc $::env(RESULTS_DIR)/5_5_eco.sdc
 # none until it is routed again: it takes a placement estimate, and the
 # margins below cover it.
 estimate_parasitics -placement
-read_spef $::env(RESULTS_DIR)/5_4_routed.spef
+read_spef $::env(RESULTS_DIR)/$stem.spef
 # CONSTRAINTS ON THE ROUTED WIRES
 # The port budgets count from the register nearest the mean clock arrival,
 # which the constraints choose as they are read; 5_route.sdc, written by the
@@ -177,11 +181,11 @@ if {[env_var_exists_and_non_empty FCS_ECO_PARTITION_NET_LENGTH]} {
 }
 if {$setup_wns >= 0 && $hold_wns >= 0 && $slew_misses == 0 && [llength $clock_pins] == 0 && $repeat_length == 0} {
   utl::info FLW 912 "ECO: setup, hold and slew are met on the routed extraction; the database goes on unchanged."
-  file copy -force $::env(RESULTS_DIR)/5_4_routed.odb $::env(RESULTS_DIR)/5_5_eco.odb
+  file copy -force $::env(RESULTS_DIR)/$stem.odb $::env(RESULTS_DIR)/5_5_eco.odb
 } elseif {[env_var_equals FCS_ECO_REPAIR 0]} {
   utl::warn FLW 925 [format "ECO: repair left out (FCS_ECO_REPAIR = 0) with setup %.1f ps, hold %.1f ps\
     and $slew_misses slew misses on the routed extraction; the database goes on unchanged." [expr {$setup_wns * 1e12}] [expr {$hold_wns * 1e12}]]
-  file copy -force $::env(RESULTS_DIR)/5_4_routed.odb $::env(RESULTS_DIR)/5_5_eco.odb
+  file copy -force $::env(RESULTS_DIR)/$stem.odb $::env(RESULTS_DIR)/5_5_eco.odb
 } else {
   # CELLS BEFORE
   set placed {}
@@ -198,7 +202,7 @@ if {$setup_wns >= 0 && $hold_wns >= 0 && $slew_misses == 0 && [llength $clock_pi
   # and the first repair command then stops (EST-0104, on T15's first try):
   # the estimate and the extraction are read again.
   estimate_parasitics -placement
-  read_spef $::env(RESULTS_DIR)/5_4_routed.spef
+  read_spef $::env(RESULTS_DIR)/$stem.spef
   utl::info FLW 926 "ECO: $slew_misses slew misses before repair."
 
   # CLOCK PINS OF THE MEMORIES
