@@ -5,18 +5,18 @@ fcs_ledger,bench_grants_per_kcycle,1000
 fcs_ledger,bench_one_credit_grants_per_kcycle,1000
 fcs_ledger,bench_one_slice_grants_per_kcycle,1000
 fcs_ledger,bench_window_grants_per_kcycle,1000
-fcs_ledger,cell_area_um2,5896.92
+fcs_ledger,cell_area_um2,6024.54
 fcs_ledger,core_area_um2,13520.9
 fcs_ledger,die_area_um2,14034.1
 fcs_ledger,excepted_endpoints,0
-fcs_ledger,exceptions,4
-fcs_ledger,hold_slack_ns,0.003461
+fcs_ledger,exceptions,3
+fcs_ledger,hold_slack_ns,0.004045
 fcs_ledger,period_ns,1.024
-fcs_ledger,power_mw,44.8646
-fcs_ledger,setup_slack_ns,0.009039
-fcs_ledger,synth_cells,36918
-fcs_ledger,timed_endpoints,32550
-fcs_ledger,wire_length_um,294700
+fcs_ledger,power_mw,44.9728
+fcs_ledger,setup_slack_ns,0.005285
+fcs_ledger,synth_cells,37460
+fcs_ledger,timed_endpoints,40053
+fcs_ledger,wire_length_um,295696
 fcs_sched,bench_audit_latency_cycles,9
 fcs_sched,bench_dead_remote_grants_per_kcycle,1000
 fcs_sched,bench_grants_per_kcycle,1000
