@@ -72,6 +72,7 @@ module fcs_ledger
   logic [REMOTES_PER_SLICE-1:0][WINDOW-1:0][COUNT_BITS-1:0]  entry_count;
   logic [REMOTES_PER_SLICE-1:0][WINDOW-1:0]                  pending;
   logic [REMOTES_PER_SLICE-1:0]                              restart;
+  logic [REMOTES_PER_SLICE-1:0]                              restart_arriving;
   logic [REMOTES_PER_SLICE-1:0][15:0]                        timer;
 
   logic                                 open_write;
@@ -199,6 +200,7 @@ module fcs_ledger
     .entry_count        (entry_count),
     .pending            (pending),
     .restart            (restart),
+    .restart_arriving   (restart_arriving),
     .timer              (timer)
   );
 
@@ -385,6 +387,7 @@ module fcs_ledger
     .rst_n                  (reset_n),
     .timer                  (timer),
     .restart                (restart),
+    .restart_arriving       (restart_arriving),
     .sent_count             (sent_count),
     .audited                (audited),
     .audited_low            (audited_low),

@@ -51,6 +51,7 @@ module fcs_ledger_remotes
   output logic [REMOTES_PER_SLICE-1:0][WINDOW-1:0][COUNT_BITS-1:0]  entry_count,
   output logic [REMOTES_PER_SLICE-1:0][WINDOW-1:0]                  pending,
   output logic [REMOTES_PER_SLICE-1:0]                              restart,
+  output logic [REMOTES_PER_SLICE-1:0]                              restart_arriving,   // sets restart at the next edge
   output logic [REMOTES_PER_SLICE-1:0][15:0]                        timer
 );
 
@@ -152,6 +153,8 @@ module fcs_ledger_remotes
     end
 
     assign timer[remote] = timer_register;
+
+    assign restart_arriving[remote] = transmitted || committed;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin

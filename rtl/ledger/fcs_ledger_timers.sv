@@ -8,6 +8,7 @@ module fcs_ledger_timers
   // REMOTE STATE
   input  logic [REMOTES_PER_SLICE-1:0][15:0]                timer,
   input  logic [REMOTES_PER_SLICE-1:0]                      restart,
+  input  logic [REMOTES_PER_SLICE-1:0]                      restart_arriving,
   input  logic [REMOTES_PER_SLICE-1:0][2:0]                 sent_count,
   input  logic [REMOTES_PER_SLICE-1:0][SEQUENCE_BITS-1:0]   audited,
   input  logic [REMOTES_PER_SLICE-1:0][2:0]                 audited_low,
@@ -105,6 +106,7 @@ module fcs_ledger_timers
   localparam int GROUPS = (REMOTES_PER_SLICE + LANES - 1) / LANES;
 
   logic [(1 << GROUP_BITS)-1:0][LANES-1:0] due;
+  logic [(1 << GROUP_BITS)-1:0][LANES-1:0] held;
   logic                                    requesting;
   logic [GROUP_BITS-1:0]                   service_group;
   logic [1:0]                              chosen_lane;
@@ -114,6 +116,8 @@ module fcs_ledger_timers
       localparam int REMOTE = group * LANES + lane;
 
       if (REMOTE < REMOTES_PER_SLICE) begin : g_remote
+        assign held[group][lane] = restart[REMOTE] || restart_arriving[REMOTE];
+
         always_ff @(posedge clk) begin
           if (!rst_n || restart[REMOTE]) begin
             due[group][lane] <= 1'b0;
@@ -123,6 +127,7 @@ module fcs_ledger_timers
         end
       end else begin : g_none
         assign due[group][lane] = 1'b0;
+        assign held[group][lane] = 1'b0;
       end
     end
   end
@@ -141,14 +146,16 @@ module fcs_ledger_timers
   // SERVICE
   // A pointer steps through the remotes and stops at each due timer until a request credit is free, so
   // due timers are served in turn whatever the phase at which credits come back. With none due it
-  // waits at the group being visited, whose timers can fall due at the next edge.
+  // waits at the group being visited, whose timers can fall due at the next edge. A due timer whose
+  // remote restarts, or has a transmit or audit registering its restart, is passed over: served in that
+  // cycle, its request would name the new bundle and come less than a timeout after it left.
   logic [1:0]               service_lane;
   logic [LANES-1:0]         service_due;
   logic                     any_due;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      service_due[lane] = due[service_group][lane] && 2'(lane) >= service_lane;
+      service_due[lane] = due[service_group][lane] && !held[service_group][lane] && 2'(lane) >= service_lane;
     end
     chosen_lane = '0;
     for (int lane = LANES - 1; lane >= 0; lane--) begin
