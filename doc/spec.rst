@@ -683,6 +683,13 @@ mends change registers in both partitions, so both partitions and the top are
 laid out again from synthesis (RTL of commit fa7187a) rather than patched on
 the frozen layouts.
 
+One more slice fault came to light after the slice's layout of that RTL was
+signed off: the timer service could take a due timer in the cycle in which a
+transmit notice or an audit registered its remote's restart, so the request
+came less than a timeout after that bundle left and named it. A due timer is
+now passed over while its remote's restart is set or arriving (commit
+0e60508), and the slice is laid out again. The scheduler's RTL is unchanged.
+
 The die outline changed once after the freeze, from the first sign-off run
 at the top: its 376 ports met the partitions' pins without a buffer, which
 sign-off's electrical check fails. The top now has the 4.32 um band of rows
