@@ -438,13 +438,11 @@
       int f = 60 * FLOWS_PER_PORT + 2;
       int masks[2] = '{32'h70, 32'h2C};
       int age = sb.bundle_age;
-      int timeout = sb.audit_timeout[slice];
       logic [31:0] outstanding;
       logic [31:0] granted;
       logic [31:0] reclaimed;
       logic [56:0] expected;
       logic [56:0] shown;
-      set_audit_timeout(slice, 0);
       remote_policy(remote, 1, 12, 20);
       set_flow(f, 1'b1, remote, traffic_class, 8);
       foreach (masks[i]) begin
@@ -498,5 +496,61 @@
       end
       check_ledger(remote, traffic_class);
       set_bundle_age(age);
+    endtask
+
+    // AUDIT TIMER AGAINST A RESTART
+    // A withheld remote's timer falls due again and again while its second bundle leaves, or while an audit of
+    // its first bundle arrives, a cycle later in each round. Every round starts at the same phase of the timer's
+    // 16-cycle step, so the rounds move the restart across a whole step around the service of a due timer. A
+    // request served in the cycle in which the restart registers would name the new state less than a timeout
+    // after the restart.
+    task automatic timer_races();
+      int slice = 2;
+      int remote = remote_of(slice, 33);
+      int f = 44 * FLOWS_PER_PORT + 11;
+      int timeout = sb.audit_timeout[slice];
+      int age = sb.bundle_age;
+      int ready = mac_tx.ready_percent;
+      longint anchor;
+      set_audit_timeout(slice, 1);
+      set_bundle_age(1);
+      mac_tx.ready_percent = 100;
+      remote_policy(remote, 1, 12, 20);
+      set_flow(f, 1'b1, remote, 5, 8);
+      anchor = longint'(cycle);
+
+      // second bundle
+      for (int gap = 14; gap < 36; gap++) begin
+        align_step(anchor);
+        sb.remotes[remote].withhold = 1'b1;
+        sb.push_request(f, 1);
+        sb.push_request(f, 1, longint'(cycle) + gap);
+        wait_in_flight(remote, 2, 400);
+        cycles(40);
+        sb.release_remote(remote);
+        wait_quiet("timer against a transmit", 2000);
+      end
+
+      // audit of the first of two bundles
+      for (int delay = 12; delay < 34; delay++) begin
+        Remote withheld = sb.remotes[remote];
+        align_step(anchor);
+        withheld.withhold = 1'b1;
+        sb.push_request(f, 1);
+        sb.push_request(f, 1, longint'(cycle) + 20);
+        wait_in_flight(remote, 2, 400);
+        void'(sb.push_audit(remote, withheld.audited + 1, 1, withheld.audit_total + withheld.in_flight[0].count, longint'(cycle) + delay));
+        cycles(delay + 40);
+        sb.release_remote(remote);
+        wait_quiet("timer against an audit", 2000);
+      end
+      mac_tx.ready_percent = ready;
+      set_bundle_age(age);
       set_audit_timeout(slice, timeout);
+    endtask
+
+    task automatic align_step(input longint anchor);
+      while ((longint'(cycle) - anchor) % 16 != 0) begin
+        @(posedge clk);
+      end
     endtask

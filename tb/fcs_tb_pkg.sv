@@ -82,6 +82,15 @@ package fcs_tb_pkg;
   localparam int IRQ_RESET_EDGES = 3;      // irq, behind the reset registers and its own
   localparam int TIMER_SLACK = 80;         // timer unit, request path and transmit queue ahead of an audit request
 
+  // The timer checks count from the slice's restart register, whose edges are read from the RTL. A bundle's
+  // last beat taken on mac_tx sets it 2 edges later, behind the transmitter's sent register and the slice's
+  // intake register. An audit taken on mac_rx sets it 4 edges later when the slice's audit queue is empty,
+  // and later otherwise. A request sets it at the edge that raises the request, and its frame is taken on
+  // mac_tx no sooner than 8 edges after that.
+  localparam int TRANSMIT_RESTART_EDGES = 2;
+  localparam int AUDIT_RESTART_EDGES = 4;
+  localparam int REQUEST_FRAME_EDGES = 8;
+
   // RUN STATE
   longint unsigned cycle;
   int failures;
@@ -292,9 +301,11 @@ package fcs_tb_pkg;
     Bundle in_flight[$];
     Bundle lost[$];
     int sent_new[int];                     // flow to new records transmitted
-    longint timer_event;                   // last transmit or case 1/2 audit
+    longint timer_event;                   // soonest edge of the last timer restart in the slice
     longint restart_before[int];           // sequence to the timer_event before its bundle left
-    longint restart_before_audit;          // timer_event before the last case 1/2 audit
+    longint restart_before_audit;          // timer_event before the last case 1 audit
+    longint audit_restart = -1;            // timer_event of the last case 1/2 audit
+    longint restart_before_last_audit;     // timer_event before it
     longint sent_bundles;
     int audit_requests;
 
@@ -570,14 +581,17 @@ package fcs_tb_pkg;
         end
         remote.audit_total = message.credits;
         remote.restart_before_audit = remote.timer_event;
-        remote.timer_event = cycle;
+        remote.restart_before_last_audit = remote.timer_event;
+        remote.timer_event = cycle + AUDIT_RESTART_EDGES;
+        remote.audit_restart = remote.timer_event;
       end else if (distance == 0) begin
         if (message.credits != remote.audit_total) begin
           expect_event(EV_MISMATCH);
         end
         remote.audit_total = message.credits;
-        remote.restart_before_audit = remote.timer_event;
-        remote.timer_event = cycle;
+        remote.restart_before_last_audit = remote.timer_event;
+        remote.timer_event = cycle + AUDIT_RESTART_EDGES;
+        remote.audit_restart = remote.timer_event;
       end else begin
         expect_event(EV_STALE);
       end
@@ -717,7 +731,7 @@ package fcs_tb_pkg;
       remote.in_flight.push_back(bundle);
       total_in_flight++;
       remote.note_send(bundle.sequence_number);
-      remote.timer_event = cycle;
+      remote.timer_event = cycle + TRANSMIT_RESTART_EDGES;
       remote.sent_bundles++;
       outstanding[pair] = (outstanding[pair] + bundle.count) & 16'hFFFF;
       granted[pair] = (granted[pair] + bundle.count) & 24'hFF_FFFF;
@@ -733,6 +747,8 @@ package fcs_tb_pkg;
       Remote remote;
       int behind;
       longint restarted;
+      longint raised;
+      longint timeout;
       bit raised_early;
       if (beats != 1) begin
         fail($sformatf("audit request of %0d beats", beats));
@@ -746,10 +762,13 @@ package fcs_tb_pkg;
       if (remote.sent_bundles == 0 || behind >= WINDOW) begin
         fail($sformatf("audit request for remote %0d with sequence %0d; last transmitted %0d", remote_id, sequence_number, remote.last_sent));
       end
-      // A timer that counts whole units of 16 cycles may expire up to 15 cycles early.
-      // A request that names a sequence behind the last one sent was raised before the later bundles left, and
-      // one that names the last audited sequence was raised before that audit was reconciled. Either is timed
-      // from the restarts seen before those events.
+      // The request was raised at the latest REQUEST_FRAME_EDGES before this edge, and no sooner than
+      // AUDIT_TIMEOUT x 16 cycles after the timer's last restart before it. A request that names a sequence
+      // behind the last one sent was raised before the later bundles left, and one that names the last audited
+      // sequence before the audit that set it. A request raised before an audit's restart could register
+      // names the same sequence as one raised after it, so the time decides. Each of these is timed from the
+      // restart before the later event.
+      raised = longint'(cycle) - REQUEST_FRAME_EDGES;
       raised_early = wrap16(sequence_number - remote.audited) == 0;
       restarted = remote.timer_event;
       if (behind != 0 && remote.restart_before.exists(wrap16(sequence_number + 1))) begin
@@ -757,16 +776,20 @@ package fcs_tb_pkg;
       end
       if (raised_early && remote.restart_before_audit < restarted) begin
         restarted = remote.restart_before_audit;
+      end else if (restarted == remote.audit_restart && raised < restarted) begin
+        raised_early = 1'b1;
+        restarted = remote.restart_before_last_audit;
       end
+      timeout = 16 * longint'(audit_timeout[remote_id % SLICES]);
       if (audit_timeout[remote_id % SLICES] == 0) begin
         fail($sformatf("audit request for remote %0d while AUDIT_TIMEOUT is 0", remote_id));
-      end else if (longint'(cycle) < restarted + 16 * longint'(audit_timeout[remote_id % SLICES] - 1)) begin
-        fail($sformatf("audit request for remote %0d %0d cycles after its timer restarted, timeout %0d cycles", remote_id,
-                       longint'(cycle) - restarted, 16 * audit_timeout[remote_id % SLICES]));
+      end else if (raised < restarted + timeout) begin
+        fail($sformatf("audit request for remote %0d with sequence %0d raised by edge %0d, %0d cycles after its timer restarted at edge %0d, AUDIT_TIMEOUT %0d x 16 cycles",
+                       remote_id, sequence_number, raised, raised - restarted, restarted, audit_timeout[remote_id % SLICES]));
       end
-      // The timer restarted when it raised this request, which may be long before the frame left.
+      // The request restarted the timer when it was raised, no sooner than a timeout after the restart before.
       if (behind == 0 && !raised_early) begin
-        remote.timer_event += 16 * longint'(audit_timeout[remote_id % SLICES] - 1);
+        remote.timer_event += timeout;
       end
       expect_event(EV_AUDIT_REQUEST);
       expect_event(EV_TIMEOUT);

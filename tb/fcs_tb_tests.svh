@@ -563,6 +563,7 @@
       held_walks(1);
       held_count_reads();
       timers_kept_while_off();
+      timer_races();
       final_checks("loss", 8);
     endtask
 
