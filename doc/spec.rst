@@ -956,7 +956,9 @@ records sent, and the event counters against its own counts. Each run prints
        every period, REMOTE_STATE read in every cycle around audits with a
        loss, silent remotes in every timer group of one slice served in turn,
        once for each lane of the groups, and timers turned on long after four
-       silent remotes sent bundles.
+       silent remotes sent bundles. A withheld remote's second bundle, and
+       then an audit of the first of its two bundles, is moved a cycle at a
+       time across a whole timer step around the service of its due timer.
      - R4, S2, S3, M1
    * - ``errors``
      - CRC, ``tuser``, format and stale audits, and a credit mismatch with
