@@ -276,7 +276,7 @@ define vt_swap
 	cp $(call results,$(1))/5_5_vt.odb $(call results,$(1))/5_route.odb
 endef
 $(call results,%)/5_5_eco.odb: $(call results,%)/5_4_routed.odb $(STAMPS)/%.eco
-	rm -f $@
+	rm -f $@ $(WORK)/reports/asap7/$*/$(VARIANT)/5_5_eco_drc.rpt
 	$(call ORFS,$*) RUN_SCRIPT=$(CURDIR)/flow/hooks/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_extract run
 	$(call ORFS,$*) NUM_CORES=$(route_cores_$*) $(eco_args_$*) FCS_ECO_REPAIR=$(ECO_REPAIR) \
 	  RUN_SCRIPT=$(CURDIR)/flow/hooks/eco.tcl RUN_LOG_NAME_STEM=5_5_eco run

@@ -179,7 +179,33 @@ set repeat_length 0
 if {[env_var_exists_and_non_empty FCS_ECO_PARTITION_NET_LENGTH]} {
   set repeat_length $::env(FCS_ECO_PARTITION_NET_LENGTH)
 }
-if {$setup_wns >= 0 && $hold_wns >= 0 && $slew_misses == 0 && [llength $clock_pins] == 0 && $repeat_length == 0} {
+# ROUTER MARKERS
+# A signal net beside a marker that the router left loses its wires in the
+# repair branch, so that it is routed again with its neighbours: S15's route
+# left one M4 spacing marker at a memory's pin after 50 passes, on a net that
+# no repair touches. The first pass reads the routed stage's report, the
+# second the first pass's own (absent when the first pass left the database
+# unchanged, which it does only with no marker).
+set drc_report $::env(REPORTS_DIR)/[expr {$stem eq "5_4_routed" ? "5_route_drc.rpt" : "5_5_eco_drc.rpt"}]
+set marker_nets {}
+if {[file exists $drc_report]} {
+  set stream [open $drc_report]
+  foreach {match name} [regexp -all -inline {net:(\S+)} [read $stream]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "ECO: no net $name, named in $drc_report."
+    }
+    if {![$net isSpecial] && [lsearch -exact $marker_nets $name] < 0} {
+      lappend marker_nets $name
+    }
+  }
+  close $stream
+} elseif {$stem eq "5_4_routed"} {
+  error "ECO: no router report $drc_report."
+}
+utl::info FLW 937 "ECO: [llength $marker_nets] signal nets beside the router's markers in [file tail $drc_report]."
+if {$setup_wns >= 0 && $hold_wns >= 0 && $slew_misses == 0 && [llength $clock_pins] == 0 && $repeat_length == 0
+    && [llength $marker_nets] == 0} {
   utl::info FLW 912 "ECO: setup, hold and slew are met on the routed extraction; the database goes on unchanged."
   file copy -force $::env(RESULTS_DIR)/$stem.odb $::env(RESULTS_DIR)/5_5_eco.odb
 } elseif {[env_var_equals FCS_ECO_REPAIR 0]} {
@@ -457,6 +483,9 @@ if {$setup_wns >= 0 && $hold_wns >= 0 && $slew_misses == 0 && [llength $clock_pi
         }
       }
     }
+  }
+  foreach name $marker_nets {
+    dict set touched $name [$block findNet $name]
   }
   set destroyed 0
   dict for {name net} $touched {
