@@ -215,9 +215,11 @@ $(call results,%)/5_4_routed.odb: $(call results,%)/5_1_grt.odb
 # own extraction, so that what the first pass's routing left is seen as
 # routed; a result that meets setup, hold and slew goes on unchanged.
 # The scheduler's die-facing inputs take more hold in its ECO repair
-# (flow/constraints/eco_port_hold.sdc).
+# (flow/constraints/eco_port_hold.sdc), and its repair runs without the
+# incremental global router, which stopped it (FCS_ECO_FULL_GRT in
+# flow/hooks/eco.tcl).
 eco_hooks_fcs_sched := flow/constraints/eco_port_hold.sdc
-eco_args_fcs_sched := FCS_ECO_HOLD_SDC=$(CURDIR)/flow/constraints/eco_port_hold.sdc
+eco_args_fcs_sched := FCS_ECO_HOLD_SDC=$(CURDIR)/flow/constraints/eco_port_hold.sdc FCS_ECO_FULL_GRT=1
 # The top's repair reads its functional constraints alone, with test_mode
 # held: free, test_mode reaches the partitions' pins, whose timing views give
 # it a setup check that no sign-off mode makes (-79.5 ps on T13). It loads

@@ -222,8 +222,16 @@ if {$setup_wns >= 0 && $hold_wns >= 0 && $slew_misses == 0 && [llength $clock_pi
   # REPAIR
   # On the routed database's own global routes. Slew first: the slice's
   # routed extraction (L14) read 162 pins over the limit behind long wires.
+  # FCS_ECO_FULL_GRT = 1 repairs without the incremental global router and
+  # routes every net globally again afterwards: S15's repair stopped in its
+  # first repair_timing move with GRT-0703 ("No segment was found in the
+  # routing that connects to the pin position"), with or without the
+  # memories' clock buffers, as T12's had.
+  set full_grt [env_var_equals FCS_ECO_FULL_GRT 1]
   remove_fillers
-  global_route -start_incremental
+  if {!$full_grt} {
+    global_route -start_incremental
+  }
   # Removing the fill cells leaves the estimator's parasitics marked stale,
   # and the first repair command then stops (EST-0104, on T15's first try):
   # the estimate and the extraction are read again.
@@ -496,6 +504,10 @@ if {$setup_wns >= 0 && $hold_wns >= 0 && $slew_misses == 0 && [llength $clock_pi
   }
   utl::info FLW 910 "ECO: [llength $changed] cells new, resized or moved; $destroyed of [dict size $touched]\
     nets on them and on the cells beside them lose their wires."
-  global_route -end_incremental
+  if {$full_grt} {
+    global_route -congestion_iterations 30 -verbose
+  } else {
+    global_route -end_incremental
+  }
   orfs_write_db $::env(RESULTS_DIR)/5_5_eco_repaired.odb
 }
