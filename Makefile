@@ -523,13 +523,17 @@ $(early_top): $(STAMPS)/fcs_top.yosys | $(FLOORPLANS)/fcs_top/area.mk
 	$(call strip_box_parameters,$@)
 
 .PHONY: ci ci-signoff ci-early ci-targets
-# The parts run four at a time; each level's function checks stand alone.
-CI_PARTS := $(addprefix ci-signoff-,$(LEVELS)) ci-flow ci-early ci-targets four-state
+# The parts run four at a time. The three levels' function checks run one
+# after another within their part: all three at once, the slice's twelve
+# bench runs read 37.2 s of simulation against the 40 s limit (b6b4cd1),
+# where they read 27.2 s in the slice's sign-off run.
+CI_PARTS := ci-signoff ci-flow ci-early ci-targets four-state
 
 ci:
 	$(MAKE) --no-print-directory -j4 $(CI_PARTS)
 
-ci-signoff: $(addprefix ci-signoff-,$(LEVELS))
+ci-signoff:
+	for level in $(LEVELS); do $(MAKE) --no-print-directory ci-signoff-$$level || exit 1; done
 
 define ci_signoff
 .PHONY: ci-signoff-$(1)
