@@ -213,7 +213,9 @@ $(call results,%)/5_4_routed.odb: $(call results,%)/5_1_grt.odb
 # wire and 94 ps of slew at the loads, and routed at 33.8 fF and 413 ps. The
 # second pass repairs the first pass's routed result (5_5_eco_1.odb) on its
 # own extraction, so that what the first pass's routing left is seen as
-# routed; a result that meets setup, hold and slew goes on unchanged.
+# routed; a result that meets setup, hold and slew goes on unchanged. Each
+# pass saves its own database (5_5_eco_1.odb, then 5_5_eco.odb), so a second
+# pass that stops starts again from the first pass's result.
 # The scheduler's die-facing inputs take more hold in its ECO repair
 # (flow/constraints/eco_port_hold.sdc), and its repair runs without the
 # incremental global router, which stopped it (FCS_ECO_FULL_GRT in
@@ -277,17 +279,22 @@ define vt_swap
 	$(if $(filter 1,$(VT_SWAP)),$(call vt_session,$(1),slow,,slow))
 	cp $(call results,$(1))/5_5_vt.odb $(call results,$(1))/5_route.odb
 endef
-$(call results,%)/5_5_eco.odb: $(call results,%)/5_4_routed.odb $(STAMPS)/%.eco
-	rm -f $@ $(WORK)/reports/asap7/$*/$(VARIANT)/5_5_eco_drc.rpt
+$(call results,%)/5_5_eco_1.odb: $(call results,%)/5_4_routed.odb $(STAMPS)/%.eco
+	rm -f $@ $(call results,$*)/5_5_eco.odb $(WORK)/reports/asap7/$*/$(VARIANT)/5_5_eco_drc.rpt
 	$(call ORFS,$*) RUN_SCRIPT=$(CURDIR)/flow/hooks/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_extract run
 	$(call ORFS,$*) NUM_CORES=$(route_cores_$*) $(eco_args_$*) FCS_ECO_REPAIR=$(ECO_REPAIR) \
 	  RUN_SCRIPT=$(CURDIR)/flow/hooks/eco.tcl RUN_LOG_NAME_STEM=5_5_eco run
 	$(call eco_route,$*,5_5_eco)
-	cp $(call results,$*)/5_5_eco.odb $(call results,$*)/5_5_eco_1.odb
+	cp $(call results,$*)/5_5_eco.odb $@
+
+# The second pass runs without the incremental global router at every level:
+# L19's stopped in its first repair move with GRT-0703, as S15's first had.
+$(call results,%)/5_5_eco.odb: $(call results,%)/5_5_eco_1.odb
+	rm -f $@
 	$(call ORFS,$*) FCS_EXTRACT_STEM=5_5_eco_1 RUN_SCRIPT=$(CURDIR)/flow/hooks/eco_extract.tcl \
 	  RUN_LOG_NAME_STEM=5_5_eco2_extract run
-	$(call ORFS,$*) NUM_CORES=$(route_cores_$*) $(eco_args_$*) FCS_ECO_REPAIR=$(ECO_REPAIR) FCS_ECO_STEM=5_5_eco_1 \
-	  RUN_SCRIPT=$(CURDIR)/flow/hooks/eco.tcl RUN_LOG_NAME_STEM=5_5_eco2 run
+	$(call ORFS,$*) NUM_CORES=$(route_cores_$*) $(eco_args_$*) FCS_ECO_FULL_GRT=1 FCS_ECO_REPAIR=$(ECO_REPAIR) \
+	  FCS_ECO_STEM=5_5_eco_1 RUN_SCRIPT=$(CURDIR)/flow/hooks/eco.tcl RUN_LOG_NAME_STEM=5_5_eco2 run
 	$(call eco_route,$*,5_5_eco2)
 	$(call vt_swap,$*)
 	cp $(call results,$*)/5_5_eco.sdc $(call results,$*)/5_route.sdc
