@@ -213,11 +213,29 @@ if {$setup_wns >= 0 && $hold_wns >= 0 && $slew_misses == 0 && [llength $clock_pi
     and $slew_misses slew misses on the routed extraction; the database goes on unchanged." [expr {$setup_wns * 1e12}] [expr {$hold_wns * 1e12}]]
   file copy -force $::env(RESULTS_DIR)/$stem.odb $::env(RESULTS_DIR)/5_5_eco.odb
 } else {
-  # CELLS BEFORE
+  # CELLS AND CONNECTIONS BEFORE
   set placed {}
   foreach inst [$block getInsts] {
     dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   }
+  proc fcs_net_pins {block} {
+    set pins {}
+    foreach net [$block getNets] {
+      if {[$net isSpecial]} {
+        continue
+      }
+      set names {}
+      foreach iterm [$net getITerms] {
+        lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      }
+      foreach bterm [$net getBTerms] {
+        lappend names [$bterm getName]
+      }
+      dict set pins [$net getName] [lsort $names]
+    }
+    return $pins
+  }
+  set pins_before [fcs_net_pins $block]
 
   # REPAIR
   # On the routed database's own global routes. Slew first: the slice's
@@ -492,6 +510,17 @@ if {$setup_wns >= 0 && $hold_wns >= 0 && $slew_misses == 0 && [llength $clock_pi
       }
     }
   }
+  # A net whose pins changed while its cells stayed put (a pin swap, or a
+  # removed buffer whose loads joined its input net) loses its wires too. On
+  # L19 one of each was left routed to the old pins, and LVS read both open.
+  set rewired 0
+  dict for {name pins} [fcs_net_pins $block] {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+      dict set touched $name [$block findNet $name]
+      incr rewired
+    }
+  }
+  utl::info FLW 938 "ECO: $rewired nets with pins added, removed or swapped."
   foreach name $marker_nets {
     dict set touched $name [$block findNet $name]
   }
