@@ -150,6 +150,13 @@ module fcs_ledger
   logic                                 read_taken;
   logic                                 read_done;
   logic [56:0]                          read_word;
+  logic [COUNT_BITS+2:0]                read_flagged;
+  logic                                 walk_valid;
+  logic [LOCAL_BITS-1:0]                walk_local;
+  logic [WINDOW-1:0]                    walk_drop;
+  logic [WINDOW-1:0]                    walk_waiting;
+  logic [WINDOW-1:0][CLASS_BITS-1:0]    walk_class;
+  logic [WINDOW-1:0][COUNT_BITS-1:0]    walk_count;
   logic                                 ecc_busy;
   logic [6:0]                           ecc_invert;
   logic                                 timeout_enable;
@@ -314,6 +321,12 @@ module fcs_ledger
     .kill_valid          (kill_valid),
     .kill_local          (kill_local),
     .pause               (audit_pause),
+    .walk_valid          (walk_valid),
+    .walk_local          (walk_local),
+    .walk_drop           (walk_drop),
+    .walk_waiting        (walk_waiting),
+    .walk_class          (walk_class),
+    .walk_count          (walk_count),
     .reissue_answered    (reissue_answered),
     .answered_local      (answered_local),
     .lost_valid          (lost_valid),
@@ -349,9 +362,16 @@ module fcs_ledger
     .kill_valid      (kill_valid),
     .kill_local      (kill_local),
     .audit_pause     (audit_pause),
+    .walk_valid      (walk_valid),
+    .walk_local      (walk_local),
+    .walk_drop       (walk_drop),
+    .walk_waiting    (walk_waiting),
+    .walk_class      (walk_class),
+    .walk_count      (walk_count),
     .read_request    (read_request),
     .read_address    (read_address),
     .read_taken      (read_taken),
+    .read_flagged    (read_flagged),
     .ecc_busy        (ecc_busy),
     .issue_valid     (drain_issue),
     .issue_address   (drain_address),
@@ -431,6 +451,7 @@ module fcs_ledger
     .read_taken     (read_taken),
     .read_done      (read_done),
     .read_word      (read_word),
+    .read_flagged   (read_flagged),
     .remote_select  (remote_select),
     .status_ready   (status_ready),
     .status_audited (status_audited),

@@ -22,11 +22,18 @@ module fcs_ledger_drain
   input  logic                                                      kill_valid,
   input  logic [LOCAL_BITS-1:0]                                     kill_local,
   output logic                                                      audit_pause,
+  input  logic                                                      walk_valid,
+  input  logic [LOCAL_BITS-1:0]                                     walk_local,
+  input  logic [WINDOW-1:0]                                         walk_drop,
+  input  logic [WINDOW-1:0]                                         walk_waiting,
+  input  logic [WINDOW-1:0][CLASS_BITS-1:0]                         walk_class,
+  input  logic [WINDOW-1:0][COUNT_BITS-1:0]                         walk_count,
 
   // REGISTER READ
   input  logic                                                      read_request,
   input  logic [LOCAL_BITS+CLASS_BITS-1:0]                          read_address,
   output logic                                                      read_taken,
+  output logic [COUNT_BITS+2:0]                                     read_flagged,
 
   // ERROR EVENTS WAITING
   input  logic                                                      ecc_busy,
@@ -80,6 +87,45 @@ module fcs_ledger_drain
     end else begin
       blocked_cycles <= read_blocked ? blocked_cycles + 1'b1 : '0;
       audit_pause <= read_blocked && blocked_cycles == 2'd3;
+    end
+  end
+
+  // FLAGGED COUNTS OF THE WORD READ
+  // The reply adds the increments that have not reached the word when the read is issued. A drained
+  // increment is already in flight while its flag clears a cycle later, and the remote of an audit walk
+  // takes its counts from the walk.
+  logic [LOCAL_BITS-1:0]              read_local;
+  logic [CLASS_BITS-1:0]              read_class;
+  logic                               read_walked;
+  logic [WINDOW-1:0][CLASS_BITS-1:0]  read_entry_class;
+  logic [WINDOW-1:0][COUNT_BITS-1:0]  read_entry_count;
+  logic [WINDOW-1:0]                  read_entry_pending;
+  logic [COUNT_BITS+2:0]              flagged_sum;
+
+  assign read_local = read_address[LOCAL_BITS+CLASS_BITS-1:CLASS_BITS];
+  assign read_class = read_address[CLASS_BITS-1:0];
+  assign read_walked = walk_valid && walk_local == read_local;
+  assign read_entry_class = entry_class[read_local];
+  assign read_entry_count = entry_count[read_local];
+  assign read_entry_pending = pending[read_local];
+
+  always_comb begin
+    flagged_sum = '0;
+    for (int index = 0; index < WINDOW; index++) begin
+      if (read_entry_pending[index] && read_entry_class[index] == read_class
+          && !(drain_clear && drain_local == read_local && drain_index == 2'(index))
+          && !(read_walked && walk_drop[index])) begin
+        flagged_sum = flagged_sum + (COUNT_BITS + 3)'(read_entry_count[index]);
+      end
+      if (read_walked && walk_waiting[index] && walk_class[index] == read_class) begin
+        flagged_sum = flagged_sum + (COUNT_BITS + 3)'(walk_count[index]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_taken) begin
+      read_flagged <= flagged_sum;
     end
   end
 

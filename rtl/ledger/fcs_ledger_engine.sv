@@ -50,6 +50,14 @@ module fcs_ledger_engine
   output logic [LOCAL_BITS-1:0]                                     kill_local,
   input  logic                                                      pause,
 
+  // REGISTER READ VIEW
+  output logic                                                      walk_valid,
+  output logic [LOCAL_BITS-1:0]                                     walk_local,
+  output logic [WINDOW-1:0]                                         walk_drop,
+  output logic [WINDOW-1:0]                                         walk_waiting,
+  output logic [WINDOW-1:0][CLASS_BITS-1:0]                         walk_class,
+  output logic [WINDOW-1:0][COUNT_BITS-1:0]                         walk_count,
+
   // REISSUES
   input  logic                                                      reissue_answered,
   input  logic [LOCAL_BITS-1:0]                                     answered_local,
@@ -303,6 +311,28 @@ module fcs_ledger_engine
   assign engine_bank = engine_local[1:0];
   assign kill_valid = engine_valid && engine_first;
   assign kill_local = engine_local;
+
+  // REGISTER READ VIEW
+  // The walk clears its remote's flags in its first cycle and issues the bundles after it, so a ledger
+  // read of that remote drops the first bundle once its write is confirmed, and later counts the
+  // flagged bundles whose writes are not yet issued. Both masks stay clear outside a walk.
+  assign walk_valid = engine_valid;
+  assign walk_local = engine_local;
+  assign walk_class = engine_class;
+  assign walk_count = engine_count;
+
+  always_comb begin
+    walk_drop = '0;
+    walk_waiting = '0;
+    if (engine_first) begin
+      walk_drop[2'(engine_audited[1:0] + 2'd1)] = first_go;
+    end else begin
+      for (int bundle = 0; bundle < WINDOW; bundle++) begin
+        walk_waiting[bundle] = case_audit && engine_pending[bundle] && 3'(bundle + 1) >= engine_next
+          && 3'(bundle + 1) <= engine_distance;
+      end
+    end
+  end
 
   // REISSUE CREDITS
   logic [1:0]                      lost_bundle;

@@ -26,6 +26,7 @@ module fcs_ledger_registers
   input  logic                                              read_taken,
   input  logic                                              read_done,
   input  logic [56:0]                                       read_word,
+  input  logic [COUNT_BITS+2:0]                             read_flagged,
 
   // REMOTE STATE
   output logic [LOCAL_BITS-1:0]                             remote_select,
@@ -170,8 +171,16 @@ module fcs_ledger_registers
     .gated_clk   (result_clock)
   );
 
+  // The flagged increments are added as the drain lane adds them: outstanding saturates and granted wraps.
+  logic [16:0] reply_outstanding;
+  logic [56:0] reply_word;
+
+  assign reply_outstanding = {1'b0, read_word[15:0]} + 17'(read_flagged);
+  assign reply_word = {read_word[56] || reply_outstanding[16], read_word[55:40], read_word[39:16] + 24'(read_flagged),
+                       reply_outstanding[16] ? 16'hffff : reply_outstanding[15:0]};
+
   always_ff @(posedge result_clock) begin
-    result <= rst_n ? read_word : '0;
+    result <= rst_n ? reply_word : '0;
   end
 
   // REMOTE STATE
