@@ -316,6 +316,119 @@
       set_audit_timeout(slice, timeout);
     endtask
 
+    // LEDGER READ OF FLAGGED BUNDLES
+    // The remotes of slice 1 whose local numbers are 2 modulo 4 keep their words in ledger bank 2. Each
+    // has a one-credit flow of its own and answers every bundle at once, so the slice reconciles about a
+    // bundle a cycle on that bank and the drain lane cannot write there. One of them stops and then closes
+    // one to four one-record bundles in another class, unanswered, and LEDGER_SELECT names that word while
+    // their flags are still set. The reply must already count them.
+    task automatic ledger_read_flagged();
+      int slice = 1;
+      int timeout = sb.audit_timeout[slice];
+      int ready = mac_tx.ready_percent;
+      int run_class = 2;
+      int read_class = 7;
+      int credits = 38;
+      int remote[12];
+      int flow[12];
+      int word_remote;
+      int word_flow[WINDOW];
+      int pair;
+      int polls;
+      int idle;
+      logic [31:0] outstanding;
+      logic [31:0] granted;
+      for (int i = 0; i < 12; i++) begin
+        remote[i] = remote_of(slice, 4 * i + 2);
+        flow[i] = (5 * i + 2) * FLOWS_PER_PORT + 14;
+        remote_policy(remote[i], 1, 1, 3);
+        set_flow(flow[i], 1'b1, remote[i], run_class, 1);
+        sb.flows[flow[i]].emptied = 1'b1;
+      end
+      word_remote = remote[7];
+      pair = word_remote * CLASSES + read_class;
+
+      // word flows, one a pass
+      // Each pass's credits are requested before the run and its port is held not ready until the pass,
+      // because the run's audits take every beat on mac_rx and a request sent during it waits for the end.
+      for (int count = 1; count <= WINDOW; count++) begin
+        word_flow[count - 1] = (59 + count) * FLOWS_PER_PORT + 14;
+        port_ready(59 + count, 1'b0);
+        set_flow(word_flow[count - 1], 1'b1, word_remote, read_class, 255);
+        sb.flows[word_flow[count - 1]].emptied = 1'b1;
+      end
+      set_audit_timeout(slice, 0);
+      set_bundle_age(1);
+      mac_tx.ready_percent = 100;
+      for (int i = 0; i < 12; i++) begin
+        sb.push_request(flow[i], credits);
+      end
+      for (int count = 1; count <= WINDOW; count++) begin
+        sb.push_request(word_flow[count - 1], count);
+      end
+      wait_requests_taken();
+
+      // word remote stops
+      // Its flow keeps a backlog once it is off, so the flow is read back at the end rather than taken as emptied.
+      set_flow(flow[7], 1'b0, word_remote, run_class, 1);
+      sb.flows[flow[7]].emptied = 1'b0;
+      cycles(20);
+      wait_answered(word_remote, 200);
+
+      // one pass a count
+      for (int count = 1; count <= WINDOW; count++) begin
+        sb.remotes[word_remote].withhold = 1'b1;
+        port_ready(59 + count, 1'b1);
+        wait_in_flight(word_remote, count, 400);
+        cycles(2);
+        reg_write(slice_register(slice, SLICE_LEDGER_SELECT), {21'd0, 3'(read_class), 2'd0, 6'(word_remote / SLICES)});
+        polls = 0;
+        do begin
+          reg_read(slice_register(slice, SLICE_LEDGER_OUTSTANDING), outstanding);
+          polls++;
+        end while (!outstanding[31] && polls < 8);
+        if (!outstanding[31]) begin
+          fail($sformatf("ledger read of remote %0d class %0d never completes while the audit lane holds its bank", word_remote, read_class));
+        end
+        reg_read(slice_register(slice, SLICE_LEDGER_GRANTED), granted);
+        $display("flagged read: %0d bundles of remote %0d class %0d unanswered, outstanding 0x%08h granted %0d, expected %0d and %0d", count,
+                 word_remote, read_class, outstanding, granted[23:0], sb.outstanding[pair], sb.granted[pair]);
+        if (outstanding[16:0] !== 17'(sb.outstanding[pair]) || granted[23:0] !== 24'(sb.granted[pair])) begin
+          fail($sformatf("LEDGER_SELECT read of remote %0d class %0d with %0d closed bundles flagged while the audit lane holds bank %0d: outstanding 0x%08h granted %0d, expected %0d and %0d; the reply must add the flagged counts",
+                         word_remote, read_class, count, (word_remote / SLICES) % 4, outstanding, granted[23:0], sb.outstanding[pair],
+                         sb.granted[pair]));
+        end
+        idle = 0;
+        for (int i = 0; i < 12; i++) begin
+          idle += (i != 7 && backlog_estimate(flow[i]) == 0);
+        end
+        if (idle != 0) begin
+          fail($sformatf("flagged read: %0d flows of the run emptied before the read of %0d bundles, so bank %0d was not shown busy", idle, count,
+                         (word_remote / SLICES) % 4));
+        end
+        sb.release_remote(word_remote);
+        wait_answered(word_remote, 200);
+      end
+
+      wait_quiet("flagged read", 3000);
+      check_ledger(word_remote, read_class);
+      mac_tx.ready_percent = ready;
+      set_bundle_age(32);
+      set_audit_timeout(slice, timeout);
+    endtask
+
+    task automatic wait_answered(input int remote, input int limit);
+      int waited = 0;
+      while (sb.remotes[remote].in_flight.size() != 0 && waited < limit) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (sb.remotes[remote].in_flight.size() != 0) begin
+        fail($sformatf("remote %0d: %0d bundles still in flight %0d cycles after its audits were due", remote, sb.remotes[remote].in_flight.size(),
+                       limit));
+      end
+    endtask
+
     // TIMERS KEPT WHILE OFF
     // Four remotes that never answer, one in each lane of a timer group, send a bundle each while AUDIT_TIMEOUT
     // is 0, which clears their timers, and the timers then keep that count for many periods. Once the timeout is

@@ -1304,6 +1304,7 @@
       end
       request_slices();
       ledger_read_under_audits();
+      ledger_read_flagged();
       miscorrected_word();
       final_checks("ecc", 16);
     endtask
