@@ -93,38 +93,66 @@ module fcs_ledger_drain
   // FLAGGED COUNTS OF THE WORD READ
   // The reply adds the increments that have not reached the word when the read is issued. A drained
   // increment is already in flight while its flag clears a cycle later, and the remote of an audit walk
-  // takes its counts from the walk.
+  // takes its counts from the walk. The entries are captured in the read's cycle and summed in the next,
+  // which is still two cycles ahead of the reply.
   logic [LOCAL_BITS-1:0]              read_local;
   logic [CLASS_BITS-1:0]              read_class;
   logic                               read_walked;
-  logic [WINDOW-1:0][CLASS_BITS-1:0]  read_entry_class;
-  logic [WINDOW-1:0][COUNT_BITS-1:0]  read_entry_count;
-  logic [WINDOW-1:0]                  read_entry_pending;
+  logic [WINDOW-1:0]                  entry_counted;
+  logic [WINDOW-1:0]                  walk_counted;
+  logic                               sum_load;
+  logic [WINDOW-1:0]                  captured_entry;
+  logic [WINDOW-1:0]                  captured_walk;
+  logic [WINDOW-1:0][CLASS_BITS-1:0]  captured_class;
+  logic [WINDOW-1:0][COUNT_BITS-1:0]  captured_count;
+  logic [WINDOW-1:0][COUNT_BITS-1:0]  captured_walk_count;
   logic [COUNT_BITS+2:0]              flagged_sum;
 
   assign read_local = read_address[LOCAL_BITS+CLASS_BITS-1:CLASS_BITS];
   assign read_class = read_address[CLASS_BITS-1:0];
   assign read_walked = walk_valid && walk_local == read_local;
-  assign read_entry_class = entry_class[read_local];
-  assign read_entry_count = entry_count[read_local];
-  assign read_entry_pending = pending[read_local];
 
   always_comb begin
-    flagged_sum = '0;
     for (int index = 0; index < WINDOW; index++) begin
-      if (read_entry_pending[index] && read_entry_class[index] == read_class
-          && !(drain_clear && drain_local == read_local && drain_index == 2'(index))
-          && !(read_walked && walk_drop[index])) begin
-        flagged_sum = flagged_sum + (COUNT_BITS + 3)'(read_entry_count[index]);
-      end
-      if (read_walked && walk_waiting[index] && walk_class[index] == read_class) begin
-        flagged_sum = flagged_sum + (COUNT_BITS + 3)'(walk_count[index]);
-      end
+      entry_counted[index] = pending[read_local][index]
+        && !(drain_clear && drain_local == read_local && drain_index == 2'(index))
+        && !(read_walked && walk_drop[index]);
+      walk_counted[index] = read_walked && walk_waiting[index] && walk_class[index] == read_class;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sum_load <= 1'b0;
+    end else begin
+      sum_load <= read_taken;
     end
   end
 
   always_ff @(posedge clk) begin
     if (read_taken) begin
+      captured_entry <= entry_counted;
+      captured_walk <= walk_counted;
+      captured_class <= entry_class[read_local];
+      captured_count <= entry_count[read_local];
+      captured_walk_count <= walk_count;
+    end
+  end
+
+  always_comb begin
+    flagged_sum = '0;
+    for (int index = 0; index < WINDOW; index++) begin
+      if (captured_entry[index] && captured_class[index] == read_class) begin
+        flagged_sum = flagged_sum + (COUNT_BITS + 3)'(captured_count[index]);
+      end
+      if (captured_walk[index]) begin
+        flagged_sum = flagged_sum + (COUNT_BITS + 3)'(captured_walk_count[index]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sum_load) begin
       read_flagged <= flagged_sum;
     end
   end
