@@ -989,12 +989,13 @@ records sent, and the event counters against its own counts. Each run prints
      - Single and double errors planted with ``ECC_INVERT``, ledger reads
        while the word is updated, a ledger read while a run of audits holds
        its bank, reads of a word whose latest one to four bundles are still
-       flagged while such a run holds its bank, and lost bundles of two
-       slices found by audit requests while the other two slices keep
-       requests waiting on a slow ``mac_tx``. Three inverted check bits,
-       which the decoder takes for an error in a data bit, then set two high
-       bits of one word, and the word must keep them through both lanes and
-       the bypass from the drain lane's write.
+       flagged while such a run holds its bank, reads taken while one audit
+       walks four such bundles, and lost bundles of two slices found by audit
+       requests while the other two slices keep requests waiting on a slow
+       ``mac_tx``. Three inverted check bits, which the decoder takes for an
+       error in a data bit, then set two high bits of one word, and the word
+       must keep them through both lanes and the bypass from the drain lane's
+       write.
      - SEC-DED
    * - ``stress``
      - A dead remote at the head of every port, a lost four-flow bundle, all

@@ -417,6 +417,136 @@
       set_audit_timeout(slice, timeout);
     endtask
 
+    // LEDGER READ DURING AN AUDIT WALK
+    // Eleven remotes of slice 3 in ledger bank 3 keep that bank busy, as in the flagged read case. A twelfth
+    // closes four one-record bundles in another class, which stay flagged, and one audit covers all four. The
+    // audit lane clears their flags in the walk's first cycle and issues the last three bundles one a cycle after
+    // it, so a read taken in between must count the bundles that the walk has still to issue. Such a read shows
+    // outstanding 1 or 2, and at least one of the eight rounds must take one.
+    task automatic ledger_read_in_walk();
+      int slice = 3;
+      int timeout = sb.audit_timeout[slice];
+      int ready = mac_tx.ready_percent;
+      int run_class = 4;
+      int read_class = 1;
+      int credits = 72;                    // the run outlasts the eight rounds
+      int rounds = 8;
+      int write_lag = 0;                   // AXI4-Lite cycles
+      int audit_lag = 4;                   // clk cycles
+      int word_remote = remote_of(slice, 31);
+      int pair = word_remote * CLASSES + read_class;
+      int remote[11];
+      int flow[11];
+      int word_flow[8];
+      int in_walk = 0;
+      for (int i = 0; i < 11; i++) begin
+        remote[i] = remote_of(slice, 4 * (i + (i >= 7)) + 3);
+        flow[i] = (5 * i + 3) * FLOWS_PER_PORT + 15;
+        remote_policy(remote[i], 1, 1, 3);
+        set_flow(flow[i], 1'b1, remote[i], run_class, 1);
+        sb.flows[flow[i]].emptied = 1'b1;
+      end
+
+      // word flows, one a round
+      for (int round = 0; round < rounds; round++) begin
+        word_flow[round] = (56 + round) * FLOWS_PER_PORT + 15;
+        port_ready(56 + round, 1'b0);
+        set_flow(word_flow[round], 1'b1, word_remote, read_class, 255);
+        sb.flows[word_flow[round]].emptied = 1'b1;
+      end
+      set_audit_timeout(slice, 0);
+      set_bundle_age(1);
+      mac_tx.ready_percent = 100;
+      sb.remotes[word_remote].withhold = 1'b1;
+      for (int i = 0; i < 11; i++) begin
+        sb.push_request(flow[i], credits);
+      end
+      for (int round = 0; round < rounds; round++) begin
+        sb.push_request(word_flow[round], WINDOW);
+      end
+      wait_requests_taken();
+      port_ready(56, 1'b1);
+
+      // one audit a round
+      // The walk starts when the slice's audit queue reaches the audit, behind a varying number of the run's
+      // audits. Each round therefore moves the write by what the round before found: an AXI4-Lite cycle later
+      // after a read ahead of the walk, and earlier after one behind it. Once the write starts on the first
+      // edge, the audit is sent two cycles later instead.
+      for (int round = 0; round < rounds; round++) begin
+        AxilJob select = new;
+        RxMessage audit;
+        int polls = 0;
+        int low;
+        int total;
+        int idle = 0;
+        logic [31:0] outstanding;
+        logic [31:0] granted;
+        wait_in_flight(word_remote, WINDOW, 400);
+        select.write = 1'b1;
+        select.address = slice_register(slice, SLICE_LEDGER_SELECT);
+        select.data = {21'd0, 3'(read_class), 2'd0, 6'(word_remote / SLICES)};
+        axil.master_edge();
+        for (int step = 0; step <= 2 * write_lag || step <= audit_lag; step++) begin
+          if (step == 2 * write_lag) begin
+            axil.write_jobs.push_back(select);
+          end
+          if (step == audit_lag) begin
+            audit = sb.send_device_audit(sb.remotes[word_remote]);
+          end
+          @(posedge clk);
+        end
+        while (!select.done) begin
+          @(posedge clk);
+        end
+        do begin
+          reg_read(slice_register(slice, SLICE_LEDGER_OUTSTANDING), outstanding);
+          polls++;
+        end while (!outstanding[31] && polls < 8);
+
+        // The audit is judged by now, so the model holds the word as the walk leaves it.
+        low = sb.outstanding[pair];
+        total = sb.granted[pair];
+        if (round + 1 < rounds) begin
+          port_ready(57 + round, 1'b1);
+        end
+        reg_read(slice_register(slice, SLICE_LEDGER_GRANTED), granted);
+        $display("walk read: round %0d, audit %0d cycles from the write, outstanding 0x%08h granted %0d, expected %0d to %0d and %0d", round,
+                 audit_lag - 2 * write_lag, outstanding, granted[23:0], low, low + WINDOW, total);
+        if (!outstanding[31] || outstanding[16:0] < 17'(low) || outstanding[16:0] > 17'(low + WINDOW) || granted[23:0] !== 24'(total)) begin
+          fail($sformatf("LEDGER_SELECT read of remote %0d class %0d around the walk of one audit over %0d flagged bundles: outstanding 0x%08h granted %0d, expected outstanding %0d to %0d, granted %0d, read complete",
+                         word_remote, read_class, WINDOW, outstanding, granted[23:0], low, low + WINDOW, total));
+        end
+        if (outstanding[16:0] == 17'(low)) begin
+          if (write_lag > 0) begin
+            write_lag--;
+          end else begin
+            audit_lag += 2;
+          end
+        end else if (outstanding[16:0] >= 17'(low + WINDOW - 1)) begin
+          write_lag++;
+        end else begin
+          in_walk++;
+        end
+        for (int i = 0; i < 11; i++) begin
+          idle += (backlog_estimate(flow[i]) == 0);
+        end
+        if (idle != 0) begin
+          fail($sformatf("walk read: %0d flows of the run emptied by round %0d, so bank 3 was not shown busy", idle, round));
+        end
+      end
+      if (in_walk == 0) begin
+        fail($sformatf("walk read: none of %0d ledger reads of remote %0d class %0d was taken while its audit was walked", rounds, word_remote,
+                       read_class));
+      end
+
+      sb.release_remote(word_remote);
+      wait_quiet("walk read", 3000);
+      check_ledger(word_remote, read_class);
+      mac_tx.ready_percent = ready;
+      set_bundle_age(32);
+      set_audit_timeout(slice, timeout);
+    endtask
+
     task automatic wait_answered(input int remote, input int limit);
       int waited = 0;
       while (sb.remotes[remote].in_flight.size() != 0 && waited < limit) begin

@@ -1305,6 +1305,7 @@
       request_slices();
       ledger_read_under_audits();
       ledger_read_flagged();
+      ledger_read_in_walk();
       miscorrected_word();
       final_checks("ecc", 16);
     endtask
