@@ -690,6 +690,15 @@ came less than a timeout after that bundle left and named it. A due timer is
 now passed over while its remote's restart is set or arriving (commit
 0e60508), and the slice is laid out again. The scheduler's RTL is unchanged.
 
+A ledger register read then still replied with the word as the drain lane
+read it, without the increments still flagged, so a bundle that had closed
+while the audit lane held its bank was missing from ``outstanding`` and
+``granted`` (Ledger pipeline). The reply now adds them (commits 54730fe and
+55a29e7), and the slice is laid out once more. The sum costs about 4,000
+cells after synthesis (41,251 against 37,254), most of them the 48-way
+selection of the remote's four entries, and it is registered a cycle after
+the read so that the selection has a cycle of its own.
+
 The die outline changed once after the freeze, from the first sign-off run
 at the top: its 376 ports met the partitions' pins without a buffer, which
 sign-off's electrical check fails. The top now has the 4.32 um band of rows

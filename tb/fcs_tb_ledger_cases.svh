@@ -336,6 +336,8 @@
       int pair;
       int polls;
       int idle;
+      int count;
+      int order[WINDOW];
       logic [31:0] outstanding;
       logic [31:0] granted;
       for (int i = 0; i < 12; i++) begin
@@ -375,11 +377,25 @@
       cycles(20);
       wait_answered(word_remote, 200);
 
+      // pass order
+      // The one-bundle pass is placed so that its bundle takes entry 0 of the window. Its read then passes three
+      // entries that do not count after one that does, which an odd running sum must survive.
+      case (wrap16(sb.remotes[word_remote].last_sent + 1) % WINDOW)
+        0: order = '{1, 2, 3, 4};
+        1: order = '{3, 1, 2, 4};
+        2: order = '{2, 1, 3, 4};
+        default: order = '{2, 3, 1, 4};
+      endcase
+
       // one pass a count
-      for (int count = 1; count <= WINDOW; count++) begin
+      for (int pass = 0; pass < WINDOW; pass++) begin
+        count = order[pass];
         sb.remotes[word_remote].withhold = 1'b1;
         port_ready(59 + count, 1'b1);
         wait_in_flight(word_remote, count, 400);
+        if (count == 1 && sb.remotes[word_remote].last_sent % WINDOW != 0) begin
+          fail($sformatf("flagged read: the one-bundle pass took sequence %0d, not entry 0 of the window", sb.remotes[word_remote].last_sent));
+        end
         cycles(2);
         reg_write(slice_register(slice, SLICE_LEDGER_SELECT), {21'd0, 3'(read_class), 2'd0, 6'(word_remote / SLICES)});
         polls = 0;
