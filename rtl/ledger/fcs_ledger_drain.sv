@@ -93,8 +93,9 @@ module fcs_ledger_drain
   // FLAGGED COUNTS OF THE WORD READ
   // The reply adds the increments that have not reached the word when the read is issued. A drained
   // increment is already in flight while its flag clears a cycle later, and the remote of an audit walk
-  // takes its counts from the walk. The entries are captured in the read's cycle and summed in the next,
-  // which is still two cycles ahead of the reply.
+  // takes its counts from the walk. The read's bank lends its candidate selection to the read's remote
+  // in the read's cycle, when that bank drains nothing. The entries are captured then and summed in the
+  // next cycle, which is still two cycles ahead of the reply.
   logic [LOCAL_BITS-1:0]              read_local;
   logic [CLASS_BITS-1:0]              read_class;
   logic                               read_walked;
@@ -107,6 +108,8 @@ module fcs_ledger_drain
   logic [WINDOW-1:0][COUNT_BITS-1:0]  captured_count;
   logic [WINDOW-1:0][COUNT_BITS-1:0]  captured_walk_count;
   logic [COUNT_BITS+2:0]              flagged_sum;
+  logic [BANKS-1:0][WINDOW-1:0][CLASS_BITS-1:0]  bank_class;
+  logic [BANKS-1:0][WINDOW-1:0][COUNT_BITS-1:0]  bank_count;
 
   assign read_local = read_address[LOCAL_BITS+CLASS_BITS-1:CLASS_BITS];
   assign read_class = read_address[CLASS_BITS-1:0];
@@ -133,8 +136,8 @@ module fcs_ledger_drain
     if (read_taken) begin
       captured_entry <= entry_counted;
       captured_walk <= walk_counted;
-      captured_class <= entry_class[read_local];
-      captured_count <= entry_count[read_local];
+      captured_class <= bank_class[read_local[1:0]];
+      captured_count <= bank_count[read_local[1:0]];
       captured_walk_count <= walk_count;
     end
   end
@@ -170,12 +173,18 @@ module fcs_ledger_drain
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_candidate
     logic [LOCAL_BITS-1:0]              candidate_local;
+    logic [GROUP_BITS-1:0]              selected_group;
+    logic [LOCAL_BITS-1:0]              selected_local;
     logic [WINDOW-1:0][CLASS_BITS-1:0]  remote_class;
     logic [WINDOW-1:0][COUNT_BITS-1:0]  remote_count;
 
     assign candidate_local = {candidate_group[bank], 2'(bank)};
-    assign remote_class = entry_class[candidate_local];
-    assign remote_count = entry_count[candidate_local];
+    assign selected_group = (read_taken && read_local[1:0] == 2'(bank)) ? read_local[LOCAL_BITS-1:2] : candidate_group[bank];
+    assign selected_local = {selected_group, 2'(bank)};
+    assign remote_class = entry_class[selected_local];
+    assign remote_count = entry_count[selected_local];
+    assign bank_class[bank] = remote_class;
+    assign bank_count[bank] = remote_count;
     assign candidate_class[bank] = remote_class[candidate_index[bank]];
     assign candidate_count[bank] = remote_count[candidate_index[bank]];
     assign killed[bank] = kill_valid && kill_local == candidate_local;
