@@ -693,11 +693,12 @@ now passed over while its remote's restart is set or arriving (commit
 A ledger register read then still replied with the word as the drain lane
 read it, without the increments still flagged, so a bundle that had closed
 while the audit lane held its bank was missing from ``outstanding`` and
-``granted`` (Ledger pipeline). The reply now adds them (commits 54730fe and
-55a29e7), and the slice is laid out once more. The sum costs about 4,000
-cells after synthesis (41,251 against 37,254), most of them the 48-way
-selection of the remote's four entries, and it is registered a cycle after
-the read so that the selection has a cycle of its own.
+``granted`` (Ledger pipeline). The reply now adds them (commits 54730fe,
+55a29e7 and 4330bbc), and the slice is laid out once more. The read takes
+its remote's four entries through the candidate selection of their bank,
+which drains nothing in the read's cycle, and sums them a cycle later. The
+sum costs about 1,700 cells after synthesis (38,952 against 37,254), and
+the starting utilization reads 0.552.
 
 The die outline changed once after the freeze, from the first sign-off run
 at the top: its 376 ports met the partitions' pins without a buffer, which
